@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off targets of lsa
+# ----------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+SIGNOFF   ?= signoff
+CONFIG    := signoff/lsa.toml
+BUILD     := build
+
+.PHONY: all lint bench mutants coverage model ci signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module lsa \
+	  +define+FUNCTIONAL \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  rtl/*.sv
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+model-self-test:
+	python3 model/lsa_model.py --self-test
+
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# CI and sign-off
+# ----------------------------------------------------------------------------
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/lsa $(BUILD)/signoff

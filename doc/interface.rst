@@ -1,0 +1,432 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, registers and transfer rules of lsa
+.. ----------------------------------------------------------------------------
+
+###########################
+LSA interface specification
+###########################
+
+=======
+1 Ports
+=======
+
+The block ``lsa`` takes pixel beats and one displacement word for each frame on
+``clk_core``, accumulates them into a ring of correlograms, and sends each
+complete position to the envelope and phase estimator. It is controlled through
+an AHB-Lite slave on ``hclk``, and it carries the chip's raw-frame pass-through.
+The function itself is given in the LSA correlogram assembler specification.
+
+1.1 Port list
+-------------
+
+The ports are listed by interface in the table below. A budget is the part of
+the ``clk_core`` or ``hclk`` period used outside the block, as an input delay
+for an input and as an output delay for an output, counted from the mean clock
+arrival at the port registers. Each ready carries the budget of its stream.
+
+=================  ===  =====  ============  ======  =====  ==============================
+Port               Dir  Width  Clock         Budget  Edge   Notes
+=================  ===  =====  ============  ======  =====  ==============================
+``clk_core``       in   1                            north  117 MHz (8.547 ns)
+``rst_core_n``     in   1      async                 north  active low, released through a
+                                                            synchroniser
+``hclk``           in   1                            north  50 MHz (20 ns), asynchronous
+                                                            to ``clk_core``
+``hresetn``        in   1      ``hclk``              north  active low, released
+                                                            synchronously to ``hclk``
+``ahb_hsel``       in   1      ``hclk``      9.0     north
+``ahb_haddr``      in   12     ``hclk``      9.0     north  byte address
+``ahb_htrans``     in   2      ``hclk``      9.0     north
+``ahb_hwrite``     in   1      ``hclk``      9.0     north
+``ahb_hsize``      in   3      ``hclk``      9.0     north
+``ahb_hwdata``     in   32     ``hclk``      9.0     north
+``ahb_hready``     in   1      ``hclk``      9.0     north
+``ahb_hrdata``     out  32     ``hclk``      9.0     north  from a register
+``ahb_hreadyout``  out  1      ``hclk``      9.0     north  always 1
+``ahb_hresp``      out  1      ``hclk``      9.0     north  always 0 (OKAY)
+``disp_valid``     in   1      ``clk_core``  3.8     north
+``disp_data``      in   32     ``clk_core``  3.8     north  Q24.8, D in [31:8], f in [7:0]
+``disp_ready``     out  1      ``clk_core``  3.8     north  from a register
+``pix_valid``      in   1      ``clk_core``  3.4     west
+``pix_data``       in   20     ``clk_core``  3.4     west   column 2k in [9:0], 2k+1 in
+                                                            [19:10]
+``pix_sof``        in   1      ``clk_core``  3.4     west   first beat of a frame
+``pix_sol``        in   1      ``clk_core``  3.4     west   first beat of each row
+``pix_ready``      out  1      ``clk_core``  3.4     west   from a register
+``cgm_valid``      out  1      ``clk_core``  3.8     east   from a register
+``cgm_data``       out  64     ``clk_core``  3.8     east   from a register
+``cgm_sop``        out  1      ``clk_core``  3.8     east   first word of a position, from
+                                                            a register
+``cgm_ready``      in   1      ``clk_core``  3.8     east
+``raw_in_valid``   in   1      ``clk_core``  4.7     west
+``raw_in_data``    in   128    ``clk_core``  4.7     west
+``raw_out_valid``  out  1      ``clk_core``  4.7     east   from the second stage
+``raw_out_data``   out  128    ``clk_core``  4.7     east   from the second stage
+``test_mode``      in   1      static                south  0 in functional use
+``scan_en``        in   1      ``clk_core``          south  scan shift enable, test enable
+                                                            of every clock gate, 0 in
+                                                            functional use
+``scan_in``        in   8      ``clk_core``          south  chain inputs, used in shift
+                                                            only
+``scan_out``       out  8      ``clk_core``          south  chain outputs, used in shift
+                                                            only
+=================  ===  =====  ============  ======  =====  ==============================
+
+An output marked "from a register" is a flop output with no logic after it. The
+targets give no budget for the scan ports, which are used only in the shift
+mode at 25 MHz (section 6).
+
+==================
+2 Stream transfers
+==================
+
+2.1 Transfer rule
+-----------------
+
+Every stream with valid and ready transfers one item on a ``clk_core`` rising
+edge at which valid and ready are both high. A valid, once high, holds with its
+data until the transfer. This applies to the sender of each stream, so the
+chip holds ``pix_*`` and ``disp_*`` and the block holds ``cgm_*``. A ready may
+rise and fall without a transfer. While the logic behind a port is in reset, in
+the clear after reset or in a BIST run, the port accepts no transfer.
+
+2.2 Pixel input
+---------------
+
+A frame is 256 beats in the order and with the markers given in the LSA
+correlogram assembler specification, sections 2.1 and 5.8. ``pix_ready`` behaves
+as the table below gives.
+
+============================  ================================================
+Condition                     ``pix_ready``
+============================  ================================================
+within a frame, after its     high, because the lanes never stall
+first beat
+between frames                high only when a frame can start: a displacement
+                              word is held, ``CTRL.ENABLE`` is 1, the core is
+                              ready, no flush or BIST is pending or running,
+                              the lanes have retired after a cut frame, and
+                              the ring hold-off is met or the held word fails
+                              the step check
+after an early ``pix_sof``    low from the next cycle, with the beat held in
+beat                          the skid register, until the beat can start its
+                              own frame
+reset, clear after reset,     low
+BIST run
+============================  ================================================
+
+The ring hold-off of the LSA correlogram assembler specification, section 5.6,
+is the only way in which an estimator stall reaches the pixel input.
+
+2.3 Displacement input
+----------------------
+
+The block holds one displacement word, and a word may arrive while the frame
+before it is still in progress. ``disp_ready`` is high when the holding register
+is empty, the core is ready, no BIST is pending or running, and
+``CTRL.ENABLE`` is 1 as applied at the last frame boundary. The word is consumed
+when its frame's first beat starts the frame, and its step is checked then. A
+flush does not lower ``disp_ready``.
+
+2.4 Correlogram output
+----------------------
+
+Each complete position is sent as 128 words, row 0 to 31 and, within a row,
+group 0 to 3, with ``cgm_sop`` high on the first word. Positions are sent in
+increasing order, modulo 2^24. The word layout is given in the LSA correlogram
+assembler specification, section 2.4. The latency from completion to output is
+free within the throughput condition of section 5.9 of that specification.
+``cgm_valid`` is low while the core is in reset.
+
+2.5 Pass-through
+----------------
+
+``raw_out_valid`` and ``raw_out_data`` repeat ``raw_in_valid`` and
+``raw_in_data`` two ``clk_core`` edges later, with no ready and no gating.
+The stages do not depend on ``CTRL.ENABLE``, the clear or a BIST run. Both
+stages are reset with the ``clk_core`` domain, and they pass beats again once
+the synchronised core reset is released, two to three ``clk_core`` edges after
+``rst_core_n`` rises.
+
+===========
+3 Registers
+===========
+
+3.1 Access rules
+----------------
+
+The slave has zero wait states. ``ahb_hreadyout`` is always 1 and
+``ahb_hresp`` is always OKAY. Registers are 32 bits wide at word-aligned byte
+addresses on ``ahb_haddr[11:0]``. Byte and halfword writes update only their
+byte lanes, as ``ahb_hsize`` and ``ahb_haddr[1:0]`` select them, and reads
+return the whole word. Unmapped addresses read 0 and ignore writes, and writes
+to read-only registers are ignored.
+
+3.2 Register map
+----------------
+
+The registers are listed in the table below. Access W1 means that writing 1 to
+a bit issues a command and writing 0 has no effect.
+
+======  ============  ========  ===========  ======================================
+Offset  Name          Access    Reset        Content
+======  ============  ========  ===========  ======================================
+0x000   ID            RO        0x4C534101   constant
+0x004   CTRL          RW        0            [0] ENABLE
+0x008   CMD           W1, RO    0            [0] FLUSH, [1] BIST_START, [2]
+                                             CLEAR_COUNTS
+0x00C   STATUS        RO        0            [0] READY, [1] FRAME_ACTIVE, [2]
+                                             FLUSH_BUSY, [3] SATURATED, [4]
+                                             BIST_BUSY
+0x010   BIST          RO        0            [2:0] STATE
+0x014   BIST_FAIL     RO        0            [15:0] fail bit of each macro in the
+                                             last completed run, bit i for bank i
+0x018   FRAMES        RO        0            [15:0] frames accumulated, wraps
+0x01C   STEP_ERRORS   RO        0            [15:0] displacement words rejected by
+                                             the step check, saturates at 0xFFFF
+0x020   MALFORMED     RO        0            [15:0] malformed frames and runs of
+                                             stray beats, saturates at 0xFFFF
+0x024   POSITION      RO        0            [23:0] D of the last frame accepted
+                                             for accumulation
+======  ============  ========  ===========  ======================================
+
+3.3 Fields
+----------
+
+The fields of CTRL, CMD and STATUS are given in the table below.
+
+========================  ====================================================
+Field                     Meaning
+========================  ====================================================
+``CTRL.ENABLE``           1 opens the pixel and displacement ports. The core
+                          applies it at its next frame boundary after the
+                          value arrives.
+``CMD.FLUSH``             ends the scan: the frame in flight completes, every
+                          live position is drained, and the next word starts a
+                          new scan
+``CMD.BIST_START``        requests March C- on all 16 macros, run when the
+                          block is quiet
+``CMD.CLEAR_COUNTS``      clears FRAMES, STEP_ERRORS, MALFORMED and
+                          ``STATUS.SATURATED`` in the core
+CMD read                  each command bit reads 1 while it is pending, that
+                          is not yet delivered to the core
+``STATUS.READY``          core out of reset and the clear after reset finished
+``STATUS.FRAME_ACTIVE``   a frame is in progress
+``STATUS.FLUSH_BUSY``     a flush is being carried out in the core
+``STATUS.SATURATED``      sticky, set by any saturating add, cleared by
+                          CLEAR_COUNTS and by a core reset
+``STATUS.BIST_BUSY``      the core has accepted a BIST command and is waiting
+                          for quiet or running the test
+========================  ====================================================
+
+``BIST.STATE`` is kept on the ``hclk`` side and moves as the table below gives.
+A status snapshot is the word that last arrived from the core (section 3.4).
+
+======  ==========  ============================================================
+Value   State       Entered when
+======  ==========  ============================================================
+0       IDLE        reset by ``hresetn``
+1       PENDING     a write sets ``CMD.BIST_START``
+2       RUNNING     a snapshot shows that the core has accepted the command and
+                    is busy, which includes its wait for quiet
+3       PASS        a snapshot shows that the run has finished with no fail bit,
+                    and BIST_FAIL is 0
+4       FAIL        a snapshot shows that the run has finished with a fail bit,
+                    and BIST_FAIL holds the 16 bits
+5       ABORTED     a snapshot shows ``READY`` = 0 while the state is PENDING or
+                    RUNNING, which a core reset causes
+======  ==========  ============================================================
+
+The core toggles a sequence bit each time it accepts a BIST command, and the
+``hclk`` side compares it with the value it expects. A finished run is
+therefore credited only to the command that started it.
+
+3.4 Latency rules
+-----------------
+
+The rules in the table below give when a register access takes effect. Where a
+latency is given as free, a check must poll and not count cycles.
+
+==========================  ==================================================
+Access                      Rule
+==========================  ==================================================
+write to any register       takes effect at the end of its data phase
+CTRL or CMD write to the    sent across the crossing once the last snapshot
+core                        shows ``READY`` = 1 and the crossing is free. The
+                            crossing latency is free.
+``CTRL.ENABLE`` in the      applied at the first frame boundary after it
+core                        arrives, at once if no frame is in flight.
+                            ``pix_ready`` and ``disp_ready`` follow from the
+                            next cycle.
+several CTRL writes in a    only the last value is certain to reach the core,
+row                         because a value written while a send is in
+                            progress is sent afterwards with the latest
+                            contents
+CMD bit written while       merged with the pending bit into one command
+pending
+STATUS, FRAMES,             show the last snapshot. All fields of a snapshot
+STEP_ERRORS, MALFORMED,     are taken in one ``clk_core`` cycle. A change in
+POSITION                    the core is visible within about 40 ``clk_core``
+                            cycles and two ``hclk`` cycles, and the exact
+                            latency is free.
+BIST_FAIL                   loaded from the snapshot that moves ``BIST.STATE``
+                            to PASS or FAIL
+``BIST.STATE``              PENDING is seen by every read whose address phase
+                            follows the data phase of the write, and the other
+                            states follow the snapshots
+==========================  ==================================================
+
+====================
+4 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one address or resource is given
+in the table below. Where the order is free, the table says so.
+
+==========================  ==================================================
+Requests                    Outcome
+==========================  ==================================================
+both lanes on one bank      cannot happen, because of the bank map (LSA
+                            correlogram assembler specification, section 4.2).
+                            An assertion checks that no bank gets two requests
+                            in one cycle.
+a lane and the drain on     the lane wins. The drain waits for a cycle in
+one bank in one cycle       which the bank is free and keeps its word order,
+                            so the output order is unchanged.
+drain read and drain clear  never sent in one cycle. Which one waits is free,
+on one bank                 since the output does not depend on it.
+the drain and a lane on     cannot happen. The drain reads only complete
+one position                positions, which no lane writes any more, and the
+                            ring hold-off keeps the lanes off every slot that
+                            is not yet cleared.
+BIST command during         the core waits for quiet: between frames, lanes
+traffic                     retired, drain idle and FIFO empty. While the
+                            command is pending, new frames wait,
+                            ``disp_ready`` is low and a frame in flight
+                            completes. An estimator stall delays the start.
+                            During the run both input ports are closed.
+                            Afterwards the core starts a new scan, and a
+                            displacement word held before the run is kept and
+                            starts it.
+BIST command with live      positions not yet complete at the start of the run
+positions                   (``limit`` to ``D_old + 32``) are not output,
+                            because the test overwrites the ring. A flush
+                            before the command outputs them.
+AHB write against the       the value is applied at the next frame boundary
+core's sampling of          after it arrives. A frame in flight keeps the
+configuration               value it started with. CMD bits merge while
+                            pending.
+flush against a frame in    the frame completes and is accumulated, then the
+flight                      lanes retire and the flush drain runs. New frames
+                            wait until the flush drain has finished.
+FLUSH and BIST_START in     the flush is carried out first, and the BIST then
+one write, or merged while  waits for quiet
+pending
+CLEAR_COUNTS with FLUSH or  the order is free, since neither touches the
+BIST_START                  counters
+flush or BIST with a        the word is kept and becomes the first word of the
+displacement word held      new scan, with no step check
+displacement word offered   accepted if the holding register is empty, and it
+while a flush is pending    becomes the first word of the new scan
+``CTRL.ENABLE`` = 0 with a  the ports close at the next frame boundary, and
+word held                   the word stays held until frames resume
+early ``pix_sof`` against   the frame in progress is malformed. The
+the frame in progress       ``pix_sof`` beat is held and starts its own frame
+                            with its own displacement word once the lanes have
+                            retired.
+estimator stall against     the FIFO fills and the drain stops. The pixel
+the pixel input             input is held off only when the ring hold-off
+                            fails.
+reset of one domain during  section 5
+traffic
+==========================  ==================================================
+
+========
+5 Resets
+========
+
+5.1 Each reset alone and together
+---------------------------------
+
+Each reset may be asserted at any time, alone or with the other, and in any
+cycle of a crossing transfer. Its minimum length is given in the LSA
+correlogram assembler specification, section 7.5. What is seen at the ports
+and registers is given in the table below.
+
+================  ============================================================
+Reset             Outcome
+================  ============================================================
+``rst_core_n``    ``pix_ready`` and ``disp_ready`` go low and stay low until
+alone             the clear after release has finished (about 512 cycles).
+                  ``cgm_valid`` goes low and the FIFO is emptied, so a
+                  position that was partly sent is cut, and the next word sent
+                  carries ``cgm_sop``. The ring is cleared and the core starts
+                  a new scan. The pass-through restarts as in section 2.5. AHB
+                  transfers are served throughout. CTRL keeps its value and is
+                  sent again when the core reports ready. The registers that
+                  show the snapshot read 0 from the assertion until snapshots
+                  arrive again, and the counters restart from 0. A BIST in
+                  state PENDING or RUNNING reads ABORTED. Command bits still
+                  pending stay pending.
+``hresetn``       the register file is at its reset values, so ``CTRL.ENABLE``
+alone             is 0, BIST is IDLE and pending commands are lost. The
+                  registers that show the snapshot read 0 until the first
+                  snapshot arrives after release. The core keeps its frame
+                  state, its correlograms and its last applied ENABLE. It
+                  receives ENABLE = 0 once the ``hclk`` end of the crossing is
+                  released, and closes ``pix_ready`` and ``disp_ready`` at the
+                  next frame boundary. The drain and ``cgm_*`` carry on.
+both              every register is at its reset value, and the core runs the
+                  clear after release
+================  ============================================================
+
+5.2 First access after a reset
+------------------------------
+
+An access in the first cycle after each reset ends has the outcome given in the
+table below.
+
+================  ============================================================
+Reset             Access in the first cycle after release
+================  ============================================================
+``hresetn``       an AHB transfer is served, because ``hresetn`` resets the
+                  register file directly
+``rst_core_n``    an AHB transfer is served. A pixel or displacement transfer
+                  is not accepted, because ``pix_ready`` and ``disp_ready``
+                  stay low until the clear has finished.
+================  ============================================================
+
+=============================
+6 Behaviour not yet specified
+=============================
+
+The cases below are not settled by this specification or by the LSA
+correlogram assembler specification. The testbench does not check them until
+they are.
+
+* When a frame broken by a missing or extra ``pix_sol`` ends, for the purpose
+  of the frame boundary at which ENABLE, a flush or a BIST is taken. Its
+  remaining beats are dropped until the next ``pix_sof``.
+* Whether a first beat with ``pix_sof`` = 1 and ``pix_sol`` = 0 consumes the
+  held displacement word.
+* Whether a first beat accepted in the cycle in which a flush or BIST command
+  reaches the core starts its frame.
+* When FRAMES counts a frame (at its start or at its end), when CLEAR_COUNTS
+  acts relative to a frame in flight, and its outcome in the cycle in which a
+  counter changes.
+* The value read by a transfer whose address phase falls in the data phase of a
+  write to the same register.
+* The value of register bits outside the listed fields.
+* Whether BIST_FAIL keeps the result of the last completed run through a
+  ``rst_core_n`` reset.
+* The moment at which a CMD bit stops reading as pending, at the send or at the
+  acknowledge of the crossing.
+* The exact span of ``STATUS.FLUSH_BUSY`` and ``STATUS.FRAME_ACTIVE``.
+* A FLUSH that reaches the core while a flush drain runs, and a BIST_START that
+  reaches it while a BIST command is being served.
+* A BIST_START still pending in CMD when ``rst_core_n`` is asserted. BIST then
+  reads ABORTED, and whether the command is delivered and run after the reset is
+  open.
+* A command that is inside the cfg crossing when ``rst_core_n`` is asserted,
+  and whether it is sent again after the reset.
+* The budgets of ``scan_en``, ``scan_in`` and ``scan_out`` in the shift mode.

@@ -1,0 +1,913 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : specification of the lsa correlogram assembler
+.. ----------------------------------------------------------------------------
+
+#######################################
+LSA correlogram assembler specification
+#######################################
+
+========
+1 Design
+========
+
+The block ``lsa`` is one of the four lateral-scan correlogram assemblers of the
+film profiler's acquisition chip. It serves one 16-column sensor readout tap
+and is implemented flat in IHP SG13G2 at 117 MHz. Each frame brings 32 rows of
+10-bit pixels at two pixels per cycle, and one stage displacement word from the
+encoder block. Every row is shifted by the displacement, and every pixel is
+split between the two neighbouring object positions by the displacement
+fraction. The weighted pixels are accumulated into a ring of 64 object
+positions held in 16 single-port 512x64 SRAM macros. Once no later frame can
+reach a position, the position is read out, cleared and sent to the envelope
+and phase estimator as 128 words of 64 bits. Control, status and memory BIST
+are reached through a 32-bit AHB-Lite slave on its own clock. A 128-bit
+raw-frame path of the chip crosses the outline in two register stages.
+
+The top module, the sign-off level and the limits file are all named ``lsa``.
+The clocks are ``clk_core`` and ``hclk``, and the timing modes are ``func``,
+``shift`` and ``mbist``. Port names start with ``pix_``, ``disp_``, ``cgm_``,
+``raw_in_``, ``raw_out_``, ``ahb_``, ``scan_`` or ``test_``. The ports and
+registers are specified in the LSA interface specification.
+
+===========================
+2 Function and word formats
+===========================
+
+2.1 Pixel beats
+---------------
+
+A frame holds 32 rows of 16 columns. It arrives as 256 beats of two pixels,
+row by row, with eight beats to a row. The fields of beat k (0 to 7) of a row
+are given in the table below.
+
+===================  =========================================================
+Signal               Content
+===================  =========================================================
+``pix_data[9:0]``    pixel of column 2k
+``pix_data[19:10]``  pixel of column 2k+1
+``pix_sof``          1 on the first beat of a frame
+``pix_sol``          1 on the first beat of each row, the frame's first beat
+                     included
+===================  =========================================================
+
+Beats 2g and 2g+1 of a row form column group g (g = k >> 1), which holds
+columns 4g to 4g+3. The first beat of a group is the one with k even.
+
+2.2 Displacement word
+---------------------
+
+The displacement word is an unsigned Q24.8 stage position in row pitches. One
+word is used for each frame. Its fields are given below.
+
+===================  =========================================================
+Bits                 Content
+===================  =========================================================
+``disp_data[31:8]``  integer part D
+``disp_data[7:0]``   fraction f, in units of 1/256 row
+===================  =========================================================
+
+Every difference of positions is taken modulo 2^24, because the encoder count
+wraps. At one row per frame and 260 cycles per frame the count wraps after
+2^24 x 260 x 8.547 ns, which is about 37 s.
+
+2.3 Weighting and rounding
+--------------------------
+
+A pixel of value v in row r of a frame with displacement D and fraction f is
+added to two positions, one in each accumulate lane, as the table below gives.
+
+====  ================  ==================  =============================
+Lane  Position          Weight              Part added
+====  ================  ==================  =============================
+0     ``P0 = D + r``    ``w0 = 256 - f``    ``(v * w0 + 127) >> 8``
+1     ``P1 = P0 + 1``   ``w1 = f``          ``(v * w1 + 128) >> 8``
+====  ================  ==================  =============================
+
+Lane 0 rounds half down and lane 1 rounds half up, so the two parts add up to
+exactly v for every v and f. With ``v * w1 = 256 q + m`` and ``0 <= m < 256``,
+lane 1 gives q + 1 and lane 0 gives v - q - 1 when m >= 128, and otherwise q and
+v - q. Position P is held in ring slot ``P mod 64``.
+
+2.4 Correlogram word
+--------------------
+
+One 64-bit word holds the sums of one slot, one row and one column group. Its
+layout is given in the table below.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+[12:0]     sum of column 4g
+[25:13]    sum of column 4g+1
+[38:26]    sum of column 4g+2
+[51:39]    sum of column 4g+3
+[63:52]    weight sum of the group
+=========  ===================================================================
+
+The first beat of a group adds its two parts to the fields of columns 4g and
+4g+1 and adds the lane's weight (w0 or w1) to the weight sum. The second beat
+adds to the fields of columns 4g+2 and 4g+3 and leaves the weight sum alone.
+The weight is therefore counted once for each group and frame.
+
+2.5 Sum widths and saturation
+-----------------------------
+
+Every add saturates, at 8191 for a column sum and at 4095 for a weight sum. Any
+saturation sets the sticky status bit ``STATUS.SATURATED``. A mean step of at
+least 1/8 row per frame limits each word to about eight full weights, which is
+2048 in the weight sum and 8184 in a column sum at full scale. Slower motion,
+such as a stage at rest, can saturate and is flagged.
+
+====================
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+All units are on ``clk_core`` except the AHB slave, which is on ``hclk``. They
+are listed in data-flow order in the table below.
+
+================  =================  =========================================
+Unit              Module             Function
+================  =================  =========================================
+Displacement      ``lsa_disp``       holds the word, checks the step, gives
+                                     P0, P1, w0 and w1 for each row, frame
+                                     control and the look-ahead clock-gate
+                                     enables
+Pixel input       ``lsa_pixin``      input and skid registers, marker check,
+                                     row and beat counters, ``pix_ready``
+Weighting         ``lsa_weight``     four 10 x 9 multipliers, rounding, one
+                                     register stage
+Accumulate lanes  ``lsa_lane`` (2)   lane 0 for P0 and w0, lane 1 for P1 and
+                                     w1, read-modify-write with forwarding
+Bank crossbar     ``lsa_xbar``,      request buses, bank slices at the macros,
+                  ``lsa_bank`` (16)  read return buses
+Drain             ``lsa_drain``,     complete-position walk, read-and-clear
+                  ``lsa_fifo``       sequencer, output FIFO of FIFO_DEPTH
+                                     words
+Registers         ``lsa_ahb``,       AHB-Lite slave and register file,
+                  ``lsa_cdc``        crossings to ``clk_core``
+Memory BIST       ``lsa_mbist``      March C- on all 16 macros through their
+                                     BIST ports, and the clear after reset
+Pass-through      ``lsa_raw``        two register stages, never gated
+Wrappers          ``lsa_sram``,      macro, clock gate, synchroniser, reset
+                  ``lsa_clkgate``,   synchroniser, test clock mux
+                  ``lsa_sync``,
+                  ``lsa_rstsync``,
+                  ``lsa_clkmux``
+================  =================  =========================================
+
+3.2 Lane pipeline
+-----------------
+
+A lane takes seven cycles from the accepted beat to its write. Cycles are
+counted from the beat's input register, as the table below shows.
+
+=====  =======================================================================
+Cycle  Lane step
+=====  =======================================================================
+c0     beat in the input register
+c1     positions, bank and address, weights, multiplier partial products
+c2     request register drives the bank, and the macro reads at the end of c2
+c3     macro output captured in the bank slice's read register
+c4     read word in the lane's return register
+c5     accumulate loop: the return register or the forwarded sum is selected,
+       the weighted pixels are added and the sum register is loaded
+c6     sum register drives the bank, and the macro writes at the end of c6
+=====  =======================================================================
+
+The two beats of a group land on the same word in consecutive beats. The lanes
+accept only whole groups in order, first beat then second. Only the first beat
+reads, and only the second beat writes. The second beat takes the first beat's
+sum from the sum register, which loads only on a valid beat, so a gap in
+``pix_valid`` between the two beats does no harm. The accumulate loop is the
+sum register, a 2:1 select and a saturating add (four 13-bit fields and the
+12-bit weight sum), and it closes in one cycle by construction.
+
+=======================
+4 Bank map and schedule
+=======================
+
+4.1 Bank map
+------------
+
+Each bank holds one group for half of the slots and half of the rows, which is
+32 x 16 = 512 words. A word of slot s, row r and group g is placed by the rule
+below.
+
+==========  ===================================================================
+Item        Rule
+==========  ===================================================================
+bank        ``8 * s[0] + 4 * r[0] + g`` (0 to 15)
+address     ``{s[5:1], r[4:1]}`` (9 bits)
+==========  ===================================================================
+
+4.2 Lane accesses never collide
+-------------------------------
+
+A lane reads at c2 of a first beat and writes at c6 of a second beat, so up to
+four lane accesses can fall in one cycle. The bank index encodes s[0], r[0] and
+g exactly once, and two accesses meet on a bank only if they agree in all
+three.
+
+* Two reads, or two writes, in one cycle come from the same beat in lane 0 and
+  lane 1. Their positions are P and P + 1, so they differ in s[0].
+* A read and a write in cycle T, in one lane or in both, come from a first beat
+  that was in c0 in cycle T - 2 and a second beat that was in c0 in cycle
+  T - 6. At most four beats pass c0 in cycles T - 5 to T - 2, so the read's
+  beat comes one or three beats after the write's beat. Its group is one or two
+  groups later, counted modulo 4 across a row boundary, and the two accesses
+  differ in g.
+
+Gaps in ``pix_valid`` only shorten the distance between the two beats, and a
+whole frame is 256 beats, so the argument also holds across a frame boundary.
+A frame cut before its end breaks the beat order, which is why the lanes
+retire before the next frame starts after a malformed frame (section 5.8). The
+lanes therefore have no arbiter. An assertion checks that no bank receives two
+requests in one cycle.
+
+4.3 Crossbar and bank slices
+----------------------------
+
+The crossbar broadcasts the lane, drain and BIST requests on buses that run
+through the three spines. Each bank slice is placed along its macro's pin edge.
+It selects its request from the buses, drives the macro, captures the read word
+in its read register, and gates the word onto one return bus for each
+destination (lane 0, lane 1 and the drain). The return buses are combined
+inside each spine, so only three 64-bit buses from each outer spine reach the
+centre. The BIST compare is also made in the bank slice, and only one fail bit
+for each macro goes back.
+
+4.4 Drain accesses
+------------------
+
+The drain has a read request and a clear request, each a separate request into
+the crossbar. It looks at the lanes' requests for the next cycle and never
+sends a request to a bank that a lane uses in that cycle. It never sends a read
+and a clear to one bank in one cycle. Each drained word is cleared in a later
+cycle than its read. The drain keeps its own word order when it waits.
+
+========================
+5 Frames, ring and drain
+========================
+
+5.1 Frame state
+---------------
+
+The core keeps the state given in the table below.
+
+==============  ==============================================================
+State           Meaning
+==============  ==============================================================
+``D_old``       D of the last frame accepted for accumulation
+``limit``       D of the last frame started for accumulation, or the flush
+                limit (section 5.7)
+``dp``          position the drain works on
+new scan        entered after reset, after a flush and after a BIST run
+==============  ==============================================================
+
+The displacement unit has one holding register. A word is taken into it when it
+is empty, and it is consumed when the first beat of its frame starts the frame.
+In the new scan state no step is checked, and ``D_old``, ``limit`` and ``dp``
+are all set to D of the frame that starts. The core applies ``CTRL.ENABLE``
+only between frames, that is after the last beat of one frame and before the
+first beat of the next. A flush or a BIST waits for the end of a frame in
+flight.
+
+5.2 Frame start
+---------------
+
+A beat with ``pix_sof`` = 1 starts a frame only when all of the following hold:
+
+* a displacement word is held,
+* ``CTRL.ENABLE`` is 1, as applied at the last frame boundary,
+* the core is out of reset and the clear after reset has finished,
+* no flush and no BIST is pending or running,
+* both lanes have retired, if the previous frame ended early (section 5.8),
+* the ring hold-off is met (section 5.6), unless the word is rejected by the
+  step check.
+
+``pix_ready`` is registered. Between frames it is high only when these
+conditions hold for the next cycle. Within a frame it stays high, because the
+lanes never stall.
+
+5.3 Step check
+--------------
+
+The step ``(D_new - D_old) mod 2^24`` is checked when the frame starts, not
+when the word arrives. A step of 0 to 31 rows is accepted. A word with any
+other step is rejected. ``STEP_ERRORS`` counts it, and its frame's 256 beats
+are accepted and dropped. A rejected word changes neither ``D_old``, nor
+``limit``, nor the hold-off, so only its own frame is lost. A lasting jump of
+the stage therefore needs a flush, after which the next word starts a new scan.
+
+5.4 Completion
+--------------
+
+The drain walks upward from ``dp``, and every position it reaches that is not
+equal to ``limit`` is complete. The hold-off keeps ``(limit - dp) mod 2^24`` at
+most 64, even after a flush, so the walk stops at ``limit`` and works across the
+wrap of the count. ``dp`` starts at D of the first frame of a scan. The
+first 32 positions after a start are partial, because rows above row 0 never
+reached them, and they are output like the others.
+
+No lane writes a position below ``limit`` once the frame at ``limit`` has
+started. The frame before it wrote positions below the new D only from rows
+below the step, which is at most 31, so the last of those rows ended at least
+eight beats before that frame ended. Those writes have retired before the new
+frame's first beat, since a write follows its beat by six cycles.
+
+5.5 Drain order and output FIFO
+-------------------------------
+
+Each position is sent as 128 words. Word j holds row j >> 2 and group j & 3,
+so the order is row 0 to 31 and, within a row, group 0 to 3. Each word is
+read, pushed into the output FIFO with ``sop`` = 1 for j = 0, and written to
+zero in a later cycle. ``dp`` advances to the next position when the last clear
+of the position has been written. Positions are sent in increasing order,
+modulo 2^24.
+
+The FIFO holds FIFO_DEPTH entries of 65 bits (``sop`` and the word). The drain
+issues a read only while the FIFO entries plus its reads in flight are fewer
+than FIFO_DEPTH, so the FIFO cannot overflow. ``cgm_valid``, ``cgm_data`` and
+``cgm_sop`` come straight from the FIFO's head register.
+
+5.6 Ring hold-off and throttling
+--------------------------------
+
+Lane 1 writes up to position D + 32, which uses the slot of position D - 32. A
+frame therefore starts only when ``(D_new - dp) mod 2^24 <= 31``. The ring then
+holds the positions ``dp`` to ``D_new + 32``, at most 64 of them, in distinct
+slots, and no lane writes a slot that the drain has not cleared.
+
+When the drain keeps pace at step s, ``dp`` reaches ``limit`` during each frame,
+and ``D_new - dp`` is s at the next frame start. An estimator stall first fills
+the FIFO and then stops the drain. The pixel input is held off only when the
+backlog of complete positions that are not drained has grown by 31 - s, so that
+the hold-off fails.
+
+5.7 Flush and restart
+---------------------
+
+A scan ends with the flush command (``CMD.FLUSH``), which is taken between
+frames. A frame in flight is completed and accumulated first. The core then
+waits for the lanes to retire, sets ``limit`` to ``D_old + 33``, drains every
+position up to ``D_old + 32``, and enters the new scan state. New frames wait
+until the flush drain has finished. A flush with no frame since the last new
+scan changes nothing, and the core stays in the new scan state. A displacement
+word that is held at the flush is kept and becomes the first word of the new
+scan.
+
+5.8 Malformed frames
+--------------------
+
+Beat k of row r must carry ``pix_sol`` = 1 when k = 0 and ``pix_sol`` = 0
+otherwise, and ``pix_sof`` = 1 only at r = 0 and k = 0. The handling of a
+break is given in the table below. Each case adds one to ``MALFORMED``.
+
+=============================  ================================================
+Break                          Handling
+=============================  ================================================
+``pix_sof`` inside a frame     The frame in progress is malformed. The
+                               ``pix_sof`` beat is accepted and held in the
+                               pixel input's skid register, and ``pix_ready``
+                               goes low. When both lanes have retired and the
+                               other start conditions of section 5.2 hold, the
+                               held beat starts a new frame with its own
+                               displacement word.
+missing or extra ``pix_sol``,  The rest of the frame is accepted and dropped
+or ``pix_sof`` with            until the next ``pix_sof``, which starts a frame
+``pix_sol`` = 0                normally once the lanes have retired.
+beats between frames without   Accepted and dropped. One count for each run of
+``pix_sof``                    such beats.
+=============================  ================================================
+
+Groups already written by a cut frame stay in the correlograms. A group whose
+first beat was taken but whose second beat never came is not written, so that
+group of that row is unchanged by the cut frame. Between frames ``pix_ready`` is
+high only when a frame could start, so stray beats are accepted only then.
+
+5.9 Throughput condition
+------------------------
+
+A frame of 256 beats takes at most 260 cycles when the estimator accepts a word
+at least every other cycle. Each frame at step s completes s positions, which
+is 128 s words, while an estimator that takes a word every other cycle accepts
+130 words in 260 cycles. The drain therefore keeps pace with a mean step of up
+to 130/128 rows per frame. A larger mean step uses up the ring slack, and a
+frame then takes about 256 s cycles. The sustained run uses a step of one row
+per frame.
+
+5.10 Output FIFO depth and stall length
+---------------------------------------
+
+The drain can read a word in most cycles, while the estimator is required to
+take only one every other cycle. In steady state the FIFO is therefore close to
+full. A stall longer than the FIFO can cover stops the drain, and the pixel
+input is throttled only when the backlog reaches the ring hold-off of section
+5.6. The depth must cover the drain's read loop from the issue of a read to the
+FIFO write, about four cycles (the plan's estimate, set by the RTL), and the
+rest of it keeps the output at its rate while the drain waits for the lanes.
+
+A longer stall is absorbed by the ring. At a word every other cycle, each two
+cycles of stall leave one word of backlog. At step 1 the backlog may grow by
+30 positions, which is 3840 words plus the FIFO contents, before a frame waits
+at the hold-off. A single stall of about 7700 cycles, about 30 frames, is
+therefore absorbed without throttling the pixel input. The backlog then shrinks
+by 130 - 128 s words per frame while the estimator takes a word every other
+cycle, and faster when it takes more.
+
+==========
+6 Memories
+==========
+
+6.1 Macros and enables
+----------------------
+
+The 16 macros are RM_IHPSG13_1P_512x64_c2_bm_bist, each behind ``lsa_sram``.
+A macro is enabled only in a cycle in which it is read or written, with the
+pins tied as the table below gives.
+
+=========================  ===================================================
+Pin                        Connection
+=========================  ===================================================
+``A_MEN``                  ``A_REN | A_WEN``
+``A_BIST_MEN``             ``A_BIST_REN | A_BIST_WEN``
+``A_BM``, ``A_BIST_BM``    all ones
+``A_DLY``                  1
+``A_CLK``, ``A_BIST_CLK``  one gated clock from the macro's own
+                           ``lsa_clkgate``
+=========================  ===================================================
+
+The gate of each macro is fed from ``clk_core`` directly, on the early branch
+of section 6.2. Its enable is ``A_MEN | A_BIST_MEN`` of the cycle before the
+edge at which the macro is accessed, driven by the bank slice's request
+register.
+
+6.2 Early macro clock
+---------------------
+
+The macro's read access is long, and its data inputs need up to 1.06 ns of hold
+at the slow corner (Liberty of the kit, ``A_DIN`` and ``A_BM``). The macros'
+clock pins are therefore on a branch of the tree that arrives about 1.0 ns
+ahead of the registers. The read register of each bank slice is placed at the
+macro's pins. About 0.8 ns is the least offset at which hold at the macro
+inputs closes at the slow corner without hold buffers. There the offset, the
+launching register's clock-to-output delay of about 0.24 ns and the bank
+select together just cover the worst hold and the 50 ps uncertainty. The offset
+is made of buffer delay and shrinks at the fast corner. It is therefore set from
+the routed reports at both corners, and never below 0.8 ns.
+
+6.3 Read and request path budgets
+---------------------------------
+
+The read path runs from the macro's clock edge to the bank slice's read
+register one clock period later. Its budget at the slow corner is derived in
+the table below, with the access time read from the kit's Liberty at a light
+load (6.42 ns to 6.73 ns over the table).
+
+==========================================  ========
+Item                                        ns
+==========================================  ========
+clock period                                8.547
+early macro clock                           +1.000
+setup uncertainty, 3% of the period         -0.256
+read register setup                         -0.20
+time available at the read register         9.091
+macro access, ``A_CLK`` to ``A_DOUT``       6.45
+5% OCV on the access                        0.32
+margin for the wire and clock skew          2.32
+==========================================  ========
+
+Without the early clock the margin would be 1.32 ns. The early clock costs the
+same 1.0 ns on the request side. The request register launches at the register
+clock, and the macro samples its inputs one period later on the early clock,
+with a setup of up to 0.85 ns on ``A_MEN``. The request path (register clock to
+output, request bus, bank select) therefore has 8.547 - 1.0 - 0.256 - 0.85 =
+6.44 ns. The gate enable of section 6.1 has the same budget less the gate's
+setup.
+
+6.4 Clear after reset
+---------------------
+
+After the synchronised ``rst_core_n`` is released, ``lsa_mbist`` writes zero
+through the BIST ports to all 512 addresses of all 16 macros at once, which
+takes 512 cycles and a few cycles of overhead. ``STATUS.READY`` is 0, and
+``pix_ready`` and ``disp_ready`` stay low, until the clear has finished.
+
+6.5 Memory BIST
+---------------
+
+A BIST command (``CMD.BIST_START``) is accepted only while the block is quiet,
+that is between frames, with both lanes retired, the drain idle (``dp`` equal
+to ``limit`` and nothing in flight) and the FIFO empty. While the command is
+pending, new frames wait and a frame in flight completes. The March C- test runs
+on all 16 macros in parallel through their BIST ports, with the elements given
+below.
+
+=======  ==============  =====================================================
+Element  Address order   Operations
+=======  ==============  =====================================================
+1        up              write 0
+2        up              read 0, write 1
+3        up              read 1, write 0
+4        down            read 0, write 1
+5        down            read 1, write 0
+6        up              read 0
+=======  ==============  =====================================================
+
+This is ten operations on each of 512 addresses, 5120 cycles, with data words
+of all zeros or all ones. Each bank slice compares its read word and sets its
+own fail bit. No macro is enabled in the cycle before or after ``A_BIST_EN``
+changes. ``pix_ready`` and ``disp_ready`` are low for the whole run. The test
+ends with a read of zeros, so the ring is clear afterwards. The core then enters
+the new scan state, and a displacement word held before the run is kept.
+
+==============================
+7 Clocks, crossings and resets
+==============================
+
+7.1 Clocks
+----------
+
+``clk_core`` runs at 117 MHz (8.547 ns). ``hclk`` runs at 50 MHz (20 ns) and is
+asynchronous to ``clk_core``. The ``hclk`` domain is clocked through
+``u_hclk_mux`` (``lsa_clkmux``), which selects ``clk_core`` when ``test_mode``
+is 1. The ``clk_core`` tree has the root-level unit gates of section 9 and the
+early macro branch of section 6.2.
+
+7.2 Crossings
+-------------
+
+Words cross between the clocks in ``lsa_cdc``, a held word with a toggle
+handshake. The source loads the held word and toggles its request. The
+destination synchronises the request in two stages (``lsa_sync``), loads the
+word on a change, pulses its valid and returns the toggle as acknowledge. The
+source synchronises the acknowledge and is then free to send again. The held
+word does not change while a transfer is in progress, so the destination loads
+a stable word. The two crossings are given in the table below.
+
+=======  ===============  =====  ================================================
+Name     Direction        Bits   Content and sending rule
+=======  ===============  =====  ================================================
+cfg      ``hclk`` to      4      ``enable``, ``flush``, ``bist_start``,
+         ``clk_core``            ``clear_counts``. Sent when the last status
+                                 showed the core ready and a CTRL or CMD write
+                                 has happened since the last send, and sent
+                                 again when the core has just become ready. The
+                                 core acts on each command bit that is set in a
+                                 received word, once.
+sts      ``clk_core`` to  96     ``ready``, ``frame_active``, ``flush_busy``,
+         ``hclk``                ``saturated``, ``bist_busy``, ``bist_seq``,
+                                 ``bist_done``, ``bist_pass``,
+                                 ``bist_fail[15:0]``, ``frames[15:0]``,
+                                 ``step_errors[15:0]``, ``malformed[15:0]``,
+                                 ``position[23:0]``. Sent whenever the source
+                                 is free.
+=======  ===============  =====  ================================================
+
+The core toggles ``bist_seq`` each time it accepts a BIST command. The ``hclk``
+side keeps the value it expects and aligns it to the core's value whenever no
+command is pending, and it derives the BIST state of the LSA interface
+specification, section 3.3, from it.
+
+7.3 Reset structure
+-------------------
+
+Each domain has its own active-low reset, asserted asynchronously. The reset
+nets are given in the table below.
+
+===================  ============  ======================  =====================
+Net                  Clock         Source                  Resets
+===================  ============  ======================  =====================
+``rst_core_sync_n``  ``clk_core``  ``u_rst_core`` from     the ``clk_core``
+                                   ``rst_core_n``          domain
+``hresetn``          ``hclk``      port, no synchroniser   the register file
+``rst_xcore_n``      ``clk_core``  ``u_rst_xcore`` from    core ends of both
+                                   ``rst_core_n &          crossings
+                                   hresetn``
+``rst_xhclk_n``      ``hclk``      ``u_rst_xhclk`` from    ``hclk`` ends of both
+                                   ``hresetn &             crossings, the core
+                                   rst_core_n``            ready flag, the
+                                                           status shadow
+===================  ============  ======================  =====================
+
+``u_rst_core``, ``u_rst_xcore`` and ``u_rst_xhclk`` are two-stage reset
+synchronisers (``lsa_rstsync``), each on the clock of the flops it releases,
+and bypassed when ``test_mode`` is 1. ``hresetn`` is released synchronously to
+``hclk`` by the chip, as AHB requires, and its release is timed as recovery and
+removal against ``hclk``. An AHB transfer in the first ``hclk`` cycle after
+``hresetn`` rises is therefore served.
+
+Every crossing end is reset by both resets and released on its own clock, so
+a reset of either domain restarts both ends of every handshake together, and
+no end leaves reset on a different edge from the flops it works with. Requests
+on the ``hclk`` side stay pending until ``rst_xhclk_n`` is released and the
+core reports ready.
+
+7.4 Reset of one domain alone
+-----------------------------
+
+No port accepts a transfer while the logic behind it is in reset, in the clear
+or in a BIST run. The effect of each reset is given in the table below.
+
+=====================  ========================================================
+Reset                  Effect
+=====================  ========================================================
+``rst_core_n`` alone   Every ``clk_core`` register and both crossing ends are
+                       reset. The clear runs again, and the ring, the FIFO and
+                       the status counters restart from zero. CTRL keeps its
+                       value on the ``hclk`` side and is sent again when the
+                       core reports ready. A BIST that was pending or running
+                       reads as aborted.
+``hresetn`` alone      The register file (``CTRL.ENABLE`` = 0) and both
+                       crossing ends are reset. The core keeps its frame state
+                       and its correlograms. It receives CTRL again, with
+                       ENABLE = 0, once the ``hclk`` end is released, and
+                       closes its input ports at the next frame boundary.
+                       Commands pending before the reset are lost.
+both                   Everything is reset, and the core runs the clear.
+=====================  ========================================================
+
+7.5 Minimum reset length
+------------------------
+
+Each reset, alone or together with the other, must stay low for at least two
+``hclk`` cycles and four ``clk_core`` cycles, which is 40 ns at the nominal
+clocks, with both clocks running. This lets every two-stage reset synchroniser
+on either clock load the asserted level before release, and it is the length at
+which the testbench applies each reset.
+
+=======
+8 Modes
+=======
+
+Every mode is timed for setup and hold at the slow corner (1.08 V, 125 C) and
+at the fast corner (1.32 V), with 5% OCV. Setup uncertainty is 3% of the period
+and hold uncertainty is 50 ps. The three modes are given in the table below.
+
+=======  ==========  =====================  =============  ======================
+Mode     clk_core    hclk domain            ``test_mode``  Other case analysis
+=======  ==========  =====================  =============  ======================
+func     8.547 ns    ``hclk``, 20 ns        0              ``scan_en`` = 0
+shift    40 ns       ``clk_core`` through   1              ``scan_en`` left free
+                     ``u_hclk_mux``
+mbist    8.547 ns    ``hclk``, 20 ns        0              ``scan_en`` = 0,
+                                                           ``A_BIST_EN`` of every
+                                                           macro held at 1
+=======  ==========  =====================  =============  ======================
+
+In the shift mode ``scan_en`` is left free, so the 40 ns clock times the
+capture paths as well as the shift paths. In test mode both domains run on
+``clk_core``, and the paths between them, the crossings included, are then
+timed for setup and hold at both corners.
+
+==============
+9 Clock gating
+==============
+
+At least 90% of the flops outside ``lsa_raw`` are behind clock gates, with gates
+at unit level and at stage level. Every gate is an ``sg13g2_slgcp_1`` behind
+``lsa_clkgate``, with its test enable on ``scan_en``. The levels are given in
+the table below.
+
+===========  ==================================================================
+Level        Gates
+===========  ==================================================================
+unit         near the root of ``clk_core``: lanes with weighting and the pixel
+             pipeline, drain with FIFO, bank slices, BIST, displacement unit
+stage        below the unit gates: each pipeline register by its valid, each
+             FIFO entry by its write, each bank read register by its capture
+``hclk``     the register file, by its write strobes
+ungated      frame control, synchronisers, the enable registers of the root
+             gates, ``lsa_raw``
+===========  ==================================================================
+
+The unit-level enables are registered one cycle ahead in frame control,
+because the root gates see the clock early. The ungated flops outside
+``lsa_raw`` are about 100 of the about 3,400 flops (the plan's estimate), so
+about 97% of the roughly 3,140 flops outside the pass-through are gated.
+
+=======
+10 Scan
+=======
+
+The flow replaces the flops by scan flops and stitches eight chains by
+location, with lengths that differ by at most one flop. No chain ends on the
+first stage of a synchroniser. The chains shift at 25 MHz from ``scan_in[7:0]``
+to ``scan_out[7:0]`` on the south edge. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied low. When ``test_mode`` is 1 the ``hclk`` domain runs on
+``clk_core`` and the reset synchronisers are bypassed, so every flop shifts on
+one clock. At about 3,400 flops (the plan's estimate) a chain holds about 425
+flops, and one load takes about 17 us.
+
+============
+11 Registers
+============
+
+The register file is on ``hclk`` and holds control, status, error and frame
+counters, the BIST command and the 16 BIST fail bits. Its map, fields, reset
+values and latency rules are given in the LSA interface specification,
+section 3.
+
+=================
+12 Size parameter
+=================
+
+The output FIFO depth, FIFO_DEPTH, is the size parameter. It is planned at 16
+entries. After the first synthesis it is set within 8 to 24, to the value that
+comes nearest the planned 30,000 cells, and the chosen value is recorded with
+that synthesis run. Every value in the range covers the drain's read loop of
+section 5.10.
+
+============
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+Utilisation is the area of the standard cells and macros over the core area,
+measured on the synthesised netlist at the floorplan. The outline is a
+rectangle with an east-west side 1.2 times its north-south side, sized for 50%
+utilisation, and it is fixed at RTL freeze. The derivation in the table below
+uses the plan's estimate of the cell area, which the measured figure from the
+first synthesis replaces.
+
+===============================  =============================================
+Item                             Value
+===============================  =============================================
+standard cells                   0.45 mm2 (the plan's estimate)
+macros, 16 x 784.48 x 191.34 um  2.40 mm2
+core area at 50%                 5.70 mm2
+north-south, sqrt(5.70 / 1.2)    about 2180 um
+east-west, 1.2 x 2180 um         about 2616 um
+===============================  =============================================
+
+13.2 Macro rows and spines
+--------------------------
+
+The macros lie in six rows, and each row's pin edge faces one of three
+horizontal logic spines that run the full width. The stack from north to south
+is given in the table below, with the y coordinates of the plan's outline.
+
+=======  ===========  =============  =================  ======================
+Item     Orientation  Macros         y (um)             Faces
+=======  ===========  =============  =================  ======================
+R1       R0           2              1988.66 - 2180.00  spine N
+spine N                              1651.34 - 1988.66
+R2       MX           3              1460.00 - 1651.34  spine N
+R3       R0           3              1258.66 - 1450.00  spine C
+spine C                              921.34 - 1258.66
+R4       MX           3              730.00 - 921.34    spine C
+R5       R0           3              528.66 - 720.00    spine S
+spine S                              191.34 - 528.66
+R6       MX           2              0.00 - 191.34      spine S
+=======  ===========  =============  =================  ======================
+
+In R0 the pins are on the lower edge and in MX on the upper edge. R2 and R3,
+and R4 and R5, stand back to back 10 um apart. Spine N serves five macros,
+spine C six and spine S five. The spine height follows from the outline:
+(2180 - 6 x 191.34 - 2 x 10) / 3 = 337.3 um.
+
+13.3 Corridors
+--------------
+
+Rows R2 to R5 hold three macros each, flush with the west and east core edges
+and one in the middle. This leaves two vertical corridors of
+(2616 - 3 x 784.48) / 2 = 131.3 um, at x = 784.5 um to 915.8 um and x = 1700.2
+um to 1831.5 um. Rows R1 and R6 hold a macro at each end, and the gap of
+2616 - 2 x 784.48 = 1047 um between them is the north corridor and the south
+corridor.
+
+Every signal between an outer spine and spine C passes through the two
+vertical corridors of the rows between them. Metal2 and Metal4 run vertically
+at 0.42 um pitch, which gives about 312 tracks each in a 131 um corridor. After
+derating for the grid, vias and local wiring, about 330 tracks of a corridor are
+usable for through signals (LSA architecture: design review, round 1, finding
+R10). The demand between one outer spine and spine C is estimated in the table
+below from the bus widths (the plan's estimate, replaced by the global route of
+the first full pass).
+
+=====================================================  =======
+Bus                                                    Signals
+=====================================================  =======
+lane read requests, 2 x (bank, address, valid)         28
+lane write requests, 2 x (bank, address, valid, word)  156
+drain read and clear requests                          28
+BIST bus                                               about 15
+return buses, 3 x 64                                   192
+total for one outer spine                              about 420
+=====================================================  =======
+
+This is about 210 signals in each corridor. The corridors towards spine N also
+carry the status and configuration crossings and the displacement outputs,
+about 160 signals more, which gives about 290 of the 330 tracks. The corridors
+between spine N and spine C are therefore the tighter pair, and the corridor
+congestion map of the first full pass decides them.
+
+13.4 Unit placement and pins
+----------------------------
+
+The data flows from west to east through spine C. The placement of each unit
+and the edge of each interface are given in the table below.
+
+=====================================  =========================================
+Item                                   Place
+=====================================  =========================================
+pixel input, weighting                 west end of spine C
+lanes, crossbar control, BIST          centre of spine C
+drain, FIFO                            east end of spine C
+bank slices                            along their macros' pin edges
+AHB slave, displacement unit           north corridor, under their pins
+pass-through                           spine S, first stage at the west edge,
+                                       second stage at the east edge
+pins: clocks, resets, AHB,             north edge
+displacement
+pins: pixels, pass-through in          west edge
+pins: correlograms, pass-through out   east edge
+pins: test                             south edge, in the south corridor
+=====================================  =========================================
+
+13.5 Layers and power grid
+--------------------------
+
+Metal1 to Metal4 are blocked over the macros. Signals may use Metal1 to
+TopMetal1, and TopMetal2 is never drawn because it belongs to the chip. Each
+rail has five TopMetal1 block pins, three on the north edge and two on the
+south edge, at the positions given below for the plan's outline.
+
+=====  ===============  ===============
+Edge   Fraction         x (um)
+=====  ===============  ===============
+north  1/6, 1/2, 5/6    436, 1308, 2180
+south  1/4, 3/4         654, 1962
+=====  ===============  ===============
+
+The grid has Metal1 rails, Metal5 horizontal straps that also cross the
+macros' Metal4 supply pins, and TopMetal1 vertical straps from the north pins
+to the south pins. The static drop stays within 2% per rail at 1.25 times the
+full-load power. The drop is linear in the current, so the bar is 2 / 1.25 =
+1.6% at the power of the sustained run, which is the run that is analysed.
+
+=========================
+14 Verification and power
+=========================
+
+14.1 Reference model and testbench
+----------------------------------
+
+A Python reference model takes the testbench's stimulus and gives the output
+words. The self-checking testbench compares the correlogram words with the
+model and has a watchdog. Its runs are given in the table below, at most 12 and
+under 40 s together.
+
+============  ================================================================
+Run           Content
+============  ================================================================
+workload      sustained run: step of one row per frame, estimator taking a word
+              every other cycle, a pass-through beat with every pixel beat.
+              Prints ``FIGURE frame_cycles N`` with the longest frame, counted
+              in ``clk_core`` cycles between the accepted first beats of
+              consecutive frames, which must be at most 260.
+idle          clocks running, no frames, pass-through quiet
+partial       the sustained run's frames with their pass-through beats in every
+              other 260-cycle slot, the slots between them empty
+stalls        estimator stalls of several lengths, with no word lost and the
+              output order kept
+step2         a step of two rows per frame, which reaches the ring throttle
+resets        each reset alone in mid-traffic and both together, at the minimum
+              length, from a random start state, in each cycle of a crossing
+              transfer, with an access in the first cycle after each reset
+registers     AHB access to every register, byte lanes, unmapped addresses,
+              merged commands
+bist          BIST requested in mid-frame, waiting for quiet, a held word kept
+flush         flush and restart, flush against a frame in flight, a held word
+              kept, FLUSH and BIST_START in one write
+wrap          a scan that starts near D = 0xFFFFE0 and crosses the wrap
+malformed     cut rows, early ``pix_sof``, stray beats and step errors
+============  ================================================================
+
+Two small Murphi models are planned ahead of the lane and drain RTL, one of the
+crossbar messages and one of the lane and drain pipeline cycle by cycle. They
+check that no update is lost, that each position is drained once, that no
+undrained slot is written, and order and deadlock.
+
+14.2 Power runs
+---------------
+
+Full load is the sustained run. Standard-cell power at idle must be at most 15%
+of full load and at partial load at most 60%, measured on the routed netlist
+with extracted parasitics and the activity of the idle and partial runs. The
+enable check reads every macro's enables in all three runs and fails on any
+cycle in which a macro is enabled but neither read nor written, on either port.
+
+14.3 Project checks
+-------------------
+
+Besides the sign-off command, the project's own scripts check the following on
+the final layout: a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the clock-gating
+share, the utilisation as defined in section 13.1, the macro clock offset and
+skew, and the absence of any TopMetal2 shape.
