@@ -1,0 +1,632 @@
+// ----------------------------------------------------------------------------
+// lsa.sv : lateral-scan correlogram assembler top level
+// ----------------------------------------------------------------------------
+
+module lsa #(
+  parameter int FIFO_DEPTH = 16
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         hclk,
+  input  logic         hresetn,
+
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+
+  input  logic         disp_valid,
+  input  logic [31:0]  disp_data,
+  output logic         disp_ready,
+
+  input  logic         pix_valid,
+  input  logic [19:0]  pix_data,
+  input  logic         pix_sof,
+  input  logic         pix_sol,
+  output logic         pix_ready,
+
+  output logic         cgm_valid,
+  output logic [63:0]  cgm_data,
+  output logic         cgm_sop,
+  input  logic         cgm_ready,
+
+  input  logic         raw_in_valid,
+  input  logic [127:0] raw_in_data,
+  output logic         raw_out_valid,
+  output logic [127:0] raw_out_data,
+
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic hclk_muxed;
+  logic rst_core_sync_n;
+  logic rst_xcore_n;
+  logic rst_xhclk_n;
+
+  // In test mode the hclk domain shifts on clk_core.
+  lsa_clkmux u_hclk_mux (
+    .clk_func    (hclk),
+    .clk_test    (clk_core),
+    .select_test (test_mode),
+    .clk_out     (hclk_muxed)
+  );
+
+  lsa_rstsync u_rst_core (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_sync_n)
+  );
+
+  // Both ends of every crossing are reset by either reset, and released on their own clock.
+  lsa_rstsync u_rst_xcore (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n & hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (rst_xcore_n)
+  );
+
+  lsa_rstsync u_rst_xhclk (
+    .clk       (hclk_muxed),
+    .rst_in_n  (hresetn & rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_xhclk_n)
+  );
+
+  // Chains are stitched by the flow.
+  assign scan_out = 8'd0;
+
+  // ==========================================================================
+  // Unit clock gates
+  // ==========================================================================
+
+  logic pipe_enable;
+  logic drain_enable;
+  logic bank_enable;
+  logic bist_enable;
+  logic disp_enable;
+  logic clk_pipe;
+  logic clk_drain;
+  logic clk_bank;
+  logic clk_disp;
+
+  lsa_clkgate u_pipe_gate (
+    .clk         (clk_core),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pipe)
+  );
+
+  lsa_clkgate u_drain_gate (
+    .clk         (clk_core),
+    .enable      (drain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_drain)
+  );
+
+  lsa_clkgate u_bank_gate (
+    .clk         (clk_core),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bank)
+  );
+
+  lsa_clkgate u_disp_gate (
+    .clk         (clk_core),
+    .enable      (disp_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_disp)
+  );
+
+  // ==========================================================================
+  // Pixel input and weighting
+  // ==========================================================================
+
+  logic        start_commit;
+  logic        port_open;
+  logic        accept;
+  logic        frame_start;
+  logic        malformed;
+  logic        frame_active;
+  logic        head_valid;
+  logic        pix_ready_next;
+  logic        lanes_busy;
+  logic        beat_valid;
+  logic        beat_first;
+  logic [4:0]  beat_row;
+  logic [1:0]  beat_group;
+  logic [19:0] beat_data;
+  logic [5:0]  frame_slot;
+  logic [7:0]  fraction;
+
+  lsa_pixin u_pixin (
+    .clk          (clk_pipe),
+    .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
+    .pix_valid    (pix_valid),
+    .pix_data     (pix_data),
+    .pix_sof      (pix_sof),
+    .pix_sol      (pix_sol),
+    .pix_ready    (pix_ready),
+    .start_commit (start_commit),
+    .port_open    (port_open),
+    .accept       (accept),
+    .lanes_busy   (lanes_busy),
+    .frame_start  (frame_start),
+    .malformed    (malformed),
+    .frame_active (frame_active),
+    .head_valid   (head_valid),
+    .ready_next   (pix_ready_next),
+    .beat_valid   (beat_valid),
+    .beat_first   (beat_first),
+    .beat_row     (beat_row),
+    .beat_group   (beat_group),
+    .beat_data    (beat_data)
+  );
+
+  logic [9:0] lane0_even;
+  logic [9:0] lane0_odd;
+  logic [8:0] lane0_weight;
+  logic [9:0] lane1_even;
+  logic [9:0] lane1_odd;
+  logic [8:0] lane1_weight;
+
+  lsa_weight u_weight (
+    .clk          (clk_pipe),
+    .scan_en      (scan_en),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .fraction     (fraction),
+    .lane0_even   (lane0_even),
+    .lane0_odd    (lane0_odd),
+    .lane0_weight (lane0_weight),
+    .lane1_even   (lane1_even),
+    .lane1_odd    (lane1_odd),
+    .lane1_weight (lane1_weight)
+  );
+
+  // ==========================================================================
+  // Accumulate lanes
+  // ==========================================================================
+
+  logic        lane0_read_valid;
+  logic [3:0]  lane0_read_bank;
+  logic [8:0]  lane0_read_address;
+  logic [63:0] lane0_read_data;
+  logic        lane0_write_valid;
+  logic [3:0]  lane0_write_bank;
+  logic [8:0]  lane0_write_address;
+  logic [63:0] lane0_write_data;
+  logic        lane0_next_read_valid;
+  logic [3:0]  lane0_next_read_bank;
+  logic        lane0_next_write_valid;
+  logic [3:0]  lane0_next_write_bank;
+  logic        lane0_busy;
+  logic        lane0_saturated;
+
+  lsa_lane #(
+    .LANE (0)
+  ) u_lane0 (
+    .clk              (clk_pipe),
+    .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
+    .beat_valid       (beat_valid),
+    .beat_first       (beat_first),
+    .beat_row         (beat_row),
+    .beat_group       (beat_group),
+    .frame_slot       (frame_slot),
+    .part_even        (lane0_even),
+    .part_odd         (lane0_odd),
+    .weight           (lane0_weight),
+    .read_valid       (lane0_read_valid),
+    .read_bank        (lane0_read_bank),
+    .read_address     (lane0_read_address),
+    .read_data        (lane0_read_data),
+    .write_valid      (lane0_write_valid),
+    .write_bank       (lane0_write_bank),
+    .write_address    (lane0_write_address),
+    .write_data       (lane0_write_data),
+    .next_read_valid  (lane0_next_read_valid),
+    .next_read_bank   (lane0_next_read_bank),
+    .next_write_valid (lane0_next_write_valid),
+    .next_write_bank  (lane0_next_write_bank),
+    .busy             (lane0_busy),
+    .saturated        (lane0_saturated)
+  );
+
+  logic        lane1_read_valid;
+  logic [3:0]  lane1_read_bank;
+  logic [8:0]  lane1_read_address;
+  logic [63:0] lane1_read_data;
+  logic        lane1_write_valid;
+  logic [3:0]  lane1_write_bank;
+  logic [8:0]  lane1_write_address;
+  logic [63:0] lane1_write_data;
+  logic        lane1_next_read_valid;
+  logic [3:0]  lane1_next_read_bank;
+  logic        lane1_next_write_valid;
+  logic [3:0]  lane1_next_write_bank;
+  logic        lane1_busy;
+  logic        lane1_saturated;
+
+  lsa_lane #(
+    .LANE (1)
+  ) u_lane1 (
+    .clk              (clk_pipe),
+    .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
+    .beat_valid       (beat_valid),
+    .beat_first       (beat_first),
+    .beat_row         (beat_row),
+    .beat_group       (beat_group),
+    .frame_slot       (frame_slot),
+    .part_even        (lane1_even),
+    .part_odd         (lane1_odd),
+    .weight           (lane1_weight),
+    .read_valid       (lane1_read_valid),
+    .read_bank        (lane1_read_bank),
+    .read_address     (lane1_read_address),
+    .read_data        (lane1_read_data),
+    .write_valid      (lane1_write_valid),
+    .write_bank       (lane1_write_bank),
+    .write_address    (lane1_write_address),
+    .write_data       (lane1_write_data),
+    .next_read_valid  (lane1_next_read_valid),
+    .next_read_bank   (lane1_next_read_bank),
+    .next_write_valid (lane1_next_write_valid),
+    .next_write_bank  (lane1_next_write_bank),
+    .busy             (lane1_busy),
+    .saturated        (lane1_saturated)
+  );
+
+  assign lanes_busy = lane0_busy | lane1_busy;
+
+  // ==========================================================================
+  // Crossbar and bank slices
+  // ==========================================================================
+
+  logic             drain_read_valid;
+  logic [3:0]       drain_read_bank;
+  logic [8:0]       drain_read_address;
+  logic [63:0]      drain_read_data;
+  logic             drain_clear_valid;
+  logic [3:0]       drain_clear_bank;
+  logic [8:0]       drain_clear_address;
+
+  logic [5:0]       request_valid;
+  logic [5:0][3:0]  request_bank;
+  logic [5:0][8:0]  request_address;
+  logic [1:0][63:0] request_data;
+  logic [15:0][63:0] bank_return_lane0;
+  logic [15:0][63:0] bank_return_lane1;
+  logic [15:0][63:0] bank_return_drain;
+
+  lsa_xbar u_xbar (
+    .lane0_read_valid    (lane0_read_valid),
+    .lane0_read_bank     (lane0_read_bank),
+    .lane0_read_address  (lane0_read_address),
+    .lane1_read_valid    (lane1_read_valid),
+    .lane1_read_bank     (lane1_read_bank),
+    .lane1_read_address  (lane1_read_address),
+    .lane0_write_valid   (lane0_write_valid),
+    .lane0_write_bank    (lane0_write_bank),
+    .lane0_write_address (lane0_write_address),
+    .lane1_write_valid   (lane1_write_valid),
+    .lane1_write_bank    (lane1_write_bank),
+    .lane1_write_address (lane1_write_address),
+    .lane0_write_data    (lane0_write_data),
+    .lane1_write_data    (lane1_write_data),
+    .drain_read_valid    (drain_read_valid),
+    .drain_read_bank     (drain_read_bank),
+    .drain_read_address  (drain_read_address),
+    .drain_clear_valid   (drain_clear_valid),
+    .drain_clear_bank    (drain_clear_bank),
+    .drain_clear_address (drain_clear_address),
+    .request_valid       (request_valid),
+    .request_bank        (request_bank),
+    .request_address     (request_address),
+    .request_data        (request_data),
+    .bank_return_lane0   (bank_return_lane0),
+    .bank_return_lane1   (bank_return_lane1),
+    .bank_return_drain   (bank_return_drain),
+    .lane0_read_data     (lane0_read_data),
+    .lane1_read_data     (lane1_read_data),
+    .drain_read_data     (drain_read_data)
+  );
+
+  logic        bist_en;
+  logic        bist_ren;
+  logic        bist_wen;
+  logic [8:0]  bist_addr;
+  logic        bist_data;
+  logic        bist_check;
+  logic        bist_expect;
+  logic        bist_clear_fail;
+  logic [15:0] fail_bits;
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    lsa_bank #(
+      .INDEX (4'(b))
+    ) u_bank (
+      .clk_core        (clk_core),
+      .clk             (clk_bank),
+      .rst_n           (rst_core_sync_n),
+      .scan_en         (scan_en),
+      .request_valid   (request_valid),
+      .request_bank    (request_bank),
+      .request_address (request_address),
+      .request_data    (request_data),
+      .bist_en         (bist_en),
+      .bist_ren        (bist_ren),
+      .bist_wen        (bist_wen),
+      .bist_addr       (bist_addr),
+      .bist_data       (bist_data),
+      .bist_check      (bist_check),
+      .bist_expect     (bist_expect),
+      .bist_clear_fail (bist_clear_fail),
+      .fail            (fail_bits[b]),
+      .return_lane0    (bank_return_lane0[b]),
+      .return_lane1    (bank_return_lane1[b]),
+      .return_drain    (bank_return_drain[b])
+    );
+  end
+
+  // ==========================================================================
+  // Drain and output FIFO
+  // ==========================================================================
+
+  logic [23:0]     limit;
+  logic            restart;
+  logic [23:0]     restart_position;
+  logic [23:0]     drain_position;
+  logic            drain_idle;
+  logic            push;
+  logic            push_sop;
+  logic            pop;
+  logic            fifo_empty;
+  logic [3:0]      lane_next_valid;
+  logic [3:0][3:0] lane_next_bank;
+
+  assign lane_next_valid = {lane1_next_write_valid, lane0_next_write_valid, lane1_next_read_valid,
+                            lane0_next_read_valid};
+
+  assign lane_next_bank = {lane1_next_write_bank, lane0_next_write_bank, lane1_next_read_bank,
+                           lane0_next_read_bank};
+
+  lsa_drain #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) u_drain (
+    .clk              (clk_drain),
+    .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
+    .limit            (limit),
+    .restart          (restart),
+    .restart_position (restart_position),
+    .position         (drain_position),
+    .idle             (drain_idle),
+    .lane_next_valid  (lane_next_valid),
+    .lane_next_bank   (lane_next_bank),
+    .read_valid       (drain_read_valid),
+    .read_bank        (drain_read_bank),
+    .read_address     (drain_read_address),
+    .clear_valid      (drain_clear_valid),
+    .clear_bank       (drain_clear_bank),
+    .clear_address    (drain_clear_address),
+    .push             (push),
+    .push_sop         (push_sop),
+    .pop              (pop)
+  );
+
+  lsa_fifo #(
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
+    .clk       (clk_drain),
+    .rst_n     (rst_core_sync_n),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_sop  (push_sop),
+    .push_data (drain_read_data),
+    .cgm_valid (cgm_valid),
+    .cgm_sop   (cgm_sop),
+    .cgm_data  (cgm_data),
+    .cgm_ready (cgm_ready),
+    .pop       (pop),
+    .empty     (fifo_empty)
+  );
+
+  // ==========================================================================
+  // Displacement and frame control
+  // ==========================================================================
+
+  logic        cfg_valid;
+  logic [3:0]  cfg_data;
+  logic        bist_start;
+  logic        bist_busy;
+  logic        bist_done;
+  logic        bist_pass;
+  logic [15:0] bist_fail;
+  logic        clear_busy;
+
+  logic        status_ready;
+  logic        status_flush_busy;
+  logic        status_saturated;
+  logic        status_bist_busy;
+  logic        status_bist_seq;
+  logic        status_bist_done;
+  logic [15:0] status_frames;
+  logic [15:0] status_step_errors;
+  logic [15:0] status_malformed;
+  logic [23:0] status_position;
+
+  lsa_disp u_disp (
+    .clk                (clk_core),
+    .clk_unit           (clk_disp),
+    .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
+    .disp_valid         (disp_valid),
+    .disp_data          (disp_data),
+    .disp_ready         (disp_ready),
+    .cfg_valid          (cfg_valid),
+    .cfg_data           (cfg_data),
+    .frame_start        (frame_start),
+    .malformed          (malformed),
+    .frame_active       (frame_active),
+    .head_valid         (head_valid),
+    .pix_ready          (pix_ready),
+    .pix_ready_next     (pix_ready_next),
+    .start_commit       (start_commit),
+    .port_open          (port_open),
+    .accept             (accept),
+    .pipeline_busy      (beat_valid | lanes_busy),
+    .saturate           (lane0_saturated | lane1_saturated),
+    .frame_slot         (frame_slot),
+    .fraction           (fraction),
+    .drain_position     (drain_position),
+    .drain_idle         (drain_idle),
+    .fifo_empty         (fifo_empty),
+    .limit              (limit),
+    .restart            (restart),
+    .restart_position   (restart_position),
+    .bist_start         (bist_start),
+    .bist_busy          (bist_busy),
+    .bist_finished      (bist_done),
+    .clear_busy         (clear_busy),
+    .pipe_enable        (pipe_enable),
+    .drain_enable       (drain_enable),
+    .bank_enable        (bank_enable),
+    .bist_enable        (bist_enable),
+    .disp_enable        (disp_enable),
+    .status_ready       (status_ready),
+    .status_flush_busy  (status_flush_busy),
+    .status_saturated   (status_saturated),
+    .status_bist_busy   (status_bist_busy),
+    .status_bist_seq    (status_bist_seq),
+    .status_bist_done   (status_bist_done),
+    .status_frames      (status_frames),
+    .status_step_errors (status_step_errors),
+    .status_malformed   (status_malformed),
+    .status_position    (status_position)
+  );
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  lsa_mbist u_mbist (
+    .clk             (clk_core),
+    .rst_n           (rst_core_sync_n),
+    .unit_enable     (bist_enable),
+    .scan_en         (scan_en),
+    .start           (bist_start),
+    .busy            (bist_busy),
+    .done            (bist_done),
+    .pass            (bist_pass),
+    .fail            (bist_fail),
+    .clear_busy      (clear_busy),
+    .bist_en         (bist_en),
+    .bist_ren        (bist_ren),
+    .bist_wen        (bist_wen),
+    .bist_addr       (bist_addr),
+    .bist_data       (bist_data),
+    .bist_check      (bist_check),
+    .bist_expect     (bist_expect),
+    .fail_bits       (fail_bits),
+    .bist_clear_fail (bist_clear_fail)
+  );
+
+  // ==========================================================================
+  // Register file and crossings
+  // ==========================================================================
+
+  logic        cfg_send;
+  logic [3:0]  cfg_word;
+  logic        cfg_busy;
+  logic        sts_valid;
+  logic [95:0] sts_word;
+  logic [95:0] sts_data;
+  logic        sts_busy;
+
+  lsa_ahb u_ahb (
+    .hclk          (hclk_muxed),
+    .hresetn       (hresetn),
+    .rst_xhclk_n   (rst_xhclk_n),
+    .scan_en       (scan_en),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .cfg_send      (cfg_send),
+    .cfg_data      (cfg_word),
+    .cfg_busy      (cfg_busy),
+    .sts_valid     (sts_valid),
+    .sts_data      (sts_data)
+  );
+
+  lsa_cdc #(
+    .WIDTH (4)
+  ) u_cfg_cdc (
+    .scan_en   (scan_en),
+    .src_clk   (hclk_muxed),
+    .src_rst_n (rst_xhclk_n),
+    .src_send  (cfg_send),
+    .src_data  (cfg_word),
+    .src_busy  (cfg_busy),
+    .dst_clk   (clk_core),
+    .dst_rst_n (rst_xcore_n),
+    .dst_valid (cfg_valid),
+    .dst_data  (cfg_data)
+  );
+
+  // Status word, sent whenever the crossing is free
+  assign sts_word = {status_ready, frame_active, status_flush_busy, status_saturated, status_bist_busy,
+                     status_bist_seq, status_bist_done, bist_pass, bist_fail, status_frames, status_step_errors,
+                     status_malformed, status_position};
+
+  lsa_cdc #(
+    .WIDTH (96)
+  ) u_sts_cdc (
+    .scan_en   (scan_en),
+    .src_clk   (clk_core),
+    .src_rst_n (rst_xcore_n),
+    .src_send  (!sts_busy),
+    .src_data  (sts_word),
+    .src_busy  (sts_busy),
+    .dst_clk   (hclk_muxed),
+    .dst_rst_n (rst_xhclk_n),
+    .dst_valid (sts_valid),
+    .dst_data  (sts_data)
+  );
+
+  // ==========================================================================
+  // Raw-frame pass-through
+  // ==========================================================================
+
+  lsa_raw u_raw (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .in_valid  (raw_in_valid),
+    .in_data   (raw_in_data),
+    .out_valid (raw_out_valid),
+    .out_data  (raw_out_data)
+  );
+
+endmodule

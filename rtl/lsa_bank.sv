@@ -1,0 +1,167 @@
+// ----------------------------------------------------------------------------
+// lsa_bank.sv : bank slice at one macro
+// ----------------------------------------------------------------------------
+
+module lsa_bank #(
+  parameter logic [3:0] INDEX = 4'd0
+) (
+  input  logic            clk_core,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [5:0]      request_valid,
+  input  logic [5:0][3:0] request_bank,
+  input  logic [5:0][8:0] request_address,
+  input  logic [1:0][63:0] request_data,
+
+  input  logic            bist_en,
+  input  logic            bist_ren,
+  input  logic            bist_wen,
+  input  logic [8:0]      bist_addr,
+  input  logic            bist_data,
+  input  logic            bist_check,
+  input  logic            bist_expect,
+  input  logic            bist_clear_fail,
+  output logic            fail,
+
+  output logic [63:0]     return_lane0,
+  output logic [63:0]     return_lane1,
+  output logic [63:0]     return_drain
+);
+
+  // ==========================================================================
+  // Request select
+  // ==========================================================================
+
+  // Requests: 0 lane 0 read, 1 lane 1 read, 2 lane 0 write, 3 lane 1 write, 4 drain read, 5 drain clear
+  logic [5:0] hit;
+  logic       lane_hit;
+  logic [5:0] select;
+
+  for (genvar i = 0; i < 6; i++) begin : g_hit
+    assign hit[i] = request_valid[i] && (request_bank[i] == INDEX);
+  end
+
+  assign lane_hit = |hit[3:0];
+  assign select   = {hit[5:4] & {2{!lane_hit}}, hit[3:0]};
+
+  logic       read_enable;
+  logic       write_enable;
+  logic [8:0] address;
+
+  assign read_enable  = select[0] | select[1] | select[4];
+  assign write_enable = select[2] | select[3] | select[5];
+
+  always_comb begin
+    address = 9'd0;
+    for (int i = 0; i < 6; i++) begin
+      address = address | (request_address[i] & {9{select[i]}});
+    end
+  end
+
+  // A drain clear selects neither lane word, so it writes zero.
+  logic [63:0] write_word;
+
+  assign write_word = (request_data[0] & {64{select[2]}}) | (request_data[1] & {64{select[3]}});
+
+  // ==========================================================================
+  // Macro and its clock
+  // ==========================================================================
+
+  logic        access;
+  logic        macro_clk;
+  logic [63:0] macro_word;
+
+  assign access = read_enable | write_enable | bist_ren | bist_wen;
+
+  lsa_clkgate u_macro_gate (
+    .clk         (clk_core),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  lsa_sram u_sram (
+    .clk               (macro_clk),
+    .read_enable       (read_enable),
+    .write_enable      (write_enable),
+    .address           (address),
+    .write_data        (write_word),
+    .read_data         (macro_word),
+    .bist_en           (bist_en),
+    .bist_read_enable  (bist_ren),
+    .bist_write_enable (bist_wen),
+    .bist_address      (bist_addr),
+    .bist_write_data   ({64{bist_data}})
+  );
+
+  // ==========================================================================
+  // Read register
+  // ==========================================================================
+
+  // Owner of the macro word in c3 and of the read register in c4: lane 0, lane 1, drain, BIST
+  logic [3:0]  read_owner;
+  logic [2:0]  return_owner;
+  logic        capture_clk;
+  logic [63:0] read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_owner   <= 4'd0;
+      return_owner <= 3'd0;
+    end else begin
+      read_owner   <= {bist_ren, select[4], select[1], select[0]};
+      return_owner <= read_owner[2:0];
+    end
+  end
+
+  lsa_clkgate u_capture_gate (
+    .clk         (clk),
+    .enable      (|read_owner),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_word <= macro_word;
+  end
+
+  // ==========================================================================
+  // Return gating
+  // ==========================================================================
+
+  assign return_lane0 = read_word & {64{return_owner[0]}};
+  assign return_lane1 = read_word & {64{return_owner[1]}};
+  assign return_drain = read_word & {64{return_owner[2]}};
+
+  // ==========================================================================
+  // BIST compare
+  // ==========================================================================
+
+  logic mismatch;
+
+  assign mismatch = read_word != {64{bist_expect}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear_fail) begin
+      fail <= 1'b0;
+    end else if (bist_check && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The lanes never meet, and the drain yields to them before it sends a request.
+  logic [6:0] requests;
+
+  assign requests = {bist_ren | bist_wen, hit};
+
+  one_request : assert property (@(posedge clk_core) (requests & (requests - 7'd1)) == 7'd0);
+
+endmodule
