@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module lsa #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
