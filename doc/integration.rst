@@ -14,10 +14,11 @@ The block ``lsa`` is one of the four correlogram assemblers of the acquisition
 chip, one for each 16-column sensor readout tap. It is delivered as a hard block
 with its own power grid up to TopMetal1, and the chip sees it through its pins,
 its abstract and its timing model. Its outline is a rectangle with an
-east-west side 1.2 times its north-south side, about 2616 um by 2180 um (the
-plan's estimate, replaced by the measured figure from the first synthesis and
-fixed at RTL freeze). The ports and registers are given in the LSA interface
-specification.
+east-west side 1.2 times its north-south side. The plan derives about 2616 um
+by 2180 um, and the first synthesis, at an output FIFO depth of 16, gave a die
+of 2576.64 um by 2147.04 um. The flow recomputes the outline at the final depth
+of 24, and it is fixed at RTL freeze. The ports and registers are given in the
+LSA interface specification.
 
 ========
 2 Clocks
@@ -64,7 +65,9 @@ cycles, 40 ns at the nominal clocks, with both clocks running. After
 ``rst_core_n`` the block clears its macros, which takes about 512 ``clk_core``
 cycles (about 4.4 us), and its pixel and displacement ports stay closed until
 ``STATUS.READY`` is 1. CTRL may be written at any time, and it reaches the core
-once the core is ready. The synchronisers are bypassed in test mode, so both
+once the core is ready. A BIST start written while the core is in reset or in
+its clear reads as aborted and is not run, so software waits for READY before
+it starts a test. The synchronisers are bypassed in test mode, so both
 resets must be held high during scan shift.
 
 ==============
@@ -150,6 +153,10 @@ A BIST run takes 5120 ``clk_core`` cycles (about 44 us) once the block is
 quiet. It clears the ring, so positions that are not yet complete are lost. To
 keep them, FLUSH and BIST_START can be written together, and the flush is then
 carried out first.
+
+The tester drives ``scan_en`` and ``scan_in`` and samples ``scan_out`` within
+the budget that the LSA interface specification, section 1.1, gives for the
+shift mode.
 
 ================
 8 Hand-off views

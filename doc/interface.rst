@@ -63,18 +63,19 @@ Port               Dir  Width  Clock         Budget  Edge   Notes
 ``raw_out_valid``  out  1      ``clk_core``  4.7     east   from the second stage
 ``raw_out_data``   out  128    ``clk_core``  4.7     east   from the second stage
 ``test_mode``      in   1      static                south  0 in functional use
-``scan_en``        in   1      ``clk_core``          south  scan shift enable, test enable
+``scan_en``        in   1      ``clk_core``  10.0    south  scan shift enable, test enable
                                                             of every clock gate, 0 in
                                                             functional use
-``scan_in``        in   8      ``clk_core``          south  chain inputs, used in shift
+``scan_in``        in   8      ``clk_core``  10.0    south  chain inputs, used in shift
                                                             only
-``scan_out``       out  8      ``clk_core``          south  chain outputs, used in shift
+``scan_out``       out  8      ``clk_core``  10.0    south  chain outputs, used in shift
                                                             only
 =================  ===  =====  ============  ======  =====  ==============================
 
 An output marked "from a register" is a flop output with no logic after it. The
-targets give no budget for the scan ports, which are used only in the shift
-mode at 25 MHz (section 6).
+scan ports are used only in the shift mode, and their budget is a quarter of
+the 40 ns shift period. Apart from that budget ``scan_en`` is left free in the
+shift mode, so that the capture paths are timed as well.
 
 ==================
 2 Stream transfers
@@ -94,39 +95,51 @@ the clear after reset or in a BIST run, the port accepts no transfer.
 ---------------
 
 A frame is 256 beats in the order and with the markers given in the LSA
-correlogram assembler specification, sections 2.1 and 5.8. ``pix_ready`` behaves
-as the table below gives.
+correlogram assembler specification, sections 2.1 and 5.8. ``pix_ready`` is
+decided one cycle ahead, and the port counts the beats that a frame still owes.
+It behaves as the table below gives.
 
 ============================  ================================================
 Condition                     ``pix_ready``
 ============================  ================================================
-within a frame, after its     high, because the lanes never stall
-first beat
+within a frame, after its     high for the 255 beats that the frame still
+first beat                    owes, because the lanes never stall
 between frames                high only when a frame can start: a displacement
-                              word is held, ``CTRL.ENABLE`` is 1, the core is
-                              ready, no flush or BIST is pending or running,
-                              the lanes have retired after a cut frame, and
-                              the ring hold-off is met or the held word fails
-                              the step check
-after an early ``pix_sof``    low from the next cycle, with the beat held in
-beat                          the skid register, until the beat can start its
-                              own frame
+                              word is held, ``CTRL.ENABLE`` is 1 as received
+                              by the core and as applied, the core is ready,
+                              no flush or BIST is pending or running, the
+                              lanes have retired after a cut frame, and the
+                              ring hold-off is met, the held word fails the
+                              step check or it starts a new scan
+dropped rest of a broken      high while ``CTRL.ENABLE`` is 1, the core is
+frame                         ready and no flush or BIST is pending or running
+after an early ``pix_sof``,   low from the next cycle, with the beat held in
+a ``pix_sof`` in a dropped    the input register, until the beat starts its
+rest, or a ``pix_sof``        frame with its own word
+right behind a beat that
+breaks its frame
 reset, clear after reset,     low
 BIST run
 ============================  ================================================
 
-The ring hold-off of the LSA correlogram assembler specification, section 5.6,
-is the only way in which an estimator stall reaches the pixel input.
+A first beat taken while the port is open between frames starts its frame in
+the next cycle, even if a command or a change of ``CTRL.ENABLE`` reaches the
+core in the same cycle. The only exception is a first beat right behind a beat
+that breaks its frame, which waits as the table gives. A ``pix_sof`` beat with ``pix_sol`` = 0 consumes the held
+word and counts as a malformed frame. The ring hold-off of the LSA correlogram
+assembler specification, section 5.6, is the only way in which an estimator
+stall reaches the pixel input.
 
 2.3 Displacement input
 ----------------------
 
 The block holds one displacement word, and a word may arrive while the frame
 before it is still in progress. ``disp_ready`` is high when the holding register
-is empty, the core is ready, no BIST is pending or running, and
-``CTRL.ENABLE`` is 1 as applied at the last frame boundary. The word is consumed
-when its frame's first beat starts the frame, and its step is checked then. A
-flush does not lower ``disp_ready``.
+is empty, the core is ready, no BIST is running, and ``CTRL.ENABLE`` is 1 as
+applied at the last frame boundary. It stays high while a BIST command waits
+for quiet and during a flush. The word is consumed when its frame's first beat
+starts the frame, and its step is checked then. A word held at a flush or a
+BIST run is kept and starts the new scan.
 
 2.4 Correlogram output
 ----------------------
@@ -159,8 +172,11 @@ The slave has zero wait states. ``ahb_hreadyout`` is always 1 and
 ``ahb_hresp`` is always OKAY. Registers are 32 bits wide at word-aligned byte
 addresses on ``ahb_haddr[11:0]``. Byte and halfword writes update only their
 byte lanes, as ``ahb_hsize`` and ``ahb_haddr[1:0]`` select them, and reads
-return the whole word. Unmapped addresses read 0 and ignore writes, and writes
-to read-only registers are ignored.
+return the whole word. Every writable bit is in byte lane 0, so a write that
+leaves out byte lane 0 changes nothing. Unmapped addresses read 0 and ignore
+writes, writes to read-only registers are ignored, and bits outside the listed
+fields read 0. A read whose address phase falls in the data phase of a write
+to the same register returns the value written.
 
 3.2 Register map
 ----------------
@@ -181,7 +197,8 @@ Offset  Name          Access    Reset        Content
 0x010   BIST          RO        0            [2:0] STATE
 0x014   BIST_FAIL     RO        0            [15:0] fail bit of each macro in the
                                              last completed run, bit i for bank i
-0x018   FRAMES        RO        0            [15:0] frames accumulated, wraps
+0x018   FRAMES        RO        0            [15:0] frames started for
+                                             accumulation, wraps
 0x01C   STEP_ERRORS   RO        0            [15:0] displacement words rejected by
                                              the step check, saturates at 0xFFFF
 0x020   MALFORMED     RO        0            [15:0] malformed frames and runs of
@@ -198,26 +215,43 @@ The fields of CTRL, CMD and STATUS are given in the table below.
 ========================  ====================================================
 Field                     Meaning
 ========================  ====================================================
-``CTRL.ENABLE``           1 opens the pixel and displacement ports. The core
-                          applies it at its next frame boundary after the
-                          value arrives.
+``CTRL.ENABLE``           1 opens the pixel and displacement ports. A change
+                          takes effect at the next frame boundary. The pixel
+                          port closes there if it is open, and the value is
+                          applied once the port is closed and no beat waits
+                          in the input register.
 ``CMD.FLUSH``             ends the scan: the frame in flight completes, every
                           live position is drained, and the next word starts a
-                          new scan
+                          new scan. A flush that reaches the core during a
+                          flush drain is carried out after it and finds
+                          nothing to do.
 ``CMD.BIST_START``        requests March C- on all 16 macros, run when the
-                          block is quiet
+                          block is quiet. A write while ``BIST.STATE`` is
+                          PENDING or RUNNING is ignored.
 ``CMD.CLEAR_COUNTS``      clears FRAMES, STEP_ERRORS, MALFORMED and
-                          ``STATUS.SATURATED`` in the core
-CMD read                  each command bit reads 1 while it is pending, that
-                          is not yet delivered to the core
+                          ``STATUS.SATURATED`` when it reaches the core, within
+                          a frame or between frames. An increment in the cycle
+                          of the clear is lost.
+CMD read                  each command bit reads 1 from the data phase of its
+                          write until the configuration crossing acknowledges
+                          the word that carries it, which takes about four to
+                          five ``hclk`` cycles once the core is ready
 ``STATUS.READY``          core out of reset and the clear after reset finished
-``STATUS.FRAME_ACTIVE``   a frame is in progress
-``STATUS.FLUSH_BUSY``     a flush is being carried out in the core
+``STATUS.FRAME_ACTIVE``   the pixel input is inside a frame that has started,
+                          from its first beat to its last beat or to the beat
+                          at which a marker error ends it. A frame whose word
+                          was rejected counts.
+``STATUS.FLUSH_BUSY``     from the arrival of a flush in the core until its
+                          drain has ended
 ``STATUS.SATURATED``      sticky, set by any saturating add, cleared by
                           CLEAR_COUNTS and by a core reset
 ``STATUS.BIST_BUSY``      the core has accepted a BIST command and is waiting
                           for quiet or running the test
 ========================  ====================================================
+
+FRAMES counts a frame at its first beat when its word passes the step check,
+so a frame that is cut later still counts. STEP_ERRORS counts a rejected word
+at the first beat of its frame.
 
 ``BIST.STATE`` is kept on the ``hclk`` side and moves as the table below gives.
 A status snapshot is the word that last arrived from the core (section 3.4).
@@ -226,7 +260,8 @@ A status snapshot is the word that last arrived from the core (section 3.4).
 Value   State       Entered when
 ======  ==========  ============================================================
 0       IDLE        reset by ``hresetn``
-1       PENDING     a write sets ``CMD.BIST_START``
+1       PENDING     a write sets ``CMD.BIST_START`` while the state is not
+                    PENDING or RUNNING
 2       RUNNING     a snapshot shows that the core has accepted the command and
                     is busy, which includes its wait for quiet
 3       PASS        a snapshot shows that the run has finished with no fail bit,
@@ -234,12 +269,17 @@ Value   State       Entered when
 4       FAIL        a snapshot shows that the run has finished with a fail bit,
                     and BIST_FAIL holds the 16 bits
 5       ABORTED     a snapshot shows ``READY`` = 0 while the state is PENDING or
-                    RUNNING, which a core reset causes
+                    RUNNING, which a core reset causes. The command is
+                    withdrawn and is not run after the reset.
 ======  ==========  ============================================================
 
 The core toggles a sequence bit each time it accepts a BIST command, and the
 ``hclk`` side compares it with the value it expects. A finished run is
-therefore credited only to the command that started it.
+therefore credited only to the command that started it. A BIST_START written
+while the core is in reset or in the clear after reset ends in ABORTED and is
+not run, so software waits for ``STATUS.READY`` before it starts a test. BIST_FAIL is in the ``hclk`` register file, so it
+keeps the result of the last completed run through a core reset and is cleared
+only by ``hresetn``.
 
 3.4 Latency rules
 -----------------
@@ -250,14 +290,19 @@ latency is given as free, a check must poll and not count cycles.
 ==========================  ==================================================
 Access                      Rule
 ==========================  ==================================================
-write to any register       takes effect at the end of its data phase
+write to any register       takes effect at the end of its data phase. A read
+                            whose address phase falls in that data phase
+                            returns the new value.
 CTRL or CMD write to the    sent across the crossing once the last snapshot
 core                        shows ``READY`` = 1 and the crossing is free. The
                             crossing latency is free.
 ``CTRL.ENABLE`` in the      applied at the first frame boundary after it
-core                        arrives, at once if no frame is in flight.
-                            ``pix_ready`` and ``disp_ready`` follow from the
-                            next cycle.
+core                        arrives, at once if no frame is in flight. A value
+                            that arrives in the last two cycles of a frame can
+                            find the next first beat already taken and then
+                            applies after that frame. On a change to 0,
+                            ``pix_ready`` closes first and ``disp_ready`` once
+                            the pixel port is empty. The exact cycle is free.
 several CTRL writes in a    only the last value is certain to reach the core,
 row                         because a value written while a send is in
                             progress is sent afterwards with the latest
@@ -272,8 +317,8 @@ POSITION                    the core is visible within about 40 ``clk_core``
 BIST_FAIL                   loaded from the snapshot that moves ``BIST.STATE``
                             to PASS or FAIL
 ``BIST.STATE``              PENDING is seen by every read whose address phase
-                            follows the data phase of the write, and the other
-                            states follow the snapshots
+                            falls in or after the data phase of the write, and
+                            the other states follow the snapshots
 ==========================  ==================================================
 
 ====================
@@ -290,50 +335,72 @@ both lanes on one bank      cannot happen, because of the bank map (LSA
                             correlogram assembler specification, section 4.2).
                             An assertion checks that no bank gets two requests
                             in one cycle.
-a lane and the drain on     the lane wins. The drain waits for a cycle in
-one bank in one cycle       which the bank is free and keeps its word order,
-                            so the output order is unchanged.
-drain read and drain clear  never sent in one cycle. Which one waits is free,
-on one bank                 since the output does not depend on it.
+a lane and the drain on     the lane wins. The drain compares its next read
+one bank in one cycle       and clear with the lanes' next requests, waits on
+                            a bank match and keeps its word order, so the
+                            output order is unchanged.
+drain read and drain clear  never sent to one bank in one cycle. The clear of
+on one bank                 a word goes ahead of the next read, and a read
+                            sent with a clear is for the next word, which is
+                            in another bank.
 the drain and a lane on     cannot happen. The drain reads only complete
 one position                positions, which no lane writes any more, and the
                             ring hold-off keeps the lanes off every slot that
                             is not yet cleared.
-BIST command during         the core waits for quiet: between frames, lanes
-traffic                     retired, drain idle and FIFO empty. While the
-                            command is pending, new frames wait,
-                            ``disp_ready`` is low and a frame in flight
-                            completes. An estimator stall delays the start.
-                            During the run both input ports are closed.
-                            Afterwards the core starts a new scan, and a
-                            displacement word held before the run is kept and
-                            starts it.
+BIST command during         the core waits for quiet: between frames with the
+traffic                     pixel port closed and empty, lanes retired, drain
+                            idle and FIFO empty. While the command is pending,
+                            new frames wait, ``disp_ready`` stays open and a
+                            frame in flight completes. An estimator stall
+                            delays the start. During the run both input ports
+                            are closed. Afterwards the core starts a new
+                            scan, and a displacement word held before or
+                            during the wait is kept and starts it.
 BIST command with live      positions not yet complete at the start of the run
 positions                   (``limit`` to ``D_old + 32``) are not output,
                             because the test overwrites the ring. A flush
                             before the command outputs them.
-AHB write against the       the value is applied at the next frame boundary
-core's sampling of          after it arrives. A frame in flight keeps the
-configuration               value it started with. CMD bits merge while
-                            pending.
+BIST command while another  the write is ignored on the ``hclk`` side while
+is pending or running       ``BIST.STATE`` is PENDING or RUNNING, and the core
+                            ignores a BIST command while it serves one
+AHB write against the       a CTRL value, a flush and a BIST command are
+core's sampling of          applied at the next frame boundary after they
+configuration               arrive, and CLEAR_COUNTS when it arrives. A frame
+                            in flight keeps the ENABLE it started with. CMD
+                            bits merge while pending.
+command or ENABLE against   a first beat taken at an open port in the cycle
+a first beat                in which the command or the value reaches the
+                            core starts its frame, and the frame completes
+                            before the command or the value is applied
 flush against a frame in    the frame completes and is accumulated, then the
 flight                      lanes retire and the flush drain runs. New frames
                             wait until the flush drain has finished.
+flush against a flush       the second flush is pending again and is taken
+drain                       after the drain, where it finds no frame since the
+                            new scan and does nothing
 FLUSH and BIST_START in     the flush is carried out first, and the BIST then
 one write, or merged while  waits for quiet
 pending
 CLEAR_COUNTS with FLUSH or  the order is free, since neither touches the
 BIST_START                  counters
+CLEAR_COUNTS against a      the counters are cleared in the cycle in which the
+counter increment           command acts, and an increment in that cycle is
+                            lost
+AHB read against a write    a read whose address phase falls in the data phase
+to the same register        of the write returns the new value
 flush or BIST with a        the word is kept and becomes the first word of the
 displacement word held      new scan, with no step check
 displacement word offered   accepted if the holding register is empty, and it
 while a flush is pending    becomes the first word of the new scan
 ``CTRL.ENABLE`` = 0 with a  the ports close at the next frame boundary, and
 word held                   the word stays held until frames resume
-early ``pix_sof`` against   the frame in progress is malformed. The
-the frame in progress       ``pix_sof`` beat is held and starts its own frame
-                            with its own displacement word once the lanes have
-                            retired.
+early ``pix_sof`` against   the frame in progress is cut. The ``pix_sof``
+the frame in progress       beat waits in the input register and starts its
+                            own frame with its own displacement word once the
+                            lanes have retired.
+``pix_sof`` right behind a  the ``pix_sof`` beat waits in the input register
+beat that breaks a frame    and starts its frame once the lanes have retired,
+                            as after an early ``pix_sof``
 estimator stall against     the FIFO fills and the drain stops. The pixel
 the pixel input             input is held off only when the ring hold-off
                             fails.
@@ -366,16 +433,23 @@ alone             the clear after release has finished (about 512 cycles).
                   sent again when the core reports ready. The registers that
                   show the snapshot read 0 from the assertion until snapshots
                   arrive again, and the counters restart from 0. A BIST in
-                  state PENDING or RUNNING reads ABORTED. Command bits still
-                  pending stay pending.
+                  state PENDING or RUNNING reads ABORTED, and its command is
+                  not run after the reset. BIST_FAIL keeps its value. FLUSH
+                  and CLEAR_COUNTS bits that have not yet been sent stay
+                  pending and are delivered once the core is ready. A command
+                  that is inside the configuration crossing at the assertion
+                  is lost and is not sent again. It would have no effect,
+                  because the reset restarts the scan, the ring and the
+                  counters.
 ``hresetn``       the register file is at its reset values, so ``CTRL.ENABLE``
-alone             is 0, BIST is IDLE and pending commands are lost. The
-                  registers that show the snapshot read 0 until the first
-                  snapshot arrives after release. The core keeps its frame
-                  state, its correlograms and its last applied ENABLE. It
-                  receives ENABLE = 0 once the ``hclk`` end of the crossing is
-                  released, and closes ``pix_ready`` and ``disp_ready`` at the
-                  next frame boundary. The drain and ``cgm_*`` carry on.
+alone             is 0, BIST is IDLE, BIST_FAIL is 0 and pending commands are
+                  lost, including a command inside the configuration
+                  crossing. The registers that show the snapshot read 0 until
+                  the first snapshot arrives after release. The core keeps its
+                  frame state, its correlograms and its last applied ENABLE.
+                  It receives ENABLE = 0 once the ``hclk`` end of the crossing
+                  is released, and closes ``pix_ready`` and ``disp_ready`` at
+                  the next frame boundary. The drain and ``cgm_*`` carry on.
 both              every register is at its reset value, and the core runs the
                   clear after release
 ================  ============================================================
@@ -395,38 +469,3 @@ Reset             Access in the first cycle after release
                   is not accepted, because ``pix_ready`` and ``disp_ready``
                   stay low until the clear has finished.
 ================  ============================================================
-
-=============================
-6 Behaviour not yet specified
-=============================
-
-The cases below are not settled by this specification or by the LSA
-correlogram assembler specification. The testbench does not check them until
-they are.
-
-* When a frame broken by a missing or extra ``pix_sol`` ends, for the purpose
-  of the frame boundary at which ENABLE, a flush or a BIST is taken. Its
-  remaining beats are dropped until the next ``pix_sof``.
-* Whether a first beat with ``pix_sof`` = 1 and ``pix_sol`` = 0 consumes the
-  held displacement word.
-* Whether a first beat accepted in the cycle in which a flush or BIST command
-  reaches the core starts its frame.
-* When FRAMES counts a frame (at its start or at its end), when CLEAR_COUNTS
-  acts relative to a frame in flight, and its outcome in the cycle in which a
-  counter changes.
-* The value read by a transfer whose address phase falls in the data phase of a
-  write to the same register.
-* The value of register bits outside the listed fields.
-* Whether BIST_FAIL keeps the result of the last completed run through a
-  ``rst_core_n`` reset.
-* The moment at which a CMD bit stops reading as pending, at the send or at the
-  acknowledge of the crossing.
-* The exact span of ``STATUS.FLUSH_BUSY`` and ``STATUS.FRAME_ACTIVE``.
-* A FLUSH that reaches the core while a flush drain runs, and a BIST_START that
-  reaches it while a BIST command is being served.
-* A BIST_START still pending in CMD when ``rst_core_n`` is asserted. BIST then
-  reads ABORTED, and whether the command is delivered and run after the reset is
-  open.
-* A command that is inside the cfg crossing when ``rst_core_n`` is asserted,
-  and whether it is sent again after the reset.
-* The budgets of ``scan_en``, ``scan_in`` and ``scan_out`` in the shift mode.

@@ -135,8 +135,9 @@ Displacement      ``lsa_disp``       holds the word, checks the step, gives
                                      P0, P1, w0 and w1 for each row, frame
                                      control and the look-ahead clock-gate
                                      enables
-Pixel input       ``lsa_pixin``      input and skid registers, marker check,
-                                     row and beat counters, ``pix_ready``
+Pixel input       ``lsa_pixin``      input register, port frame tracking,
+                                     marker check, row and beat counters,
+                                     ``pix_ready``
 Weighting         ``lsa_weight``     four 10 x 9 multipliers, rounding, one
                                      register stage
 Accumulate lanes  ``lsa_lane`` (2)   lane 0 for P0 and w0, lane 1 for P1 and
@@ -242,11 +243,44 @@ for each macro goes back.
 4.4 Drain accesses
 ------------------
 
-The drain has a read request and a clear request, each a separate request into
-the crossbar. It looks at the lanes' requests for the next cycle and never
-sends a request to a bank that a lane uses in that cycle. It never sends a read
-and a clear to one bank in one cycle. Each drained word is cleared in a later
-cycle than its read. The drain keeps its own word order when it waits.
+The drain has a read request register and a clear request register, each a
+separate request into the crossbar. It decides its requests one cycle ahead and
+gives way to the lanes, which have no arbiter. The rules are given in the
+table below.
+
+=====================  ========================================================
+Item                   Rule
+=====================  ========================================================
+lane requests          The banks of the drain's next read and next clear are
+                       compared with the lanes' next requests, which are the
+                       reads of first beats in c1 and the writes of second
+                       beats in c5. On any bank match the request waits.
+clear and read         At most one clear is pending. The clear of a word is
+                       sent no earlier than the cycle after its read, in read
+                       order. The clear goes ahead of the read, because the
+                       next read waits until the pending clear has been sent,
+                       in the same cycle at the earliest.
+read return            A read returns in the second cycle after its request,
+                       on the drain's own return bus, and the output FIFO
+                       takes the word in that cycle.
+end of a position      ``dp`` advances at the end of the cycle in which the
+                       last clear of its position is sent, one cycle before
+                       the macro writes it. No read is sent in that cycle.
+FIFO credit            The drain holds FIFO_DEPTH credits. A read takes one
+                       when it is sent, and the credit returns when the
+                       estimator accepts the word. The credits therefore
+                       cover the reads in the drain's request register, in
+                       the macro and in the bank read register, and the FIFO
+                       entries. A read is sent only while a credit is left.
+=====================  ========================================================
+
+A read and a clear sent in one cycle belong to consecutive words of one
+position, which differ in group and therefore in bank, so a read never meets
+the clear on its bank. The early advance of ``dp`` is safe. No frame started
+before it reaches the slot that ``dp`` leaves, and a frame that starts after it
+reaches that slot only through lane 1 in row 31, at least 248 cycles after its
+first beat. The drain counts as idle only once the last clear has been
+written. When the drain waits it keeps its own word order.
 
 ========================
 5 Frames, ring and drain
@@ -269,28 +303,45 @@ new scan        entered after reset, after a flush and after a BIST run
 
 The displacement unit has one holding register. A word is taken into it when it
 is empty, and it is consumed when the first beat of its frame starts the frame.
-In the new scan state no step is checked, and ``D_old``, ``limit`` and ``dp``
-are all set to D of the frame that starts. The core applies ``CTRL.ENABLE``
-only between frames, that is after the last beat of one frame and before the
-first beat of the next. A flush or a BIST waits for the end of a frame in
-flight.
+If the word passes the step check, ``D_old`` and ``limit`` are loaded with its
+D in that cycle. In the new scan state no step is checked, and ``D_old``,
+``limit`` and ``dp`` are all set to D of the frame that starts.
+
+A flush command, a BIST command and a change of ``CTRL.ENABLE`` each close the
+pixel port at the next frame boundary, if it is open. Each is applied once the
+port is closed and no beat waits in the input register, so a frame whose first
+beat has been taken completes first. Because ``pix_ready`` is decided one cycle
+ahead, a configuration that reaches the core in the last two cycles of a frame
+can find the next first beat already taken, and it then applies only after that
+frame.
 
 5.2 Frame start
 ---------------
 
-A beat with ``pix_sof`` = 1 starts a frame only when all of the following hold:
+``pix_ready`` is registered, so the pixel input decides it one cycle ahead.
+It counts at the port the beats that the frame in progress still owes, and
+keeps ``pix_ready`` high for them, because the lanes never stall. Between
+frames ``pix_ready`` is high only when a frame can start, that is when all of
+the following hold:
 
 * a displacement word is held,
-* ``CTRL.ENABLE`` is 1, as applied at the last frame boundary,
+* ``CTRL.ENABLE`` is 1, both as last received by the core and as applied at
+  the last frame boundary,
 * the core is out of reset and the clear after reset has finished,
 * no flush and no BIST is pending or running,
-* both lanes have retired, if the previous frame ended early (section 5.8),
+* both lanes have retired, if the previous frame was cut (section 5.8),
 * the ring hold-off is met (section 5.6), unless the word is rejected by the
-  step check.
+  step check or starts a new scan.
 
-``pix_ready`` is registered. Between frames it is high only when these
-conditions hold for the next cycle. Within a frame it stays high, because the
-lanes never stall.
+A first beat that is taken while the port is open between frames starts its
+frame in the next cycle, when it is in the input register. An assertion in
+``lsa_pixin`` checks this. Any other ``pix_sof`` beat closes the port from the
+next cycle and waits in the input register. This is an early ``pix_sof``
+inside a frame, a ``pix_sof`` during the dropped rest of a broken frame, and a
+``pix_sof`` taken in the cycle in which the beat before it is found to break
+its frame. The waiting beat starts a new frame with its own displacement word
+once that word is held, the core is ready, both lanes have retired and the
+hold-off is met or not needed.
 
 5.3 Step check
 --------------
@@ -324,22 +375,24 @@ frame's first beat, since a write follows its beat by six cycles.
 Each position is sent as 128 words. Word j holds row j >> 2 and group j & 3,
 so the order is row 0 to 31 and, within a row, group 0 to 3. Each word is
 read, pushed into the output FIFO with ``sop`` = 1 for j = 0, and written to
-zero in a later cycle. ``dp`` advances to the next position when the last clear
-of the position has been written. Positions are sent in increasing order,
-modulo 2^24.
+zero in a later cycle. ``dp`` then moves to the next position as section 4.4
+gives. Positions are sent in increasing order, modulo 2^24.
 
-The FIFO holds FIFO_DEPTH entries of 65 bits (``sop`` and the word). The drain
-issues a read only while the FIFO entries plus its reads in flight are fewer
-than FIFO_DEPTH, so the FIFO cannot overflow. ``cgm_valid``, ``cgm_data`` and
-``cgm_sop`` come straight from the FIFO's head register.
+The FIFO holds FIFO_DEPTH entries of 65 bits (``sop`` and the word), its head
+register included. The credit rule of section 4.4 keeps the FIFO entries plus
+the reads in flight at most FIFO_DEPTH, so the FIFO cannot overflow.
+``cgm_valid``, ``cgm_data`` and ``cgm_sop`` come straight from the FIFO's head
+register.
 
 5.6 Ring hold-off and throttling
 --------------------------------
 
 Lane 1 writes up to position D + 32, which uses the slot of position D - 32. A
-frame therefore starts only when ``(D_new - dp) mod 2^24 <= 31``. The ring then
-holds the positions ``dp`` to ``D_new + 32``, at most 64 of them, in distinct
-slots, and no lane writes a slot that the drain has not cleared.
+frame therefore starts only when ``(D_new - dp) mod 2^24 <= 31``. The ring
+then holds the positions ``dp`` to ``D_new + 32``, at most 64 of them, in
+distinct slots, and no lane writes a slot that the drain has not cleared. The
+hold-off is not applied to a word that the step check rejects, since its frame
+writes nothing, nor to the first frame of a scan, which finds the ring empty.
 
 When the drain keeps pace at step s, ``dp`` reaches ``limit`` during each frame,
 and ``D_new - dp`` is s at the next frame start. An estimator stall first fills
@@ -355,38 +408,48 @@ frames. A frame in flight is completed and accumulated first. The core then
 waits for the lanes to retire, sets ``limit`` to ``D_old + 33``, drains every
 position up to ``D_old + 32``, and enters the new scan state. New frames wait
 until the flush drain has finished. A flush with no frame since the last new
-scan changes nothing, and the core stays in the new scan state. A displacement
-word that is held at the flush is kept and becomes the first word of the new
-scan.
+scan changes nothing, and the core stays in the new scan state. A flush that
+reaches the core during a flush drain is pending again and is taken after that
+drain, where it finds no frame and changes nothing. A displacement word that is
+held at the flush is kept and becomes the first word of the new scan.
 
 5.8 Malformed frames
 --------------------
 
 Beat k of row r must carry ``pix_sol`` = 1 when k = 0 and ``pix_sol`` = 0
-otherwise, and ``pix_sof`` = 1 only at r = 0 and k = 0. The handling of a
+otherwise, and ``pix_sof`` = 1 only at r = 0 and k = 0. A frame broken by a
+marker error ends at the beat at which the error is seen. The handling of each
 break is given in the table below. Each case adds one to ``MALFORMED``.
 
 =============================  ================================================
 Break                          Handling
 =============================  ================================================
-``pix_sof`` inside a frame     The frame in progress is malformed. The
-                               ``pix_sof`` beat is accepted and held in the
-                               pixel input's skid register, and ``pix_ready``
-                               goes low. When both lanes have retired and the
-                               other start conditions of section 5.2 hold, the
-                               held beat starts a new frame with its own
-                               displacement word.
-missing or extra ``pix_sol``,  The rest of the frame is accepted and dropped
-or ``pix_sof`` with            until the next ``pix_sof``, which starts a frame
-``pix_sol`` = 0                normally once the lanes have retired.
-beats between frames without   Accepted and dropped. One count for each run of
-``pix_sof``                    such beats.
+``pix_sof`` inside a frame     The frame in progress is cut. The ``pix_sof``
+                               beat is accepted, and it waits in the input
+                               register and starts a new frame with its own
+                               word (section 5.2).
+missing or extra ``pix_sol``   The frame is cut at that beat. The rest of the
+                               frame is accepted and dropped until the next
+                               ``pix_sof``, which waits as above.
+``pix_sof`` with ``pix_sol``   The beat starts a frame attempt. It consumes
+= 0                            the held word with the usual step check, and an
+                               accepted word loads ``D_old`` and ``limit`` and
+                               counts in ``FRAMES``. The frame counts as
+                               malformed at once, and its beats are dropped
+                               until the next ``pix_sof``.
+beats between frames without   Accepted and dropped. The beats between two
+``pix_sof``                    ``pix_sof`` beats count once.
 =============================  ================================================
 
-Groups already written by a cut frame stay in the correlograms. A group whose
-first beat was taken but whose second beat never came is not written, so that
-group of that row is unchanged by the cut frame. Between frames ``pix_ready`` is
-high only when a frame could start, so stray beats are accepted only then.
+The dropped rest of a broken frame is accepted while ``CTRL.ENABLE`` is 1, the
+core is ready and no flush or BIST is pending or running. It needs no
+displacement word and no hold-off. A flush, a BIST or a change of ENABLE can be
+applied once the broken frame has ended and the port is closed and empty, and
+the rest is then taken after it. Groups already written by a cut frame stay in
+the correlograms. A group whose first beat was taken but whose second beat never
+came is not written, so that group of that row is unchanged by the cut frame.
+Between frames ``pix_ready`` is high only when a frame could start, so stray
+beats are accepted only then.
 
 5.9 Throughput condition
 ------------------------
@@ -407,8 +470,9 @@ take only one every other cycle. In steady state the FIFO is therefore close to
 full. A stall longer than the FIFO can cover stops the drain, and the pixel
 input is throttled only when the backlog reaches the ring hold-off of section
 5.6. The depth must cover the drain's read loop from the issue of a read to the
-FIFO write, about four cycles (the plan's estimate, set by the RTL), and the
-rest of it keeps the output at its rate while the drain waits for the lanes.
+FIFO write, which is four cycles (the issue, the request register, the macro
+access and the bank read register), and the rest of it keeps the output at its
+rate while the drain waits for the lanes.
 
 A longer stall is absorbed by the ring. At a word every other cycle, each two
 cycles of stall leave one word of backlog. At step 1 the backlog may grow by
@@ -499,10 +563,15 @@ takes 512 cycles and a few cycles of overhead. ``STATUS.READY`` is 0, and
 6.5 Memory BIST
 ---------------
 
-A BIST command (``CMD.BIST_START``) is accepted only while the block is quiet,
-that is between frames, with both lanes retired, the drain idle (``dp`` equal
-to ``limit`` and nothing in flight) and the FIFO empty. While the command is
-pending, new frames wait and a frame in flight completes. The March C- test runs
+A BIST command (``CMD.BIST_START``) is carried out only while the block is
+quiet, that is between frames with the pixel port closed and empty, both lanes
+retired, no flush pending or running, the drain idle (``dp`` equal to
+``limit`` and nothing in flight) and the FIFO empty. While the command is
+pending, new frames wait and a frame in flight completes. ``disp_ready`` stays
+open while the command waits, because a first beat that has already been taken
+can still need its word, and a word taken then is held through the run. A BIST
+command that reaches the core while another is pending or running is ignored.
+The March C- test runs
 on all 16 macros in parallel through their BIST ports, with the elements given
 below.
 
@@ -620,7 +689,7 @@ Reset                  Effect
                        the status counters restart from zero. CTRL keeps its
                        value on the ``hclk`` side and is sent again when the
                        core reports ready. A BIST that was pending or running
-                       reads as aborted.
+                       reads as aborted and is not run after the reset.
 ``hresetn`` alone      The register file (``CTRL.ENABLE`` = 0) and both
                        crossing ends are reset. The core keeps its frame state
                        and its correlograms. It receives CTRL again, with
@@ -658,8 +727,9 @@ mbist    8.547 ns    ``hclk``, 20 ns        0              ``scan_en`` = 0,
                                                            macro held at 1
 =======  ==========  =====================  =============  ======================
 
-In the shift mode ``scan_en`` is left free, so the 40 ns clock times the
-capture paths as well as the shift paths. In test mode both domains run on
+In the shift mode ``scan_en`` is left free apart from its tester budget (LSA
+interface specification, section 1.1), so the 40 ns clock times the capture
+paths as well as the shift paths. In test mode both domains run on
 ``clk_core``, and the paths between them, the crossings included, are then
 timed for setup and hold at both corners.
 
@@ -715,11 +785,22 @@ section 3.
 12 Size parameter
 =================
 
-The output FIFO depth, FIFO_DEPTH, is the size parameter. It is planned at 16
-entries. After the first synthesis it is set within 8 to 24, to the value that
-comes nearest the planned 30,000 cells, and the chosen value is recorded with
-that synthesis run. Every value in the range covers the drain's read loop of
-section 5.10.
+The output FIFO depth, FIFO_DEPTH, is the size parameter. The range of 8 to 24
+entries is accepted, and the value is the one that comes nearest the planned
+30,000 cells. Every value in the range covers the drain's read loop of section
+5.10. The first synthesis was made at the planned 16 entries, with the results
+given in the table below.
+
+=============================================  ============
+Item                                           Cells
+=============================================  ============
+first synthesis, without buffers and ties      17,776
+first synthesis, with buffers and ties         20,271
+planned size                                   30,000
+=============================================  ============
+
+Every depth from 8 to 24 stays below the planned 30,000 cells, so the largest
+depth comes nearest. FIFO_DEPTH is therefore set to 24.
 
 ============
 13 Floorplan
@@ -732,8 +813,7 @@ Utilisation is the area of the standard cells and macros over the core area,
 measured on the synthesised netlist at the floorplan. The outline is a
 rectangle with an east-west side 1.2 times its north-south side, sized for 50%
 utilisation, and it is fixed at RTL freeze. The derivation in the table below
-uses the plan's estimate of the cell area, which the measured figure from the
-first synthesis replaces.
+uses the plan's estimate of the cell area.
 
 ===============================  =============================================
 Item                             Value
@@ -744,6 +824,22 @@ core area at 50%                 5.70 mm2
 north-south, sqrt(5.70 / 1.2)    about 2180 um
 east-west, 1.2 x 2180 um         about 2616 um
 ===============================  =============================================
+
+The flow sizes the outline from the synthesised netlist by the same rule. The
+outline measured with the first synthesis, at FIFO_DEPTH 16, is given in the
+table below. It will be recomputed by the flow at FIFO_DEPTH 24. The
+coordinates elsewhere in this section and in the LSA integration notes use the
+derived outline above.
+
+=====================================  =======================================
+Item                                   First synthesis, FIFO_DEPTH 16
+=====================================  =======================================
+standard cells, without buffers        310,368 um2
+macros                                 2,401,638 um2
+core                                   2556.48 um x 2124.36 um
+die                                    2576.64 um x 2147.04 um
+utilisation at the floorplan           49.94%
+=====================================  =======================================
 
 13.2 Macro rows and spines
 --------------------------
@@ -878,23 +974,87 @@ stalls        estimator stalls of several lengths, with no word lost and the
               output order kept
 step2         a step of two rows per frame, which reaches the ring throttle
 resets        each reset alone in mid-traffic and both together, at the minimum
-              length, from a random start state, in each cycle of a crossing
-              transfer, with an access in the first cycle after each reset
+              length, from a random start state, with an access in the first
+              cycle after each reset
+resetsweep    each reset alone and both together in each cycle of a crossing
+              transfer
 registers     AHB access to every register, byte lanes, unmapped addresses,
               merged commands
 bist          BIST requested in mid-frame, waiting for quiet, a held word kept
 flush         flush and restart, flush against a frame in flight, a held word
               kept, FLUSH and BIST_START in one write
-wrap          a scan that starts near D = 0xFFFFE0 and crosses the wrap
+wrap          a scan that starts at D = 0xFFFFF0 and crosses the wrap, and
+              larger steps across it
 malformed     cut rows, early ``pix_sof``, stray beats and step errors
 ============  ================================================================
 
-Two small Murphi models are planned ahead of the lane and drain RTL, one of the
-crossbar messages and one of the lane and drain pipeline cycle by cycle. They
-check that no update is lost, that each position is drained once, that no
-undrained slot is written, and order and deadlock.
+14.2 Model checking
+-------------------
 
-14.2 Power runs
+The crossbar messages and the lane and drain pipeline are checked in two
+Murphi models. ``make model`` runs both with
+rumur, outside CI, with four threads and a time-out of five minutes each. The
+results are given in the table below.
+
+============  =========================================  =========  =====  ========
+Model         Content                                    States     Time   Result
+============  =========================================  =========  =====  ========
+``lsa_xbar``  requests, bank service and read returns    445,901    57 s   no error
+              of the lanes and the drain, cut frames
+``lsa_pipe``  the lanes and the drain cycle by cycle,    1,308,186  133 s  no error
+              with the forwarding, the FIFO and the
+              frame control
+============  =========================================  =========  =====  ========
+
+Both models are reduced to the smallest size at which requests collide: four
+slots, two rows and two groups, so eight banks of two words, eight-beat frames
+and four-word positions. The step limit and the hold-off are scaled to 1,
+positions wrap at 8, and the FIFO holds two words. Within a frame
+``pix_valid`` drops at most once in any 7 cycles. The models check that no bank
+receives two requests in one cycle, that every read returns to its own
+destination and no bus carries two returns, that no word is read or drained
+while a write to it is in flight, that no lane touches a slot that the drain has
+not cleared, that positions leave in order and once, that the FIFO never
+overflows, and that the pixel input is never held off with nothing left to
+drain, which is the deadlock that the hold-off could cause.
+
+Both models leave out BIST, the resets, stray beats and the wait of an early
+``pix_sof`` in the input register. The pipeline model counts the parts added
+to each word modulo 4 and leaves out pixel values, rounding, saturation,
+malformed frames and the register crossings. The crossbar model carries no
+word contents and leaves out the flush, but it includes cut frames.
+
+Each model was seen to fail on a copy with one rule broken, with the check
+given in the table below.
+
+============  ============================================  ========================
+Model         Broken rule                                   Failed check
+============  ============================================  ========================
+``lsa_xbar``  the drain ignores the lanes' next requests    two requests to one bank
+                                                            in one cycle
+``lsa_xbar``  no wait for the lanes to retire after a cut   drain read ahead of a
+              frame                                         write to the word
+``lsa_pipe``  the drain ignores the lanes' next requests    two requests to one bank
+                                                            in one cycle
+``lsa_pipe``  no ring hold-off                              pixel part for a drained
+                                                            word
+``lsa_pipe``  the hold-off is applied to a rejected word    pixel input held off
+                                                            with nothing left to
+                                                            drain
+============  ============================================  ========================
+
+The rules that the models settled are part of sections 4.4, 5.1 and 5.6. They
+are the comparison with the lanes' next requests, the order of clear and read,
+the end of a position, the FIFO credit, the read return, the loading of
+``limit`` and the cases without hold-off. The RTL differs from the pipeline
+model in two points. It advances ``dp`` when the last clear of a position is
+sent, one cycle before that clear is written, where the model waits for the
+write, and section 4.4 gives why this is safe at full size. It also keeps at
+most one clear pending, where the model lets clears fall further behind the
+reads. The second point only removes behaviour from what the model checked,
+but the first is not covered by the models.
+
+14.3 Power runs
 ---------------
 
 Full load is the sustained run. Standard-cell power at idle must be at most 15%
@@ -903,7 +1063,7 @@ with extracted parasitics and the activity of the idle and partial runs. The
 enable check reads every macro's enables in all three runs and fails on any
 cycle in which a macro is enabled but neither read nor written, on either port.
 
-14.3 Project checks
+14.4 Project checks
 -------------------
 
 Besides the sign-off command, the project's own scripts check the following on

@@ -130,6 +130,7 @@ module lsa_disp (
   logic flush_done;
   logic bist_take;
   logic bist_accept;
+  logic bist_request;
   logic started;
 
   assign started   = frame_start & accept;
@@ -150,7 +151,8 @@ module lsa_disp (
   assign flush_done  = flush_busy & drain_idle;
   assign quiet       = ready & port_empty & !pipeline_busy & drain_idle & fifo_empty & !flush_pending & !flush_busy;
   assign bist_take   = bist_pending & quiet;
-  assign bist_accept = cfg_valid & cfg_data[2] & !bist_pending & !bist_running;
+  assign bist_request = cfg_valid & cfg_data[2];
+  assign bist_accept  = bist_request & !bist_pending & !bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,9 +204,14 @@ module lsa_disp (
       end
 
       // BIST
+      // A request that meets a run already pending or running joins it. It still answers with the sequence
+      // toggle, because an hclk side that was reset alone waits for that toggle.
+      if (bist_request) begin
+        bist_seq <= !bist_seq;
+      end
+
       if (bist_accept) begin
         bist_pending <= 1'b1;
-        bist_seq     <= !bist_seq;
         bist_done    <= 1'b0;
       end else if (bist_take) begin
         bist_pending <= 1'b0;

@@ -4,11 +4,93 @@
 
 include = "signoff/lsa.limits.toml"
 design  = "design.json"
+name    = "lsa"
+
+# The flow's results; [vars] lets an early run point at another stage
+[vars]
+odb = "build/lsa/final/lsa.odb"
 
 [files]
 synth = "build/lsa/synth/lsa_synth.v"
-odb   = "build/lsa/final/lsa.odb"
+odb   = "$odb"
 gds   = "build/lsa/final/lsa.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsa_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lsa_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Full load is the sustained part of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.dst_ack", "u_cfg_cdc.src_request", "u_sts_cdc.dst_ack", "u_sts_cdc.src_request"]
+reason = "request and acknowledge toggles of the two held-word handshakes between hclk and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.src_word", "u_sts_cdc.src_word"]
+reason = "held configuration and status words, loaded by the destination only after its synchronised request toggle changes"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["rst_core_n", "hresetn"]
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchroniser on every clock it crosses into"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "hresetn"]
+reason = "test mode bypasses the reset synchronisers, so the tester controls every reset directly while one clock drives all registers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register holds a writable bit above bit 2, and SEQ and NONSEQ transfers are served alike"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hreadyout", "ahb_hresp"]
+reason = "bits that no register ever sets (the ID constant alone reaches above bit 23), a slave with zero wait states and an OKAY-only response"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the eight chains are inserted by the flow after synthesis"
