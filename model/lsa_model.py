@@ -611,6 +611,20 @@ def case_flush(case):
     case.sync()
     case.fig()
 
+    # Frames at one position make lane 1 read back its own sums, at an even
+    # and then an odd D so that its reads reach all 16 banks. The fractions
+    # set bit 3 of the weight sum in some of those reads and keep every cell
+    # within eight full weights.
+    for fraction in (0x08, 0x5C, 0xF9, 0x2E, 0x9B, 0x6D):
+        case.disp(0x000600, fraction)
+    for fraction in (0x0B, 0x85, 0x3E, 0xD7):
+        case.disp(0x000601, fraction)
+    for index in range(10):
+        case.frame()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
 
 def case_wrap(case):
     case.seg()

@@ -145,6 +145,7 @@ module lsa_ahb (
   logic        bist_start_write;
   logic        bist_result;
   logic        bist_abort;
+  logic        bist_unsent;
   logic        ready_seen;
   logic        ready_seen_next;
   logic        resend;
@@ -157,6 +158,8 @@ module lsa_ahb (
   // A BIST start is taken only when no run is pending or running, so that the core never sees two starts for one request.
   assign bist_active      = (bist_state == BIST_PENDING) || (bist_state == BIST_RUNNING);
   assign bist_start_write = cmd_write && ahb_hwdata[1] && !bist_active;
+
+  assign bist_unsent     = command_pending[1];
 
   assign command_written = cmd_write ? {ahb_hwdata[2], bist_start_write, ahb_hwdata[0]} : 3'b000;
 
@@ -185,7 +188,9 @@ module lsa_ahb (
     bist_result        = 1'b0;
     bist_abort         = 1'b0;
 
-    if (sts_valid && !bist_active) begin
+    // The expected sequence follows the core until the start has left for it. After hresetn alone the core can
+    // still show an old run as done, and that run must not answer a start that was never sent.
+    if (sts_valid && (!bist_active || bist_unsent)) begin
       bist_seq_base_next = status_bist_seq;
     end
 
@@ -198,7 +203,7 @@ module lsa_ahb (
         bist_abort      = 1'b1;
         bist_state_next = BIST_ABORTED;
       end else if (bist_state == BIST_PENDING) begin
-        if (status_bist_seq != bist_seq_base) begin
+        if (!bist_unsent && (status_bist_seq != bist_seq_base)) begin
           if (status_bist_busy) begin
             bist_state_next = BIST_RUNNING;
           end else if (status_bist_done) begin

@@ -16,12 +16,15 @@ module lsa_tb;
   // stalls      estimator stalls past the FIFO, then the ring throttle
   // step2       step 2 until the ring throttle paces the frames
   // resets      each reset alone and both in mid-traffic, rst_core_n during
-  //             BIST, hresetn after a BIST run and during a flush
+  //             BIST, hresetn after a BIST run and during a flush, then the
+  //             test-mode segment
   // resetsweep  each reset across every cycle of a configuration transfer
   // registers   every register, byte lanes, unmapped addresses, CMD
-  //             pending bits, saturation, ENABLE at a frame boundary
+  //             pending bits, command and CTRL latency, saturation, ENABLE
+  //             at a frame boundary
   // bist        BIST requested mid-frame and in a quiet block
-  // flush       flush with a frame in flight, restart, flush with no frame
+  // flush       flush with a frame in flight, restart, flush with no frame,
+  //             frames repeated at step 0 at an even and an odd D
   // wrap        frames and steps across 2^24
   // malformed   cut rows, early pix_sof, stray beats, step errors
   //
@@ -29,11 +32,37 @@ module lsa_tb;
   // the handshakes, the closed ports in reset and in the clear, and the
   // first AHB write and read after hresetn.
   //
+  // The registers run writes CLEAR_COUNTS 20 times at varied phases, with
+  // the core ready and no other command pending. CMD must read the bit as
+  // pending in the first cycle after the write's data phase and for at most
+  // PENDING_MAX hclk cycles. That is the crossing's worst case at the nominal
+  // clocks, one cycle to send, three clk_core edges to the acknowledge and
+  // two hclk edges back. The run also toggles CTRL.ENABLE 20 times with no
+  // word held, and disp_ready must follow within REACH_MAX clk_core edges of
+  // the end of the data phase. That is one hclk cycle to send and six
+  // clk_core edges through the synchroniser, the received word, the applied
+  // ENABLE and the disp_ready register.
+  //
+  // The resets run ends in test mode (test_mode 1, scan_en 0), which is
+  // functional operation with the hclk domain on clk_core and the reset
+  // synchronisers bypassed. hclk is held low and the master runs on
+  // clk_core. The segment checks that CTRL, ID and STATUS.READY answer, then
+  // applies hresetn alone three times, with a BIST start as the last word
+  // sent and with both toggle states of the configuration crossing before
+  // the reset. After each, the registers read their reset values, no BIST
+  // runs, ENABLE reaches the core as 0 so that disp_ready falls, and a CTRL
+  // write of 1 opens it again. rst_core_n alone then holds READY low until
+  // the clear has ended, CTRL is sent again, and BIST goes PENDING, RUNNING,
+  // PASS once after the reset and six times back to back, each started one
+  // clk_core cycle later than the last, so that the start meets a status
+  // transfer at some phase.
+  //
   // finding  runs
   // R1       malformed (row 4 cut by an early pix_sof, cut groups)
   // R2       flush (flush in flight, restart at a lower D)
   // R3       wrap (0xFFFFFF to 0x000000, steps of 4 and 5 across the wrap)
-  // R4       resets (hresetn after a BIST run, rst_core_n during BIST), resetsweep
+  // R4       resets (hresetn after a BIST run, rst_core_n during BIST, hresetn
+  //          in test mode after either toggle state), resetsweep
   // R5       every run at start-up, resets, resetsweep
   // R6       bist (request in mid-frame, ports closed for the whole run)
   // R7       workload (frame_cycles), stalls, step2
@@ -60,6 +89,10 @@ module lsa_tb;
   localparam real         CORE_DRIVE    = 1.0;
   localparam real         HCLK_DRIVE    = 1.0;
   localparam real         RESET_NS      = 40.0;
+  localparam int          PENDING_MAX   = 4;
+  localparam int          REACH_MAX     = 9;
+  localparam int          TEST_REACH    = 40;
+  localparam int          TEST_PULSE    = 6;
 
   localparam logic [11:0] ADDR_ID       = 12'h000;
   localparam logic [11:0] ADDR_CTRL     = 12'h004;
@@ -255,10 +288,20 @@ module lsa_tb;
 
   initial begin
     hclk = 1'b0;
+    hclk_hold = 1'b0;
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
     #(hclk_phase);
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = hclk_hold ? 1'b0 : ~hclk;
+    end
   end
+
+  // In test mode the hclk domain runs on clk_core, and so does the master.
+  bit   hclk_hold;
+  logic bus_clk;
+
+  assign bus_clk = test_mode ? clk_core : hclk;
 
   // ==========================================================================
   // Case file
@@ -596,7 +639,7 @@ module lsa_tb;
     else fail("assertion cgm_holds: cgm_valid dropped or cgm_data moved before cgm_ready");
 
   // Bus clock edge
-  always @(posedge hclk) begin
+  always @(posedge bus_clk) begin
     if (settled && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail("ahb_hreadyout must stay 1 and ahb_hresp 0");
   end
@@ -622,14 +665,14 @@ module lsa_tb;
 
   task automatic ahb_access(logic write, logic [11:0] address, logic [31:0] wdata,
                             logic [2:0] size, output logic [31:0] rdata);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_address(write, address, size);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
     ahb_hwdata = write ? wdata : 32'h0;
-    @(posedge hclk);
+    @(posedge bus_clk);
     rdata = ahb_hrdata;
   endtask
 
@@ -776,20 +819,20 @@ module lsa_tb;
   // hresetn leaves reset just after an hclk edge, as the chip releases it,
   // and the master starts a write in that same cycle and a read behind it.
   task automatic release_hclk(bit with_core);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #0.5;
     hresetn = 1'b1;
     if (with_core)
       rst_core_n = 1'b1;
     ahb_address(1'b1, ADDR_CTRL, 3'd2);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_hwdata = {31'd0, ctrl_shadow};
     ahb_address(1'b0, ADDR_ID, 3'd2);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
-    @(posedge hclk);
+    @(posedge bus_clk);
     if (ahb_hrdata != ID_VALUE)
       fail($sformatf("ID read right behind the first write after hresetn gives %h", ahb_hrdata));
     expect_read(ADDR_CTRL, 32'h1, {31'd0, ctrl_shadow}, "write in the first cycle after hresetn");
@@ -818,7 +861,7 @@ module lsa_tb;
       ahb_write(ADDR_CTRL, {31'd0, ctrl_shadow});
     #(offset_ns);
     if (kind & RESET_ALIGN) begin
-      @(posedge hclk);
+      @(posedge bus_clk);
       #0.5;
     end
 
@@ -1086,7 +1129,7 @@ module lsa_tb;
         if (quiet % 48 == 0)
           periodic_status();
         else
-          @(posedge hclk);
+          @(posedge bus_clk);
       end
     end
   endtask
@@ -1114,6 +1157,74 @@ module lsa_tb;
       if (polls > POLL_TIMEOUT / 10)
         fatal("STATUS.READY never rose after reset");
     end while (!data[0]);
+  endtask
+
+  // Reads of CMD follow the write back to back, one in every bus cycle, and
+  // the span counts those after the write's data phase that show the bits.
+  task automatic cmd_pending_span(logic [2:0] bits, output int span);
+    logic [31:0] data;
+    int          reads;
+    @(posedge bus_clk);
+    #(HCLK_DRIVE);
+    ahb_address(1'b1, ADDR_CMD, 3'd2);
+    @(posedge bus_clk);
+    #(HCLK_DRIVE);
+    ahb_hwdata = {29'd0, bits};
+    ahb_address(1'b0, ADDR_CMD, 3'd2);
+    @(posedge bus_clk);
+    #(HCLK_DRIVE);
+    ahb_hwdata = 32'h0;
+    for (reads = 0; reads < 64; reads++) begin
+      @(posedge bus_clk);
+      data = ahb_hrdata;
+      if (reads >= 1 && (data[2:0] & bits) == 3'b000)
+        break;
+    end
+    #(HCLK_DRIVE);
+    ahb_bus_idle();
+    @(posedge bus_clk);
+    span = reads - 1;
+  endtask
+
+  // Clock edges of clk_core from the end of a CTRL write's data phase until
+  // disp_ready shows the new ENABLE, with no word held and no frame open
+  task automatic ctrl_reach(logic enable, output int cycles);
+    longint start;
+    ahb_write(ADDR_CTRL, {31'd0, enable});
+    ctrl_shadow = enable;
+    start = cycle;
+    while (disp_ready !== enable && cycle - start < 20000)
+      @(posedge clk_core);
+    cycles = int'(cycle - start);
+  endtask
+
+  task automatic latency_checks(int count);
+    int span;
+    int reach;
+    int span_max;
+    int reach_max;
+    span_max = 0;
+    reach_max = 0;
+    for (int index = 0; index < count; index++) begin
+      repeat (index % 7 + index / 7) @(posedge bus_clk);
+      cmd_pending_span(3'b100, span);
+      if (span < 1)
+        fail("CLEAR_COUNTS never read as pending in CMD");
+      if (span > PENDING_MAX)
+        fail($sformatf("CLEAR_COUNTS read as pending for %0d bus cycles, above %0d", span, PENDING_MAX),
+             "CMD pending too long");
+      if (span > span_max)
+        span_max = span;
+      repeat (index % 5) @(posedge bus_clk);
+      ctrl_reach(!ctrl_shadow, reach);
+      if (reach > REACH_MAX)
+        fail($sformatf("CTRL.ENABLE %0d reached disp_ready after %0d clk_core cycles, above %0d",
+                       ctrl_shadow, reach, REACH_MAX), "CTRL slow to reach the core");
+      if (reach > reach_max)
+        reach_max = reach;
+    end
+    $display("FIGURE cmd_pending_cycles %0d", span_max);
+    $display("FIGURE ctrl_reach_cycles %0d", reach_max);
   endtask
 
   task automatic register_checks();
@@ -1182,42 +1293,169 @@ module lsa_tb;
 
     // transfers that are not for this slave
     ahb_write(ADDR_CTRL, 32'h0);
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_address(1'b1, ADDR_CTRL, 3'd2);
     ahb_hsel = 1'b0;
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
     ahb_hwdata = 32'h1;
-    @(posedge hclk);
+    @(posedge bus_clk);
     expect_read(ADDR_CTRL, 32'h1, 32'h0, "write with ahb_hsel low");
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_address(1'b1, ADDR_CTRL, 3'd2);
     ahb_htrans = 2'b00;
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
     ahb_hwdata = 32'h1;
-    @(posedge hclk);
+    @(posedge bus_clk);
     expect_read(ADDR_CTRL, 32'h1, 32'h0, "IDLE transfer");
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_address(1'b1, ADDR_CTRL, 3'd2);
     ahb_hready = 1'b0;
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
     ahb_hready = 1'b1;
     ahb_hwdata = 32'h1;
-    @(posedge hclk);
+    @(posedge bus_clk);
     expect_read(ADDR_CTRL, 32'h1, 32'h0, "address phase with ahb_hready low");
+
+    // command and configuration latency
+    latency_checks(20);
 
     // leave the ports closed for the case
     ahb_write(ADDR_CTRL, 32'h0);
     ctrl_shadow = 1'b0;
-    repeat (50) @(posedge hclk);
+    repeat (50) @(posedge bus_clk);
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+  task automatic wait_disp_ready(logic level, int limit, string what);
+    longint start;
+    start = cycle;
+    while (disp_ready !== level && cycle - start < limit)
+      @(posedge clk_core);
+    if (disp_ready !== level)
+      fail($sformatf("%s: disp_ready not %0d within %0d clk_core cycles", what, level, limit));
+  endtask
+
+  task automatic wait_status_ready(logic level, int limit, string what, output int polls);
+    logic [31:0] data;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[0] !== level && polls < limit);
+    if (data[0] !== level)
+      fail($sformatf("%s: STATUS.READY not %0d after %0d reads", what, level, polls));
+  endtask
+
+  task automatic test_mode_bist(string what);
+    logic [31:0] state;
+    bit          running;
+    int          polls;
+    ahb_write(ADDR_CMD, 32'h2);
+    expect_read(ADDR_BIST, 32'h7, 32'h1, {what, ": BIST after BIST_START"});
+    running = 1'b0;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_BIST, state);
+      if (state[2:0] == 3'd2)
+        running = 1'b1;
+      polls++;
+    end while ((state[2:0] == 3'd1 || state[2:0] == 3'd2) && polls < POLL_TIMEOUT / 2);
+    if (state[2:0] != 3'd3 || !running)
+      fail($sformatf("%s: BIST ends in state %0d, RUNNING %0s, expected PASS after RUNNING", what, state[2:0],
+                     running ? "seen" : "not seen"));
+    expect_read(ADDR_FAIL, 32'hFFFF, 32'h0, {what, ": BIST_FAIL"});
+  endtask
+
+  // hresetn alone, with the last configuration word a BIST start. Either
+  // toggle state of the crossing can precede it, so the caller varies the
+  // number of words sent before.
+  task automatic test_mode_hresetn(int extra_writes, string what);
+    int cycles;
+    int polls;
+    for (int index = 0; index < extra_writes; index++)
+      ctrl_reach(1'b1, cycles);
+    test_mode_bist(what);
+
+    @(posedge clk_core);
+    #0.5;
+    hresetn = 1'b0;
+    ahb_bus_idle();
+    repeat (TEST_PULSE) @(posedge clk_core);
+    ctrl_shadow = 1'b0;
+    release_hclk(1'b0);
+
+    expect_read(ADDR_CTRL, 32'h1, 32'h0, {what, ": CTRL"});
+    expect_read(ADDR_FAIL, 32'hFFFF, 32'h0, {what, ": BIST_FAIL"});
+    wait_status_ready(1'b1, 200, what, polls);
+    expect_read(ADDR_STATUS, 32'h1F, 32'h1, {what, ": STATUS"});
+    wait_disp_ready(1'b0, TEST_REACH, {what, ", ENABLE sent again as 0"});
+    repeat (40) @(posedge clk_core);
+    expect_read(ADDR_STATUS, 32'h10, 32'h0, {what, ": BIST_BUSY"});
+    expect_read(ADDR_BIST, 32'h7, 32'h0, {what, ": BIST"});
+    ahb_write(ADDR_CTRL, 32'h1);
+    ctrl_shadow = 1'b1;
+    wait_disp_ready(1'b1, TEST_REACH, {what, ", CTRL written 1"});
+  endtask
+
+  // Test mode with scan_en low is functional operation with the hclk domain
+  // on clk_core and both reset synchronisers bypassed. hclk is held low, so
+  // that only the mux can clock the register file.
+  task automatic test_mode_checks();
+    int polls;
+    int clear_polls;
+
+    hclk_hold = 1'b1;
+    #(hclk_period);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+
+    // registers on clk_core
+    ahb_write(ADDR_CTRL, 32'h1);
+    ctrl_shadow = 1'b1;
+    expect_read(ADDR_CTRL, 32'h1, 32'h1, "test mode: CTRL");
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "test mode: ID");
+    wait_status_ready(1'b1, 100, "test mode", polls);
+    expect_read(ADDR_STATUS, 32'h1F, 32'h1, "test mode: STATUS");
+    wait_disp_ready(1'b1, TEST_REACH, "test mode, CTRL written 1");
+
+    // hresetn alone, both toggle states
+    test_mode_hresetn(0, "test mode, first hresetn");
+    test_mode_hresetn(0, "test mode, second hresetn");
+    test_mode_hresetn(1, "test mode, third hresetn");
+
+    // rst_core_n alone, then a BIST behind the clear
+    @(posedge clk_core);
+    #0.5;
+    rst_core_n = 1'b0;
+    repeat (TEST_PULSE) @(posedge clk_core);
+    #0.5;
+    rst_core_n = 1'b1;
+    expect_read(ADDR_STATUS, 32'h1, 32'h0, "test mode: READY after rst_core_n");
+    wait_status_ready(1'b1, 1000, "test mode, rst_core_n", clear_polls);
+    if (clear_polls * 3 < CLEAR_CYCLES - 20)
+      fail($sformatf("test mode: READY back %0d cycles after rst_core_n, before the clear ends", clear_polls * 3));
+    expect_read(ADDR_CTRL, 32'h1, 32'h1, "test mode: CTRL after rst_core_n");
+    wait_disp_ready(1'b1, TEST_REACH, "test mode, CTRL sent again after rst_core_n");
+    test_mode_bist("test mode, BIST after rst_core_n");
+
+    // back-to-back BIST runs at six phases of the status crossing
+    for (int delay = 0; delay < 6; delay++) begin
+      repeat (delay) @(posedge clk_core);
+      test_mode_bist($sformatf("test mode, BIST %0d cycles after the last one", delay));
+    end
+    $display("test mode: READY back after %0d bus reads of STATUS", clear_polls);
   endtask
 
   // ==========================================================================
@@ -1507,6 +1745,7 @@ module lsa_tb;
       "stalls":   stall_figures();
       "step2":    step2_figures();
       "idle":     idle_figures();
+      "resets":   test_mode_checks();
       "bist": begin
         if (bist_gaps_checked != 4)
           fail($sformatf("%0d of 4 port closures after a BIST request seen", bist_gaps_checked));
