@@ -139,16 +139,32 @@ module lsa_bank #(
   // BIST compare
   // ==========================================================================
 
+  // The strobes arrive from the BIST controller a cycle early and are registered here, next to the macro.
+  logic check_local;
+  logic expect_local;
+  logic clear_local;
   logic mismatch;
 
-  assign mismatch = read_word != {64{bist_expect}};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_local  <= 1'b0;
+      expect_local <= 1'b0;
+      clear_local  <= 1'b0;
+    end else begin
+      check_local  <= bist_check;
+      expect_local <= bist_expect;
+      clear_local  <= bist_clear_fail;
+    end
+  end
+
+  assign mismatch = read_word != {64{expect_local}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
-    end else if (bist_clear_fail) begin
+    end else if (clear_local) begin
       fail <= 1'b0;
-    end else if (bist_check && mismatch) begin
+    end else if (check_local && mismatch) begin
       fail <= 1'b1;
     end
   end

@@ -135,9 +135,7 @@ module lsa_mbist (
 
   // A_BIST_EN rises one cycle before the first access and falls one cycle after the last, so that no macro is
   // enabled in the cycle on either side of the switch. Busy covers the cycle after the fall.
-  logic read_delay;
   logic expect_issue;
-  logic expect_delay;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,22 +166,17 @@ module lsa_mbist (
 
   // Compare strobe
   // A read on the BIST port in cycle t is sampled by the macro at the end of t and captured in the bank read
-  // register at the end of t+1. bist_check and bist_expect are therefore high in t+2, and the bank slice sets
-  // its fail bit at the end of t+2. This assumes that the bank slice drives the BIST pins straight from these
-  // outputs.
+  // register at the end of t+1. bist_check and bist_expect are high in t+1, and each bank slice registers them
+  // next to its macro, so that the broadcast has a whole cycle to cross the die. The slice compares in t+2.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_issue <= 1'b0;
-      read_delay   <= 1'b0;
-      expect_delay <= 1'b0;
       bist_check   <= 1'b0;
       bist_expect  <= 1'b0;
     end else begin
       expect_issue <= (mode == MODE_RUN) && op_read && op_data;
-      read_delay   <= bist_ren;
-      expect_delay <= expect_issue;
-      bist_check   <= read_delay;
-      bist_expect  <= expect_delay;
+      bist_check   <= bist_ren;
+      bist_expect  <= expect_issue;
     end
   end
 
