@@ -275,7 +275,11 @@ Value   State       Entered when
 
 The core toggles a sequence bit each time it accepts a BIST command, and the
 ``hclk`` side compares it with the value it expects. A finished run is
-therefore credited only to the command that started it. A BIST_START written
+therefore credited only to the command that started it. The expected value
+follows the core's snapshots until the start has been sent, so a start
+written right after ``hresetn`` alone waits for its own run. A start that
+reaches the core while a run is already pending or running (possible only
+after ``hresetn`` alone) joins that run and is answered by its result. A BIST_START written
 while the core is in reset or in the clear after reset ends in ABORTED and is
 not run, so software waits for ``STATUS.READY`` before it starts a test. BIST_FAIL is in the ``hclk`` register file, so it
 keeps the result of the last completed run through a core reset and is cleared
@@ -294,8 +298,12 @@ write to any register       takes effect at the end of its data phase. A read
                             whose address phase falls in that data phase
                             returns the new value.
 CTRL or CMD write to the    sent across the crossing once the last snapshot
-core                        shows ``READY`` = 1 and the crossing is free. The
-                            crossing latency is free.
+core                        shows ``READY`` = 1 and the crossing is free. With
+                            the core ready and nothing else pending, a CMD bit
+                            reads as pending for 1 to 4 ``hclk`` cycles, and a
+                            change of ``CTRL.ENABLE`` between frames shows at
+                            ``disp_ready`` within 9 ``clk_core`` edges of the
+                            end of the write's data phase (nominal clocks).
 ``CTRL.ENABLE`` in the      applied at the first frame boundary after it
 core                        arrives, at once if no frame is in flight. A value
                             that arrives in the last two cycles of a frame can
