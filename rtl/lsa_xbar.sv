@@ -4,10 +4,7 @@
 
 // Spine N serves banks 0 to 4 (rows R1 and R2), spine C banks 5 to 10 (rows R3 and R4) and spine S banks 11 to
 // 15 (rows R5 and R6). Every spine combines its own return words, so that three 64-bit buses leave an outer spine.
-module lsa_xbar #(
-  parameter logic [15:0] NORTH_BANKS = 16'h001F,
-  parameter logic [15:0] SOUTH_BANKS = 16'hF800
-) (
+module lsa_xbar (
   input  logic             lane0_read_valid,
   input  logic [3:0]       lane0_read_bank,
   input  logic [8:0]       lane0_read_address,
@@ -43,8 +40,6 @@ module lsa_xbar #(
   output logic [63:0]      drain_read_data
 );
 
-  localparam logic [15:0] CENTRE_BANKS = ~(NORTH_BANKS | SOUTH_BANKS);
-
   // ==========================================================================
   // Request broadcast
   // ==========================================================================
@@ -64,33 +59,43 @@ module lsa_xbar #(
   // Return buses
   // ==========================================================================
 
-  function automatic logic [63:0] spine_return(input logic [15:0][63:0] words, input logic [15:0] members);
-    logic [63:0] result;
-    result = 64'd0;
-    for (int b = 0; b < 16; b++) begin
-      if (members[b]) begin
-        result = result | words[b];
-      end
-    end
-    return result;
-  endfunction
-
   logic [2:0][63:0] spine_lane0;
   logic [2:0][63:0] spine_lane1;
   logic [2:0][63:0] spine_drain;
 
   // Spine order: 0 north, 1 centre, 2 south
-  assign spine_lane0[0] = spine_return(bank_return_lane0, NORTH_BANKS);
-  assign spine_lane0[1] = spine_return(bank_return_lane0, CENTRE_BANKS);
-  assign spine_lane0[2] = spine_return(bank_return_lane0, SOUTH_BANKS);
+  lsa_spine #(
+    .BANKS (5)
+  ) u_spine_north (
+    .words_lane0  (bank_return_lane0[4:0]),
+    .words_lane1  (bank_return_lane1[4:0]),
+    .words_drain  (bank_return_drain[4:0]),
+    .return_lane0 (spine_lane0[0]),
+    .return_lane1 (spine_lane1[0]),
+    .return_drain (spine_drain[0])
+  );
 
-  assign spine_lane1[0] = spine_return(bank_return_lane1, NORTH_BANKS);
-  assign spine_lane1[1] = spine_return(bank_return_lane1, CENTRE_BANKS);
-  assign spine_lane1[2] = spine_return(bank_return_lane1, SOUTH_BANKS);
+  lsa_spine #(
+    .BANKS (6)
+  ) u_spine_centre (
+    .words_lane0  (bank_return_lane0[10:5]),
+    .words_lane1  (bank_return_lane1[10:5]),
+    .words_drain  (bank_return_drain[10:5]),
+    .return_lane0 (spine_lane0[1]),
+    .return_lane1 (spine_lane1[1]),
+    .return_drain (spine_drain[1])
+  );
 
-  assign spine_drain[0] = spine_return(bank_return_drain, NORTH_BANKS);
-  assign spine_drain[1] = spine_return(bank_return_drain, CENTRE_BANKS);
-  assign spine_drain[2] = spine_return(bank_return_drain, SOUTH_BANKS);
+  lsa_spine #(
+    .BANKS (5)
+  ) u_spine_south (
+    .words_lane0  (bank_return_lane0[15:11]),
+    .words_lane1  (bank_return_lane1[15:11]),
+    .words_drain  (bank_return_drain[15:11]),
+    .return_lane0 (spine_lane0[2]),
+    .return_lane1 (spine_lane1[2]),
+    .return_drain (spine_drain[2])
+  );
 
   assign lane0_read_data = spine_lane0[0] | spine_lane0[1] | spine_lane0[2];
   assign lane1_read_data = spine_lane1[0] | spine_lane1[1] | spine_lane1[2];

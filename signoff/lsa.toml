@@ -94,3 +94,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Ports and pins beyond the specification's budgets
+# ----------------------------------------------------------------------------
+
+# The chip releases hresetn on an hclk edge, within the AHB budget
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 9.0]
+
+# The scan ports stay timed in the mission modes, at a quarter of the clk_core period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 2.136]
+output_ns = [0.0, 2.136]
+
+# In shift and capture the tester drives and strobes every port a quarter of the 40 ns period from clk_core
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The kit's macro views state the A_DOUT capacitance limit as 6.4e-14 pF, the farad figure of the 64 fF that
+# their delay tables reach. The SDC holds these pins to 0.064 pF instead.
+[[timing.macro_pin]]
+name   = ["g_bank*.u_bank.u_sram.u_macro/A_DOUT*"]
+reason = "the Liberty limit of 6.4e-14 pF is a unit slip that no driver meets; the SDC sets the 64 fF of the delay tables"

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# lsa_mbist.sdc : memory BIST mode constraints
+# ----------------------------------------------------------------------------
+
+set lsa_mode mbist
+source constraints/lsa_common.sdc

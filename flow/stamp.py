@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# stamp.py : content hash of a flow stage's inputs
+# ----------------------------------------------------------------------------
+
+# A stage's hash covers the settings that ORFS lets the stage see, the content of every file that one of them
+# names, and the stage's extra inputs, among them the stamp of the stage before. It is committed only after the
+# stage has run, so a failed stage runs again.
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+STAGES = ["synth", "floorplan", "place"]
+STAMPS = "build/lsa/stamps"
+
+# Settings that change no result
+VOLATILE = {"NUM_CORES"}
+
+
+def hidden_settings(stage):
+    """Settings that ORFS erases before the stage's scripts run."""
+    script = os.path.join(os.environ["FLOW_HOME"], "scripts", "non_stage_variables.py")
+    output = subprocess.run([sys.executable, script, stage], check=True, capture_output=True, text=True).stdout
+    return set(output.split())
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def stage_digest(stage, settings, inputs, ignored):
+    hidden = hidden_settings(stage) | VOLATILE | set(ignored)
+    seen = {name: value for name, value in settings.items() if name not in hidden}
+    files = set(inputs)
+    for value in seen.values():
+        files.update(word for word in value.split() if os.path.isfile(word))
+    digest = hashlib.sha256()
+    for name in sorted(seen):
+        digest.update(f"{name}={seen[name]}\n".encode())
+    for path in sorted(files):
+        if not os.path.isfile(path):
+            sys.exit(f"stamp.py: input {path} of stage {stage} does not exist")
+        digest.update(f"{path} {file_digest(path)}\n".encode())
+    return digest.hexdigest(), len(seen), len(files)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=STAGES)
+    parser.add_argument("inputs", nargs="*")
+    parser.add_argument("--output")
+    parser.add_argument("--ignore", action="append", default=[])
+    parser.add_argument("--commit", action="store_true")
+    options = parser.parse_args()
+
+    stamp = os.path.join(STAMPS, options.stage)
+    pending = stamp + ".pending"
+    if options.commit:
+        os.replace(pending, stamp)
+        return 0
+
+    settings = {}
+    for line in sys.stdin:
+        match = re.match(r"^([A-Z][A-Z0-9_]*): ?(.*)$", line.rstrip("\n"))
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    if not settings:
+        sys.exit("stamp.py: no settings on the input")
+
+    digest, count, files = stage_digest(options.stage, settings, options.inputs, options.ignore)
+    os.makedirs(STAMPS, exist_ok=True)
+    old = open(stamp).read().strip() if os.path.exists(stamp) else ""
+    if digest == old and (not options.output or os.path.exists(options.output)):
+        print(f"{options.stage}: {count} settings and {files} files unchanged, stage kept")
+        return 0
+
+    for later in STAGES[STAGES.index(options.stage):]:
+        for path in (os.path.join(STAMPS, later), os.path.join(STAMPS, later) + ".pending"):
+            if os.path.exists(path):
+                os.remove(path)
+    with open(pending, "w") as handle:
+        handle.write(digest + "\n")
+    print(f"{options.stage}: inputs changed, stage runs")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
