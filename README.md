@@ -1,0 +1,90 @@
+# lsa: lateral-scan correlogram assembler
+
+`lsa` is one of the four correlogram assemblers of the film profiler's acquisition chip, one per 16-column
+sensor readout tap, implemented flat in IHP SG13G2. It takes 32-row frames of 10-bit pixels at two pixels a
+cycle, shifts each row by the stage displacement of its frame, splits every pixel between the two neighbouring
+object positions by the displacement fraction, and accumulates the weighted pixels into a ring of 64 object
+positions held in 16 single-port 512x64 SRAM macros. Complete positions are read out, cleared and sent to the
+envelope and phase estimator. An AHB-Lite slave on `hclk` holds control, status, counters and memory BIST, and
+a 128-bit raw-frame pass-through of the chip crosses the outline in two register stages.
+
+![Placed layout](runs/lsa_placed.png)
+
+The picture is the placed design (macros in six rows facing three logic spines, standard cells in blue,
+supply taps in red, signal pins in green), from the run `place_spines` of `runs/runs.csv`.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench and the flow through global placement are complete
+at full size. Clock tree, routing and GDS are in progress, so the layout, power, IR-drop, DRC and LVS checks of
+`signoff` have not been run on this design yet.
+
+The table gives each target against its measured figure and the run that measured it. Figures marked as
+placement figures rest on ideal clocks and estimated wires.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Frame time, sustained (step 1, estimator every other cycle) | at most 260 cycles | 256 cycles | bench `test=workload`, FIGURE frame_cycles |
+| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | `signoff run --only mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 97.9% | `signoff run --only coverage` |
+| Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 24,581 (27,355 with them) | run `place_spines`, outline report |
+| clk_core setup, slow corner, 5% OCV | met (117 MHz) | +0.283 ns at placement | run `place_spines` |
+| Hold, fast corner | met | +0.091 ns at placement | run `place_spines` |
+| Utilisation at the floorplan | 50% | 49.93% (52.66% placed) | run `place_spines`, outline report |
+| Outline | east-west 1.2 x north-south | die 2608.32 x 2173.50 um, core 2588.16 x 2150.82 um | run `place_spines` |
+| Global route overflow | none | 6 (open) | trial global route of `place_spines`, runs/placement_congestion.rst |
+| Clock gating, flops outside the pass-through | at least 90% | 3,956 of 4,001 (98.9%) | generic synthesis of the RTL (Yosys), not yet on the final netlist |
+| Static IR drop per rail | 1.6% at the sustained run's power | not run yet | |
+| Idle / partial standard-cell power | 15% / 60% of full load | not run yet | |
+| Memory enable check | no idle enable | not run yet | |
+| DRC, LVS, antennas | clean | not run yet | |
+
+Figures from commit `741605a`: the bench, coverage and mutant figures from `signoff` on that commit, the
+placement figures from its `make place` (run `place_spines` in `runs/runs.csv`), which a clean checkout
+repeats exactly.
+
+## What is open
+
+- Clock tree with the early macro branch, routing, antenna repair, fill and GDS.
+- The whole `signoff` run in the three modes, and the project's own scripts (scan shift through every chain,
+  four-state reset simulation, power of the three runs, the memory enable check, the macro clock offset, the
+  TopMetal2 check). Misses will stand in `signoff/pending` with their figures.
+- RTL freeze, which follows the first full pass.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS
+signs the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog,
+KLayout, Magic, Netgen and the IHP SG13G2 kit. `make model` installs the Debian package rumur for the two
+Murphi models. No package beyond Python's standard library is used elsewhere.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make bench` | lock, design and the twelve bench runs |
+| `make mutants` | the bench with the mutant draw |
+| `make coverage` | line and branch coverage of the bench |
+| `make model` | the two Murphi models (outside CI) |
+| `make place` | synthesis, floorplan, scan replacement, power grid and global placement |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `bash .ci/run` | what CI runs: model self-test, function checks, flow to placement, early sign-off, floorplan check |
+
+Make `build/` a link to a folder outside the checkout if the build should survive a fresh checkout. Each flow
+stage reruns only when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `lsa.sv` is the top |
+| `tb/` | the self-checking testbench |
+| `model/` | the Python reference model and the Murphi models |
+| `tests/cases/` | bench stimulus and expected words, generated by the model |
+| `constraints/` | SDC for the modes func, shift and mbist |
+| `flow/` | flow settings and scripts by stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the runs table and the records of runs that decided something |
