@@ -36,13 +36,15 @@ coverage:
 model-self-test:
 	python3 model/lsa_model.py --self-test
 
--include model/murphi/model.mk
+include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
 
--include flow/flow.mk
+include flow/flow.mk
+-include flow/backend.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # CI and sign-off

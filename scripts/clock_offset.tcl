@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# clock_offset.tcl : macro and register clock arrivals at one corner
+# ----------------------------------------------------------------------------
+
+set odb        $::env(LSA_CLOCK_ODB)
+set corner     $::env(LSA_CLOCK_CORNER)
+set parasitics $::env(LSA_CLOCK_PARASITICS)
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro      RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+} elseif {$corner eq "fast"} {
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $platform/lib/${macro}_fast_1p32V_m55C.lib
+} else {
+  error "clock_offset.tcl: unknown corner '$corner'"
+}
+read_db $odb
+set ::clock_tree_built 1
+read_sdc constraints/lsa_func.sdc
+
+if {$parasitics eq "placement"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} elseif {$parasitics eq "extract"} {
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+} else {
+  read_spef $parasitics
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Late rising arrival at every clk_core sink, one line each, judged by clock_offset.py
+set macros [get_cells -hierarchical -filter "ref_name == $macro" *]
+foreach pin [get_pins -of_objects $macros -filter "lib_pin_name =~ *CLK"] {
+  puts "lsa arrival macro [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"clk_core" ni $clocks} {
+    continue
+  }
+  puts "lsa arrival register [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+puts "lsa arrival end"

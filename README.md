@@ -34,10 +34,10 @@ placement figures rest on ideal clocks and estimated wires.
 | Utilisation at the floorplan | 50% | 49.93% (52.66% placed) | run `place_spines`, outline report |
 | Outline | east-west 1.2 x north-south | die 2608.32 x 2173.50 um, core 2588.16 x 2150.82 um | run `place_spines` |
 | Global route overflow | none | 6 (open) | trial global route of `place_spines`, runs/placement_congestion.rst |
-| Clock gating, flops outside the pass-through | at least 90% | 3,956 of 4,001 (98.9%) | generic synthesis of the RTL (Yosys), not yet on the final netlist |
+| Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 3,958 of 4,003 (98.9%), 5 unit and 66 stage gates | `make check-gating` on the placed database |
 | Static IR drop per rail | 1.6% at the sustained run's power | not run yet | |
-| Idle / partial standard-cell power | 15% / 60% of full load | not run yet | |
-| Memory enable check | no idle enable | not run yet | |
+| Idle / partial standard-cell power | 15% / 60% of full load | 10.0% / 56.3% (estimate at placement) | `make check-power-estimate`, runs/placement_power_estimate.rst |
+| Memory enable check, three runs | no idle enable | 0 on the RTL and on the placed netlist | `make check-enables-rtl`, `scripts/enables.py` on the placed database |
 | DRC, LVS, antennas | clean | not run yet | |
 
 Figures from commit `741605a`: the bench, coverage and mutant figures from `signoff` on that commit, the
