@@ -101,12 +101,12 @@ R9    With 10% of about 3,400   moderate  Only frame control, the   idle and par
                                           runs' pass-through
                                           traffic is defined (9,
                                           14.1).
-R10   With the read returns     moderate  Each bank slice gates     planned: global route of
-      multiplexed at the                  its read word onto one    the first full pass, with
-      centre, one corridor                return bus per            the corridor congestion
-      carries about 380 wires             destination, the buses    map
-      against about 330 usable            are combined inside each
-      vertical tracks.                    spine, and the BIST
+R10   With the read returns     moderate  Each bank slice gates     trial global route at
+      multiplexed at the                  its read word onto one    placement: 6 overflows
+      centre, one corridor                return bus per            (66,989 before the kept
+      carries about 380 wires             destination, the buses    spine modules); planned:
+      against about 330 usable            are combined inside each  global route of the first
+      vertical tracks.                    spine, and the BIST       full pass with the map
                                           compare stays in the
                                           bank slice (4.3, 13.3).
 R11   At an early macro clock   note      The offset is planned at  planned: hold at the macro

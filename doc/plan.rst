@@ -826,20 +826,26 @@ east-west, 1.2 x 2180 um         about 2616 um
 ===============================  =============================================
 
 The flow sizes the outline from the synthesised netlist by the same rule. The
-outline measured with the first synthesis, at FIFO_DEPTH 16, is given in the
-table below. It will be recomputed by the flow at FIFO_DEPTH 24. The
-coordinates elsewhere in this section and in the LSA integration notes use the
-derived outline above.
+outlines measured with the first synthesis at FIFO_DEPTH 16 and with the
+current RTL at FIFO_DEPTH 24 (spine return combiners kept as modules, section
+13.2) are given in the table below. The coordinates elsewhere in this section
+and in the LSA integration notes use the derived outline above.
 
-=====================================  =======================================
-Item                                   First synthesis, FIFO_DEPTH 16
-=====================================  =======================================
-standard cells, without buffers        310,368 um2
-macros                                 2,401,638 um2
-core                                   2556.48 um x 2124.36 um
-die                                    2576.64 um x 2147.04 um
-utilisation at the floorplan           49.94%
-=====================================  =======================================
+=================================  ========================  ========================
+Item                               FIFO_DEPTH 16             FIFO_DEPTH 24, current
+=================================  ========================  ========================
+standard cells, without buffers    310,368 um2               377,607 um2
+macros                             2,401,638 um2             2,401,638 um2
+core                               2556.48 um x 2124.36 um   2588.16 um x 2150.82 um
+die                                2576.64 um x 2147.04 um   2608.32 um x 2173.50 um
+utilisation at the floorplan       49.94%                    49.93%
+=================================  ========================  ========================
+
+Each spine's read-return combiner is one module that synthesis keeps
+(``lsa_spine``), and an inclusive placement region holds its cells in its
+spine. Without that, flat synthesis merged the three combiners with the gating
+in the bank slices, single read bits crossed the macro rows, and a trial global
+route overflowed 66,989 times. With it the same trial gave 6.
 
 13.2 Macro rows and spines
 --------------------------
