@@ -33,6 +33,12 @@ RESET_BOTH    = 3
 RESET_CFG     = 0x10
 RESET_RUNNING = 0x20
 RESET_ALIGN   = 0x40
+RESET_BIST    = 0x80
+
+# A pix_sof that cuts a frame is taken one edge after the last beat, whose
+# write ends its c6 six edges later. Seven edges from the pix_sof cover that
+# write, so a beat taken before the lanes have retired fails.
+CUT_CLOSED    = 7
 
 BIST_IDLE     = 0
 BIST_PASS     = 3
@@ -389,6 +395,8 @@ def run_case(case):
             flush_words()
             if event[1] & RESET_CORE:
                 segment_reset = True
+            if event[1] & RESET_BIST:
+                model.command(CMD_BIST)
             records.append(event)
         else:
             records.append(event)
@@ -409,7 +417,8 @@ def run_case(case):
 #   sync    [31:0] cycles to wait once CMD reads 0
 #   ready   [35:32] estimator pattern, [31:0] its argument
 #   mark    [7:0] time mark for the checks of one run
-#   reset   [7:0] resets and options, [39:8] delay in ps
+#   reset   [7:0] resets and options, [39:8] delay in ps; option 0x80 writes
+#           BIST_START in the first hclk cycle after hresetn
 #   seg     [15:0] segment, which a core reset cuts short
 #   word    [64] cgm_sop, [63:0] cgm_data
 #   fig     [15:0] FRAMES, [31:16] STEP_ERRORS, [47:32] MALFORMED,
@@ -531,6 +540,22 @@ def case_stalls(case):
     case.sync()
     case.fig()
 
+    # Ring hold-off at the start of a scan. With the estimator stalled from
+    # D = 0, dp stays at 0 and the frame at 32 must wait for position 0.
+    # The release is a mode change, so the stall figures above keep their
+    # hold end.
+    case.ready(READY_HOLD, 1 << 30)
+    steady_frames(case, 0, 35)
+    for index in range(32):
+        case.frame()
+    case.closed(3000)
+    case.ready(READY_ALWAYS)
+    for index in range(3):
+        case.frame()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
 
 def case_step2(case):
     case.seg()
@@ -579,6 +604,20 @@ def case_bist(case):
     case.sync()
     case.fig()
 
+    # BIST_START in the first hclk cycle after hresetn alone, behind a run
+    # that passed, must wait for its own run
+    case.cmd(CMD_BIST)
+    case.sync()
+    case.bist(BIST_PASS, 0)
+    case.reset(RESET_HCLK | RESET_ALIGN | RESET_BIST)
+    case.sync()
+    steady_frames(case, 0x000700, 3)
+    for index in range(3):
+        case.frame()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
 
 def case_flush(case):
     case.seg()
@@ -621,6 +660,19 @@ def case_flush(case):
         case.disp(0x000601, fraction)
     for index in range(10):
         case.frame()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
+    # Drain of position 100 against the lanes of the frame at 101 on shared
+    # banks. The estimator holds from the start of the scan and lets go in
+    # mid-frame, and a one-cycle gap after each first beat moves the lanes'
+    # second beats against the drain's requests.
+    case.ready(READY_HOLD, 400)
+    case.disp(100, 0x37)
+    case.disp(101, 0xC9)
+    for index in range(2):
+        case.frame_with(lambda index: case.idle(1) if index == 1 else None)
     case.cmd(CMD_FLUSH)
     case.sync()
     case.fig()
@@ -712,6 +764,38 @@ def case_malformed(case):
     for position in (151, 152):
         case.disp(position, case.rng.randrange(256))
         case.frame()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
+    # Rejected word at 140 between 100 and 101. A new segment starts after
+    # the rejected frame, so a word drained early fails as unexpected.
+    case.cmd(CMD_CLEAR)
+    case.sync()
+    case.disp(100, 0x6B)
+    case.frame()
+    case.idle(40)
+    case.fig()
+    case.disp(140, 0x12)
+    case.frame()
+    case.idle(200)
+    case.fig()
+    case.seg()
+    case.disp(101, 0xA4)
+    case.frame()
+    case.idle(40)
+    case.fig()
+    case.cmd(CMD_FLUSH)
+    case.sync()
+    case.fig()
+
+    # Frame at 100 cut by an early pix_sof after the second beat of group 1
+    # of row 0, with the word at 101 held. The port stays closed until the
+    # write of that second beat at its c6.
+    case.disp(100, 0x5A)
+    case.disp(101, 0x3C)
+    cut(2 * 2)
+    case.frame_with(lambda index: case.closed(CUT_CLOSED) if index == 1 else None)
     case.cmd(CMD_FLUSH)
     case.sync()
     case.fig()

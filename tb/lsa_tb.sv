@@ -13,7 +13,8 @@ module lsa_tb;
   // workload    step 1, estimator every other cycle, frame_cycles
   // idle        clocks only, nothing moves, registers read back
   // partial     workload frames in every other 520-cycle slot
-  // stalls      estimator stalls past the FIFO, then the ring throttle
+  // stalls      estimator stalls past the FIFO, then the ring throttle, then
+  //             the hold-off of the frame at 32 in a scan stalled from D = 0
   // step2       step 2 until the ring throttle paces the frames
   // resets      each reset alone and both in mid-traffic, rst_core_n during
   //             BIST, hresetn after a BIST run and during a flush, then the
@@ -22,11 +23,14 @@ module lsa_tb;
   // registers   every register, byte lanes, unmapped addresses, CMD
   //             pending bits, command and CTRL latency, saturation, ENABLE
   //             at a frame boundary
-  // bist        BIST requested mid-frame and in a quiet block
+  // bist        BIST requested mid-frame and in a quiet block, a start in the
+  //             first hclk cycle after hresetn alone behind a passed run
   // flush       flush with a frame in flight, restart, flush with no frame,
-  //             frames repeated at step 0 at an even and an odd D
+  //             frames repeated at step 0 at an even and an odd D, drain
+  //             against the lanes at 100 and 101 with gaps after first beats
   // wrap        frames and steps across 2^24
-  // malformed   cut rows, early pix_sof, stray beats, step errors
+  // malformed   cut rows, early pix_sof, stray beats, step errors, a word
+  //             rejected between 100 and 101, a cut after group 1 of row 0
   //
   // Every run checks the words against the model, the pass-through delay,
   // the handshakes, the closed ports in reset and in the clear, and the
@@ -128,6 +132,7 @@ module lsa_tb;
   localparam logic [7:0]  RESET_CFG     = 8'h10;
   localparam logic [7:0]  RESET_RUNNING = 8'h20;
   localparam logic [7:0]  RESET_ALIGN   = 8'h40;
+  localparam logic [7:0]  RESET_BIST    = 8'h80;
 
   localparam int          READY_ALWAYS  = 0;
   localparam int          READY_ALTERN  = 1;
@@ -230,6 +235,7 @@ module lsa_tb;
   int           exp_ptr;
   int           reset_records;
   int           resets_done;
+  int           bist_after_reset;
 
   // Inputs change one nanosecond after the clock edge and outputs are sampled
   // at the edge. Verilator applies a nonblocking write from a suspended thread
@@ -818,26 +824,78 @@ module lsa_tb;
 
   // hresetn leaves reset just after an hclk edge, as the chip releases it,
   // and the master starts a write in that same cycle and a read behind it.
-  task automatic release_hclk(bit with_core);
+  // With bist_start the write is a BIST start and the read is BIST.STATE.
+  task automatic release_hclk(bit with_core, bit bist_start = 1'b0);
     @(posedge bus_clk);
     #0.5;
     hresetn = 1'b1;
     if (with_core)
       rst_core_n = 1'b1;
-    ahb_address(1'b1, ADDR_CTRL, 3'd2);
+    ahb_address(1'b1, bist_start ? ADDR_CMD : ADDR_CTRL, 3'd2);
     @(posedge bus_clk);
     #(HCLK_DRIVE);
-    ahb_hwdata = {31'd0, ctrl_shadow};
-    ahb_address(1'b0, ADDR_ID, 3'd2);
+    ahb_hwdata = bist_start ? 32'h2 : {31'd0, ctrl_shadow};
+    ahb_address(1'b0, bist_start ? ADDR_BIST : ADDR_ID, 3'd2);
     @(posedge bus_clk);
     #(HCLK_DRIVE);
     ahb_bus_idle();
     @(posedge bus_clk);
+    if (bist_start) begin
+      if (ahb_hrdata[2:0] != 3'd1)
+        fail($sformatf("BIST.STATE read right behind a BIST start after hresetn gives %0d", ahb_hrdata[2:0]));
+      bist_after_hresetn();
+      return;
+    end
     if (ahb_hrdata != ID_VALUE)
       fail($sformatf("ID read right behind the first write after hresetn gives %h", ahb_hrdata));
     expect_read(ADDR_CTRL, 32'h1, {31'd0, ctrl_shadow}, "write in the first cycle after hresetn");
     expect_read(ADDR_BIST, 32'h7, 32'h0, "BIST state after hresetn");
     expect_read(ADDR_CMD, 32'h7, 32'h0, "CMD after hresetn");
+  endtask
+
+  // The core still holds the toggle and the PASS of the run before hresetn.
+  // That old result must not answer the new start, so PASS counts only
+  // after RUNNING and after a whole March C- run.
+  task automatic bist_after_hresetn();
+    logic [31:0] state;
+    logic [31:0] status;
+    longint      start;
+    int          polls;
+    bit          running;
+    bit          busy;
+    start = cycle;
+    bist_expected = 1'b1;
+    ahb_write(ADDR_CTRL, {31'd0, ctrl_shadow});
+    running = 1'b0;
+    busy = 1'b0;
+    polls = 0;
+    forever begin
+      ahb_read(ADDR_BIST, state);
+      polls++;
+      if (state[2:0] == 3'd2) begin
+        running = 1'b1;
+        ahb_read(ADDR_STATUS, status);
+        if (status[4])
+          busy = 1'b1;
+      end else if (state[2:0] == 3'd3) begin
+        break;
+      end else if (state[2:0] != 3'd1) begin
+        fail($sformatf("BIST.STATE %0d after a start written right after hresetn", state[2:0]));
+        break;
+      end
+      if (polls > POLL_TIMEOUT / 3)
+        fatal("BIST started after hresetn never reached PASS");
+    end
+    if (state[2:0] == 3'd3 && !running)
+      fail("BIST.STATE read PASS before the run started after hresetn showed RUNNING");
+    if (state[2:0] == 3'd3 && cycle - start < BIST_CYCLES)
+      fail($sformatf("BIST.STATE read PASS %0d cycles after the start, too early for a whole run", cycle - start));
+    if (!busy)
+      fail("STATUS.BIST_BUSY never read 1 while BIST.STATE was RUNNING");
+    expect_read(ADDR_FAIL, 32'hFFFF, 32'h0, "BIST_FAIL after the run started after hresetn");
+    bist_expected = 1'b0;
+    bist_quiet_until = cycle + 400;
+    bist_after_reset++;
   endtask
 
   task automatic do_reset(logic [95:0] r);
@@ -876,7 +934,7 @@ module lsa_tb;
 
     if (kind & RESET_HCLK) begin
       #(RESET_NS - 0.5);
-      release_hclk((kind & RESET_CORE) != 0);
+      release_hclk((kind & RESET_CORE) != 0, (kind & RESET_BIST) != 0);
     end else begin
       #(RESET_NS);
       rst_core_n = 1'b1;
@@ -1015,6 +1073,13 @@ module lsa_tb;
         K_READY:  set_ready(r[43:40], r[39:8]);
         K_MARK:   on_mark(r[15:8]);
         K_RESET: begin
+          // The bus side serves a reset ahead of a BIST poll, so the run
+          // before the reset is judged first.
+          if (r[15:8] & RESET_BIST) begin
+            pix_pause();
+            while (bist_poll && !abort_request)
+              core_slot();
+          end
           reset_record = r;
           reset_req = 1'b1;
         end
@@ -1613,6 +1678,7 @@ module lsa_tb;
     exp_ptr = 0;
     reset_records = 0;
     resets_done = 0;
+    bist_after_reset = 0;
     holding_beat = 1'b0;
     hold_accepts = 0;
     pix_accepts = 0;
@@ -1749,6 +1815,8 @@ module lsa_tb;
       "bist": begin
         if (bist_gaps_checked != 4)
           fail($sformatf("%0d of 4 port closures after a BIST request seen", bist_gaps_checked));
+        if (bist_after_reset != 1)
+          fail($sformatf("%0d of 1 BIST start right after hresetn checked", bist_after_reset));
       end
       default: ;
     endcase
