@@ -53,5 +53,13 @@ include scripts/checks.mk
 ci:
 	bash .ci/run
 
+# The whole sign-off: every level from the RTL to GDS, the command, then the project's own checks
+# Both halves always run, and the target fails if either does.
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lsa || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/lsa $(BUILD)/signoff
