@@ -43,7 +43,14 @@ set macros [get_cells -hierarchical -filter "ref_name == $macro" *]
 foreach pin [get_pins -of_objects $macros -filter "lib_pin_name =~ *CLK"] {
   puts "lsa arrival macro [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+# all_registers also returns the macros, whose clock pins are listed above and must not join the register mean.
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  if {[get_property $cell ref_name] ne $macro} {
+    lappend registers $cell
+  }
+}
+foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"clk_core" ni $clocks} {
     continue
