@@ -14,7 +14,7 @@ BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_LOGS    := $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts route final backend-picture redo-stitch redo-cts redo-route redo-final
+.PHONY: stitch cts grt route final redo-stitch redo-cts redo-grt redo-route redo-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -28,7 +28,6 @@ STITCH_SETTINGS       := CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                          -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
 PRE_CTS_TCL            = $(CURDIR)/flow/cts_pre.tcl
-POST_CTS_TCL           = $(CURDIR)/flow/cts_post.tcl
 SKIP_CTS_REPAIR_TIMING = 1
 LSA_SDC                = constraints/lsa_func.sdc
 SETUP_SLACK_MARGIN     = 0.05
@@ -36,10 +35,7 @@ HOLD_SLACK_MARGIN      = 0.06
 TNS_END_PERCENT        = 100
 SKIP_REPORT_METRICS    = 1
 
-# Global and detailed routing
-PRE_GLOBAL_ROUTE_TCL   = $(CURDIR)/flow/route_pre.tcl
-POST_GLOBAL_ROUTE_TCL  = $(CURDIR)/flow/route_post.tcl
-SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing
 PRE_DETAIL_ROUTE_TCL   = $(CURDIR)/flow/route_fill.tcl
 SKIP_ANTENNA_REPAIR_POST_DRT = 1
 DETAILED_ROUTE_END_ITERATION = 30
@@ -50,9 +46,8 @@ FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 # GDS with the macros' layout
 ADDITIONAL_GDS         = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM_MACRO).gds
 
-BACKEND_SETTINGS := CTS_ARGS PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING LSA_SDC SETUP_SLACK_MARGIN \
-                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS PRE_GLOBAL_ROUTE_TCL \
-                    POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR PRE_DETAIL_ROUTE_TCL \
+BACKEND_SETTINGS := CTS_ARGS PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING LSA_SDC SETUP_SLACK_MARGIN \
+                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS PRE_DETAIL_ROUTE_TCL \
                     SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_END_ITERATION FILL_CELLS ADDITIONAL_GDS
 
 # ----------------------------------------------------------------------------
@@ -64,21 +59,13 @@ BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(ORFS) FLOW_VARIANT=$(BACKEND_VARIANT
                  $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
 BACKEND_DUMP = $(BACKEND_ORFS) $(addprefix print-,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
 
-# The stamps of flow/stamp.py, with the back-end stages after placement. Stitching sees the placement's
-# settings and routing those of global and detailed routing.
-BACKEND_STAMP = $(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import stamp; \
-  stamp.STAGES += ["stitch", "cts", "route", "final"]; seen = stamp.hidden_settings; \
-  stamp.hidden_settings = lambda stage: seen("place") if stage == "stitch" else \
-    (seen("grt") & seen("route") if stage == "route" else seen(stage)); \
-  sys.exit(stamp.main())'
-
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 # The placed database is read as it stands: the stamp of placement is an input.
 stitch:
-	@$(BACKEND_DUMP) | $(BACKEND_STAMP) stitch $(FLOW_STAMPS)/place flow/stitch.tcl \
+	@$(BACKEND_DUMP) | $(STAMP) stitch $(FLOW_STAMPS)/place flow/stitch.tcl \
 	    --output $(FLOW_BUILD)/stitch/lsa_stitched.odb || { \
 	  mkdir -p $(BACKEND_RESULTS) $(FLOW_BUILD)/stitch && \
 	  cp $(FLOW_BUILD)/place/lsa_placed.odb $(BACKEND_RESULTS)/3_place_unstitched.odb && \
@@ -87,40 +74,90 @@ stitch:
 	    > $(FLOW_BUILD)/stitch/stitch.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/3_place.odb $(FLOW_BUILD)/stitch/lsa_stitched.odb && \
 	  cp $(BACKEND_REPORTS)/lsa_chains.rpt $(BACKEND_REPORTS)/lsa_chains.tsv $(FLOW_BUILD)/stitch/ && \
-	  $(BACKEND_STAMP) --commit stitch; }
+	  $(STAMP) --commit stitch; }
 	@grep "^lsa figure" $(FLOW_BUILD)/stitch/stitch.log
 	@cat $(FLOW_BUILD)/stitch/lsa_chains.rpt
 
 cts: stitch
-	@$(BACKEND_DUMP) | $(BACKEND_STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc \
+	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_branch.tcl \
+	    flow/cts_repair.tcl \
 	    --output $(FLOW_BUILD)/cts/lsa_cts.odb || { \
 	  mkdir -p $(FLOW_BUILD)/cts && \
-	  $(BACKEND_ORFS) do-cts > $(FLOW_BUILD)/cts/cts.log 2>&1 && \
+	  $(BACKEND_ORFS) do-4_1_cts > $(FLOW_BUILD)/cts/cts.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/cts_branch.tcl RUN_LOG_NAME_STEM=4_2_cts_branch run \
+	    > $(FLOW_BUILD)/cts/branch.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_3_cts_repair run \
+	    > $(FLOW_BUILD)/cts/repair.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts/lsa_cts.odb && \
 	  cp $(BACKEND_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts/lsa_cts.sdc && \
-	  $(BACKEND_STAMP) --commit cts; }
-	@grep "^lsa figure" $(FLOW_BUILD)/cts/cts.log
-	$(call clock_offset,$(FLOW_BUILD)/cts/lsa_cts.odb,,$(FLOW_BUILD)/cts)
+	  mkdir -p $(FLOW_BUILD)/cts/clocks && \
+	  { $(call clock_offset,$(FLOW_BUILD)/cts/lsa_cts.odb,--placement,$(FLOW_BUILD)/cts/clocks) || true; } && \
+	  $(STAMP) --commit cts; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/cts/cts.log $(FLOW_BUILD)/cts/branch.log $(FLOW_BUILD)/cts/repair.log
+	@grep -h "^clock_offset" $(FLOW_BUILD)/cts/clocks/clock_offset.rpt
+
+grt: cts
+	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl flow/route_congestion.py \
+	    --output $(FLOW_BUILD)/route/lsa_global.odb || { \
+	  mkdir -p $(FLOW_BUILD)/route && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt run \
+	    > $(FLOW_BUILD)/route/grt.log 2>&1 && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/route_congestion.py \
+	    $(BACKEND_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/route/lsa_congestion.png \
+	    $(FLOW_BUILD)/route/congestion.rpt > $(FLOW_BUILD)/route/congestion.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/route/lsa_global.odb && \
+	  $(STAMP) --commit grt; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/route/grt.log
+	@cat $(FLOW_BUILD)/route/congestion.rpt
+
+# Detailed routing starts only from a global route without overflow; ROUTE_WITH_OVERFLOW=1 overrides that for
+# a trial.
+route: grt
+	@$(BACKEND_DUMP) | $(STAMP) route $(FLOW_STAMPS)/grt --output $(FLOW_BUILD)/route/lsa_routed.odb || { \
+	  { grep -q "^lsa figure grt_overflow 0$$" $(FLOW_BUILD)/route/congestion.rpt || [ "$(ROUTE_WITH_OVERFLOW)" = 1 ] || \
+	    { echo "route: global route overflows, detailed routing not started"; false; }; } && \
+	  $(BACKEND_ORFS) do-5_2_route > $(FLOW_BUILD)/route/drt.log 2>&1 && \
+	  $(BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route/fill.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_route.odb $(FLOW_BUILD)/route/lsa_routed.odb && \
+	  $(STAMP) --commit route; }
+	@grep -h "Total wire length =\|Total number of violations" $(FLOW_BUILD)/route/drt.log | tail -2
+
+final: route
+	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/route flow/final_figures.tcl flow/final_picture.py \
+	    --output $(FLOW_BUILD)/final/lsa.gds || { \
+	  mkdir -p $(FLOW_BUILD)/final && \
+	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
+	  $(BACKEND_ORFS) do-gds > $(FLOW_BUILD)/final/gds.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/final_figures.tcl RUN_LOG_NAME_STEM=6_figures run \
+	    > $(FLOW_BUILD)/final/figures.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/6_final.odb  $(FLOW_BUILD)/final/lsa.odb && \
+	  cp $(BACKEND_RESULTS)/6_final.gds  $(FLOW_BUILD)/final/lsa.gds && \
+	  cp $(BACKEND_RESULTS)/6_final.v    $(FLOW_BUILD)/final/lsa_final.v && \
+	  cp $(BACKEND_RESULTS)/6_final.sdc  $(FLOW_BUILD)/final/lsa_final.sdc && \
+	  cp $(BACKEND_RESULTS)/6_final.spef $(FLOW_BUILD)/final/lsa_final.spef && \
+	  cp $(BACKEND_RESULTS)/6_final.def  $(FLOW_BUILD)/final/lsa_final.def && \
+	  klayout -zz -r flow/final_picture.py -rd gds=$(FLOW_BUILD)/final/lsa.gds \
+	    -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$(FLOW_BUILD)/final/lsa_layout.png && \
+	  mkdir -p $(FLOW_BUILD)/final/clocks && \
+	  { $(call clock_offset,$(FLOW_BUILD)/final/lsa.odb,--spef-slow $(FLOW_BUILD)/final/lsa_final.spef \
+	      --spef-fast $(FLOW_BUILD)/final/lsa_final.spef,$(FLOW_BUILD)/final/clocks) || true; } && \
+	  $(STAMP) --commit final; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/final/figures.log
+	@grep -h "^clock_offset" $(FLOW_BUILD)/final/clocks/clock_offset.rpt
 
 # ----------------------------------------------------------------------------
 # Measurements
 # ----------------------------------------------------------------------------
 
-# Macro clock offset and register skew, one corner a session: $(call clock_offset,ODB,SPEF,FOLDER)
+# Macro clock offset and register skew at both corners: $(call clock_offset,ODB,OPTIONS,FOLDER)
 define clock_offset
-	for corner in slow fast; do \
-	  LSA_ODB=$(1) LSA_CORNER=$$corner LSA_SPEF=$(2) LSA_OUT=$(3)/clock_offset_$$corner.rpt \
-	    taskset -c $(BACKEND_CPUS) openroad -no_init -exit scripts/clock_offset.tcl \
-	    > $(3)/clock_offset_$$corner.log 2>&1; \
-	  tail -1 $(3)/clock_offset_$$corner.log; \
-	  grep "^lsa figure" $(3)/clock_offset_$$corner.rpt; \
-	done
+	taskset -c $(BACKEND_CPUS) $(PYTHON) scripts/clock_offset.py --odb $(1) $(2) --build $(3) | tee $(3)/clock_offset.rpt
 endef
 
 # ----------------------------------------------------------------------------
 # Restart
 # ----------------------------------------------------------------------------
 
-redo-stitch redo-cts redo-route redo-final: redo-%:
+redo-stitch redo-cts redo-grt redo-route redo-final: redo-%:
 	rm -f $(FLOW_STAMPS)/$*
 	$(MAKE) --no-print-directory $*

@@ -14,8 +14,11 @@ import re
 import subprocess
 import sys
 
-STAGES = ["synth", "floorplan", "place"]
+STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "final"]
 STAMPS = "build/lsa/stamps"
+
+# Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
+ORFS_STAGES = {"stitch": ["place"]}
 
 # Settings that change no result
 VOLATILE = {"NUM_CORES"}
@@ -24,8 +27,12 @@ VOLATILE = {"NUM_CORES"}
 def hidden_settings(stage):
     """Settings that ORFS erases before the stage's scripts run."""
     script = os.path.join(os.environ["FLOW_HOME"], "scripts", "non_stage_variables.py")
-    output = subprocess.run([sys.executable, script, stage], check=True, capture_output=True, text=True).stdout
-    return set(output.split())
+    hidden = None
+    for orfs_stage in ORFS_STAGES.get(stage, [stage]):
+        output = subprocess.run([sys.executable, script, orfs_stage], check=True, capture_output=True,
+                                text=True).stdout
+        hidden = set(output.split()) if hidden is None else hidden & set(output.split())
+    return hidden
 
 
 def file_digest(path):
