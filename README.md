@@ -16,8 +16,9 @@ supply taps in red, signal pins in green), from the run `place_spines` of `runs/
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through global placement are complete
-at full size. Clock tree, routing and GDS are in progress, so the layout, power, IR-drop, DRC and LVS checks of
-`signoff` have not been run on this design yet.
+at full size. Scan stitching and the clock tree run; the global route after the tree still overflows, so no
+routed database or GDS exists yet, and the layout, power, IR-drop, DRC and LVS checks of `signoff` have not
+been run on this design (runs/backend_first_pass.rst).
 
 The table gives each target against its measured figure and the run that measured it. Figures marked as
 placement figures rest on ideal clocks and estimated wires.
@@ -27,7 +28,7 @@ placement figures rest on ideal clocks and estimated wires.
 | Frame time, sustained (step 1, estimator every other cycle) | at most 260 cycles | 256 cycles | bench `test=workload`, FIGURE frame_cycles |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | `signoff run --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 97.9% | `signoff run --only coverage` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.2% | `signoff run --only coverage` |
 | Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 24,581 (27,355 with them) | run `place_spines`, outline report |
 | clk_core setup, slow corner, 5% OCV | met (117 MHz) | +0.283 ns at placement | run `place_spines` |
 | Hold, fast corner | met | +0.091 ns at placement | run `place_spines` |
@@ -35,18 +36,23 @@ placement figures rest on ideal clocks and estimated wires.
 | Outline | east-west 1.2 x north-south | die 2608.32 x 2173.50 um, core 2588.16 x 2150.82 um | run `place_spines` |
 | Global route overflow | none | 6 (open) | trial global route of `place_spines`, runs/placement_congestion.rst |
 | Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 3,958 of 4,003 (98.9%), 5 unit and 66 stage gates | `make check-gating` on the placed database |
+| Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns | 0.838 ns slow, 0.374 ns fast (open) | `scripts/clock_offset.py` on the tree database, estimated parasitics |
+| Scan chains | eight, balanced to one flop | 8 chains of 532 and 533, shift simulation passes | `scripts/scan_shift.py` on the stitched database |
 | Static IR drop per rail | 1.6% at the sustained run's power | not run yet | |
 | Idle / partial standard-cell power | 15% / 60% of full load | 10.0% / 56.3% (estimate at placement) | `make check-power-estimate`, runs/placement_power_estimate.rst |
 | Memory enable check, three runs | no idle enable | 0 on the RTL and on the placed netlist | `make check-enables-rtl`, `scripts/enables.py` on the placed database |
 | DRC, LVS, antennas | clean | not run yet | |
 
-Figures from commit `741605a`: the bench, coverage and mutant figures from `signoff` on that commit, the
-placement figures from its `make place` (run `place_spines` in `runs/runs.csv`), which a clean checkout
-repeats exactly.
+The bench, coverage and mutant figures come from `signoff` on commit `8b55a3a` (the CI run of that commit).
+The placement figures come from `make place` on commit `741605a` (run `place_spines` in `runs/runs.csv`),
+which a clean checkout repeats exactly, and the tree figures from run `cts_first` on the same placement.
+Later commits change no RTL or flow setting that these figures depend on.
 
 ## What is open
 
-- Clock tree with the early macro branch, routing, antenna repair, fill and GDS.
+- Global route with no overflow after the clock tree, detailed routing, antenna repair, fill and GDS.
+- Setup after the tree: six endpoints from `cgm_ready` into the FIFO entries' clock gates (-0.479 ns).
+- The macro clock offset at the fast corner (0.374 ns), where it scales with cell delay.
 - The whole `signoff` run in the three modes, and the project's own scripts (scan shift through every chain,
   four-state reset simulation, power of the three runs, the memory enable check, the macro clock offset, the
   TopMetal2 check). Misses will stand in `signoff/pending` with their figures.
