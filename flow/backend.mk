@@ -11,7 +11,6 @@ BACKEND_CPUS    ?= 7-14
 BACKEND_VARIANT ?= backend
 BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
-BACKEND_LOGS    := $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 .PHONY: stitch cts grt route final redo-stitch redo-cts redo-grt redo-route redo-final
@@ -19,9 +18,6 @@ SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Settings by stage
 # ----------------------------------------------------------------------------
-
-# Scan stitching
-STITCH_SETTINGS       := CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 
 # Clock tree. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so both are repeated as flags: the
 # kit's fanout limit of 8 binds the tree too.
@@ -35,9 +31,10 @@ HOLD_SLACK_MARGIN      = 0.06
 TNS_END_PERCENT        = 100
 SKIP_REPORT_METRICS    = 1
 
-# Detailed routing
-PRE_DETAIL_ROUTE_TCL   = $(CURDIR)/flow/route_fill.tcl
-SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing, then antenna repair and a second detailed route. Fillers follow, so that the diodes
+# find room.
+SKIP_ANTENNA_REPAIR_POST_DRT = 0
+MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 DETAILED_ROUTE_END_ITERATION = 30
 
 # Fill cells only: the kit's decap cells break M1.b.
@@ -47,7 +44,7 @@ FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 ADDITIONAL_GDS         = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM_MACRO).gds
 
 BACKEND_SETTINGS := CTS_ARGS PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING LSA_SDC SETUP_SLACK_MARGIN \
-                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS PRE_DETAIL_ROUTE_TCL \
+                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS MAX_REPAIR_ANTENNAS_ITER_DRT \
                     SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_END_ITERATION FILL_CELLS ADDITIONAL_GDS
 
 # ----------------------------------------------------------------------------
@@ -97,18 +94,21 @@ cts: stitch
 	@grep -h "^clock_offset" $(FLOW_BUILD)/cts/clocks/clock_offset.rpt
 
 grt: cts
-	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl flow/route_congestion.py \
+	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl \
 	    --output $(FLOW_BUILD)/route/lsa_global.odb || { \
 	  mkdir -p $(FLOW_BUILD)/route && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt run \
 	    > $(FLOW_BUILD)/route/grt.log 2>&1 && \
-	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/route_congestion.py \
-	    $(BACKEND_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/route/lsa_congestion.png \
-	    $(FLOW_BUILD)/route/congestion.rpt > $(FLOW_BUILD)/route/congestion.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/route/lsa_global.odb && \
 	  $(STAMP) --commit grt; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BUILD)/route/lsa_congestion.png
 	@grep -h "^lsa figure" $(FLOW_BUILD)/route/grt.log
 	@cat $(FLOW_BUILD)/route/congestion.rpt
+
+# Congestion map of the global route, with the load of each corridor
+$(FLOW_BUILD)/route/lsa_congestion.png: $(FLOW_BUILD)/route/lsa_global.odb flow/route_congestion.py
+	taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/route_congestion.py $< $@ \
+	  $(FLOW_BUILD)/route/congestion.rpt > $(FLOW_BUILD)/route/congestion.log 2>&1
 
 # Detailed routing starts only from a global route without overflow; ROUTE_WITH_OVERFLOW=1 overrides that for
 # a trial.

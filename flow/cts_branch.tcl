@@ -83,7 +83,7 @@ lassign [offsets $macro_clocks] smallest average
 set delays 0
 while {$average > $macro_offset && $smallest > $offset_floor && $delays < 16} {
   set input_net [[$root findITerm A] getNet]
-  set net       [odb::dbNet_create $block macro_clock_delay_$delays]
+  set net       [odb::dbNet_create $block macro_clock_tap_$delays]
   lassign [$root getLocation] x y
   [$root findITerm A] disconnect
   add_buffer macro_clock_delay_$delays sg13g2_buf_1 $input_net $net $x $y

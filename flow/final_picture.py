@@ -6,8 +6,9 @@
 
 import pya
 
-# Metal layers only, lowest first, so that the macros, the spines and the grid read at this scale
-SHOWN = {(8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0)}
+# Signal layers Metal2 to Metal4 only: the supply straps on Metal5 and TopMetal1 would hide the rest at
+# this scale
+SHOWN = {(10, 0), (30, 0), (50, 0)}
 
 view = pya.LayoutView()
 view.load_layout(gds, layers, True)

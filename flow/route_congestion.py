@@ -82,26 +82,40 @@ for j in range(len(ys)):
     for i in range(first, last + 1):
         corridor[i][j] = not row[i]
 
-# Corridors are runs of neighbouring corridor columns; each is judged at its worst row of cells.
-columns = sorted({i for i in range(len(xs)) for j in range(len(ys)) if corridor[i][j]})
-runs = []
-for i in columns:
-    if runs and i == runs[-1][-1] + 1:
-        runs[-1].append(i)
-    else:
-        runs.append([i])
+# Corridors are the connected regions of corridor cells; each is judged at its worst row of cells.
+regions = []
+seen = set()
+for i0 in range(len(xs)):
+    for j0 in range(len(ys)):
+        if not corridor[i0][j0] or (i0, j0) in seen:
+            continue
+        stack = [(i0, j0)]
+        seen.add((i0, j0))
+        cells = []
+        while stack:
+            i, j = stack.pop()
+            cells.append((i, j))
+            for ni, nj in ((i + 1, j), (i - 1, j), (i, j + 1), (i, j - 1)):
+                if 0 <= ni < len(xs) and 0 <= nj < len(ys) and corridor[ni][nj] and (ni, nj) not in seen:
+                    seen.add((ni, nj))
+                    stack.append((ni, nj))
+        regions.append(cells)
 
 capacity, usage = vertical
 lines = []
-for run in runs:
-    rows = [j for j in range(len(ys)) if all(corridor[i][j] for i in run)]
-    if not rows:
+for cells in sorted(regions, key=lambda cells: min(cells)):
+    if len(cells) < 20:
         continue
-    crossings = [(sum(usage[i][j] for i in run), sum(capacity[i][j] for i in run), j) for j in rows]
-    demand, supply, row = max(crossings, key=lambda item: item[0] / max(item[1], 1))
-    x0 = xs[run[0]] / dbu
-    x1 = xs_end[run[-1]] / dbu
-    lines.append(f"corridor x {x0:7.1f} to {x1:7.1f} um, rows {len(rows):3d}: worst row y {ys[row] / dbu:7.1f} um, "
+    rows = {}
+    for i, j in cells:
+        rows.setdefault(j, []).append(i)
+    crossings = [(sum(usage[i][j] for i in row), sum(capacity[i][j] for i in row), j, row) for j, row in rows.items()]
+    demand, supply, row, columns = max(crossings, key=lambda item: item[0] / max(item[1], 1))
+    x0 = xs[min(i for i, _ in cells)] / dbu
+    x1 = xs_end[max(i for i, _ in cells)] / dbu
+    y0 = ys[min(j for _, j in cells)] / dbu
+    y1 = ys_end[max(j for _, j in cells)] / dbu
+    lines.append(f"corridor x {x0:7.1f} to {x1:7.1f} um, y {y0:7.1f} to {y1:7.1f} um: worst row y {ys[row] / dbu:7.1f} um, "
                  f"vertical usage {demand:5.0f} of {supply:5.0f} tracks ({100 * demand / max(supply, 1):5.1f}%)")
 
 # ----------------------------------------------------------------------------
@@ -109,11 +123,13 @@ for run in runs:
 # ----------------------------------------------------------------------------
 
 # Vertical usage on the left, horizontal on the right: green below 70% of capacity, yellow to 90%, orange to
-# 100%, red above. Macros are grey and corridor cells are outlined in blue at the low end of the scale.
+# 100%, red above. Over the macros, where only the layers above Metal4 remain, the usage is drawn in grey,
+# darker when fuller.
 def colour(used, available, is_macro):
     ratio = used / available if available > 0 else (2.0 if used > 0 else 0.0)
-    if is_macro and used == 0:
-        return (150, 150, 150)
+    if is_macro:
+        level = int(200 - 120 * min(ratio, 1.0))
+        return (level, level, level)
     if ratio > 1.0:
         return (200, 0, 0)
     if ratio > 0.9:

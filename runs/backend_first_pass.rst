@@ -1,58 +1,122 @@
-Back end, first attempt: stitch, clock tree and global route
-============================================================
+Back end, first pass: stitch, clock tree, routing and GDS
+=========================================================
 
 The back-end stages (flow/backend.mk) were run from the placement of 741605a
-in a flow variant of their own. None of them reached detailed routing in this
-attempt, and no GDS exists yet.
+in the flow variant ``backend``. This first pass reached a GDS, but detailed
+routing was cut off at 4,116 violations and the routed timing misses by 3 ns,
+so the layout is a figure for every check rather than a candidate.
 
 Scan stitching by location gave eight chains of 532 and 533 flops (4,261 in
 all), none ending on a synchroniser's first stage. The scan shift simulation
 (scripts/scan_shift.py) passed on the stitched database. The scan enable took
 817 buffers to keep the fanout at 8.
 
+Clock tree
+----------
+
 The clock tree was built in two sessions: the register tree with the 16 macro
-clock gates set aside, then the macro branch from a root buffer with five
-delay buffers. With estimated parasitics the branch arrives 0.838 ns ahead of
-the register mean at the slow corner and 0.374 ns at the fast corner
-(scripts/clock_offset.py, after the macros were taken out of the register
-list). The offset is cell delay, so it shrinks at the fast corner to about
-0.45 times its slow figure.
-
-.. code-block:: text
-
-   clock_offset: PASS slow macro clock offset mean 0.838 ns, least 0.838 ns
-   clock_offset: FAIL fast macro clock offset mean 0.374 ns, least 0.374 ns
+clock gates set aside, then the macro branch from a root buffer beside the
+clk_core pin with five delay buffers. A second tree-builder run in the session
+of the first stops with CTS-0065. The placed SDC carries the planned offset as
+-1.0 ns of latency on the macro clock pins, and ``unset_clock_latency`` removes
+it only when given ``-clock clk_core``. Without that the built tree read 3.3 ns
+pessimistic at every macro input.
 
 After the tree and repair, setup at the slow corner missed on six endpoints,
 all from the input cgm_ready to the GATE pins of the FIFO entries' clock gates,
-whose clocks arrive 1.4 ns before the register mean:
+whose clocks arrive 1.4 ns before the register mean. Hold took 341 buffers in
+the functional constraints and 436 more with scan_en and test_mode released.
 
-=============================  ==========================
-Figure                         after the tree and repair
-=============================  ==========================
-Setup WNS, slow (ns)           -0.479
-Setup TNS, slow (ns)           -2.2
-Hold WNS, slow / fast (ns)     +0.072 / +0.060
-Hold buffers, func / shift     341 / 436
-=============================  ==========================
+Global routing
+--------------
 
 The global route after the tree overflowed, where the trial at placement had
-given 6. The tree, the hold buffers and the scan enable tree add cells along
-the pin edge of row R3 in spine C:
+given 6. Every overflow was vertical, at the pin edge of row R3 in spine C and
+along the west edge. The flow's global_route.tcl ends in an incremental route
+for power recovery that stops on GRT-0116 with any overflow, so no database was
+written until flow/route_global.tcl replaced it.
 
-==========================================  ===========  =========  ==========
-Global route                                Metal4       TopMetal1  Total
-==========================================  ===========  =========  ==========
-adjustments of flow/fastroute.tcl           517          298        898
-Metal4 and TopMetal1 at 0.05                267          103        421
-==========================================  ===========  =========  ==========
+=====================================  =======  =========  ======  =====
+Global route                           Metal2   Metal4     TM1     Total
+=====================================  =======  =========  ======  =====
+adjustments 0.65, 0.5, 0.15            62       517        298     898
+Metal4 and TopMetal1 at 0.05           33       267        103     421
+Metal2 at 0.55, 40 iterations          7        26         26      59
+=====================================  =======  =========  ======  =====
 
-Both routes were followed by the flow's power-recovery step, whose incremental
-route stopped on GRT-0116, so no routed database was written. TopMetal1 is
-limited by the supply straps (31% of its tracks derated at any adjustment).
+TopMetal1 stays 31% derated at any adjustment, because the supply straps take
+its tracks. The corridor load of review finding R10 is given below, read from
+the global routing grid of the last route (runs/lsa_congestion.png, vertical
+usage on the left).
 
-Open for the next pass: the cgm_ready path into the FIFO clock gates (an RTL
-change, so that no input port reaches a gate enable in its cycle), the
-corridor congestion after the tree, a global route with no overflow, and the
-fast-corner macro clock offset, where the physical requirement is hold at the
-macro inputs.
+.. code-block:: text
+
+   corridor x  792.0 to  914.4 um, y  734.4 to  921.6 um: vertical usage  568 of  564 tracks (100.7%)
+   corridor x  792.0 to  914.4 um, y 1252.8 to 1440.0 um: vertical usage  566 of  564 tracks (100.4%)
+   corridor x 1692.0 to 1814.4 um, y 1252.8 to 1440.0 um: vertical usage  564 of  564 tracks (100.0%)
+
+All eight corridor segments between the macro rows are full, and TopMetal1
+over the macros carries the rest at 90 to 100%.
+
+Antenna repair inside the global-route session inserted 587 diodes and was
+still rerouting 751 nets through the overflow after 45 minutes, so it was
+stopped and the same route was taken without it.
+
+Detailed routing
+----------------
+
+Detailed routing was started on the 59 overflows as an exception for this
+pass. It did not converge, and a run of 12 iterations was taken as it stood.
+
+.. code-block:: text
+
+   violations per iteration: 32765 14092 14175 7428 6494 6107 5823 5595 5250 4850 4463 4313 4116
+   Short Metal4 2518, Short Metal5 2184, Metal Spacing Metal5 481, Metal4 459, Cut Spacing Via4 325 (iteration 5)
+
+Most markers lie over and beside the R3 macros (banks 5 to 7, y 1200 to
+1400 um), where the crossings into spine N use gaps in the macros' Metal4
+obstructions and TopMetal1 over the Metal5 straps.
+
+Results
+-------
+
+The table gives the figures of the routed database, with parasitics from the
+flow's extraction.
+
+=====================================  ==================
+Figure                                 first pass
+=====================================  ==================
+Setup WNS / TNS, slow (ns)             -3.048 / -57.893
+Setup WNS / TNS, fast (ns)             +1.981 / 0.000
+Hold WNS, slow / fast (ns)             -1.098 / -0.977
+Global route overflow                  59
+Router violations                      4,116
+Antenna violations (nets / pins)       662 / 724
+Wire length (um)                       4,839,889
+Cells (fill aside) / area (um2)        39,426 / 639,219
+Utilisation (%)                        54.63
+Register arrival, slow (ns)            3.48 to 5.21, mean 3.96
+Macro clock offset, slow (ns)          0.55 to 1.61, mean 1.30
+Macro clock offset, fast (ns)          0.02 to 0.78, mean 0.55
+=====================================  ==================
+
+The worst setup path runs from u_lane1.stage2_valid through the request select
+to g_bank[3].u_bank.u_sram.u_macro/A_ADDR[7], whose last net reads 0.73 pF
+and 2.6 ns of slew across R3 and R2. No repair ran on routed parasitics. The
+hold miss (disp_valid to u_disp.held) comes from the tree net
+clknet_4_6_1_clk_core_regs, whose driver in spine C serves leaves in spine S
+and in the north corridor; it reads 0.83 pF once routed.
+
+Open
+----
+
+- The vertical capacity between the spines: the corridors are full and
+  TopMetal1 is strap-limited, so detailed routing does not converge. This is
+  a floorplan and grid matter, ahead of any routing setting.
+- cgm_ready into the FIFO entries' clock gates (an RTL change, so that no
+  input port reaches a gate enable in its cycle).
+- Repair on global-route parasitics, and antenna repair, which both need a
+  route without overflow to run in reasonable time.
+- The clock tree after routing: register spread 1.73 ns and the macro branch
+  of spine S late by up to 0.7 ns. The fast-corner offset scales with cell
+  delay (about 0.45 of its slow figure).

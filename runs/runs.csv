@@ -4,3 +4,5 @@ place_fifo24_a,c5617da,global placement,24,30824,17803,502719,52.92,-0.595,-0.82
 place_fifo24_b,ccfdb1e,global placement,24,30938,17775,506190,52.98,0.906,0.000,0.286,0.088,,,placement_bist_broadcast.rst
 place_spines,741605a,global placement and trial global route,24,35720,20069,530028,52.66,0.283,0.000,0.296,0.091,6,,placement_congestion.rst
 cts_first,741605a,clock tree and global route,24,,,,,-0.479,-2.2,0.072,0.060,421,,backend_first_pass.rst
+grt_third,741605a,global route (Metal2 0.55),24,,,,,-1.553,-6.319,-1.019,-1.063,59,,backend_first_pass.rst
+route_first,741605a,detailed route (12 iterations) and GDS,24,39426,,639219,54.63,-3.048,-57.893,-1.098,-0.977,59,4116,backend_first_pass.rst
