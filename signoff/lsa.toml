@@ -61,8 +61,22 @@ reason = "held configuration and status words, loaded by the destination only af
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "mbist"]
-from   = ["rst_core_n", "hresetn"]
-reason = "each reset asserts asynchronously and is released through a two-stage reset synchroniser on every clock it crosses into"
+from   = ["rst_core_n"]
+reason = "rst_core_n asserts asynchronously and is released through a two-stage reset synchroniser on each clock that it resets"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["hresetn"]
+to     = ["u_rst_xcore.*", "u_rst_xhclk.*"]
+reason = "hresetn reaches the clk_core ends of the crossings, and the hclk ends behind the clock mux, only through their own two-stage reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "mbist"]
+from   = ["hresetn"]
+to     = ["u_ahb.*"]
+reason = "the chip releases hresetn on an hclk edge, as AHB requires, so it resets the register file directly and its release is timed as recovery and removal against hclk"
 
 [[crossing]]
 scheme = "other"
