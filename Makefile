@@ -53,12 +53,17 @@ include scripts/checks.mk
 ci:
 	bash .ci/run
 
-# The whole sign-off: every level from the RTL to GDS, the command, then the project's own checks
-# Both halves always run, and the target fails if either does.
+# The whole sign-off: every level from the RTL to GDS, then the command and the project's own checks side by
+# side. Both always run to the end, and the target fails if either does.
 signoff: final
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lsa > $(BUILD)/signoff/lsa.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory -k checks > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lsa || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	wait $$command || status=1; \
+	wait $$checks || status=1; \
+	tail -n 1 $(BUILD)/signoff/lsa.log; \
+	grep -h "PASS\|FAIL" $(BUILD)/signoff/checks.log; \
 	exit $$status
 
 clean:

@@ -128,36 +128,39 @@ such as a stage at rest, can saturate and is flagged.
 All units are on ``clk_core`` except the AHB slave, which is on ``hclk``. They
 are listed in data-flow order in the table below.
 
-================  =================  =========================================
-Unit              Module             Function
-================  =================  =========================================
-Displacement      ``lsa_disp``       holds the word, checks the step, gives
-                                     P0, P1, w0 and w1 for each row, frame
-                                     control and the look-ahead clock-gate
-                                     enables
-Pixel input       ``lsa_pixin``      input register, port frame tracking,
-                                     marker check, row and beat counters,
-                                     ``pix_ready``
-Weighting         ``lsa_weight``     four 10 x 9 multipliers, rounding, one
-                                     register stage
-Accumulate lanes  ``lsa_lane`` (2)   lane 0 for P0 and w0, lane 1 for P1 and
-                                     w1, read-modify-write with forwarding
-Bank crossbar     ``lsa_xbar``,      request buses, bank slices at the macros,
-                  ``lsa_bank`` (16)  read return buses
-Drain             ``lsa_drain``,     complete-position walk, read-and-clear
-                  ``lsa_fifo``       sequencer, output FIFO of FIFO_DEPTH
-                                     words
-Registers         ``lsa_ahb``,       AHB-Lite slave and register file,
-                  ``lsa_cdc``        crossings to ``clk_core``
-Memory BIST       ``lsa_mbist``      March C- on all 16 macros through their
-                                     BIST ports, and the clear after reset
-Pass-through      ``lsa_raw``        two register stages, never gated
-Wrappers          ``lsa_sram``,      macro, clock gate, synchroniser, reset
-                  ``lsa_clkgate``,   synchroniser, test clock mux
+================  ========================  ==================================
+Unit              Module                    Function
+================  ========================  ==================================
+Displacement      ``lsa_disp``              holds the word, checks the step,
+                                            gives P0, P1, w0 and w1 for each
+                                            row, frame control and the
+                                            look-ahead clock-gate enables
+Pixel input       ``lsa_pixin``             input register, port frame
+                                            tracking, marker check, row and
+                                            beat counters, ``pix_ready``
+Weighting         ``lsa_weight``            four 10 x 9 multipliers, rounding,
+                                            one register stage
+Accumulate lanes  ``lsa_lane`` (2)          lane 0 for P0 and w0, lane 1 for
+                                            P1 and w1, read-modify-write with
+                                            forwarding
+Bank crossbar     ``lsa_xbar``,             request buses, bank slices at the
+                  ``lsa_bank`` (16),        macros with their request select,
+                  ``lsa_bank_select`` (16)  read return buses
+Drain             ``lsa_drain``,            complete-position walk,
+                  ``lsa_fifo``              read-and-clear sequencer, output
+                                            FIFO of FIFO_DEPTH words
+Registers         ``lsa_ahb``,              AHB-Lite slave and register file,
+                  ``lsa_cdc``               crossings to ``clk_core``
+Memory BIST       ``lsa_mbist``             March C- on all 16 macros through
+                                            their BIST ports, and the clear
+                                            after reset
+Pass-through      ``lsa_raw``               two register stages, never gated
+Wrappers          ``lsa_sram``,             macro, clock gate, synchroniser,
+                  ``lsa_clkgate``,          reset synchroniser, test clock mux
                   ``lsa_sync``,
                   ``lsa_rstsync``,
                   ``lsa_clkmux``
-================  =================  =========================================
+================  ========================  ==================================
 
 3.2 Lane pipeline
 -----------------

@@ -34,46 +34,38 @@ module lsa_bank #(
   // Request select
   // ==========================================================================
 
-  // Requests: 0 lane 0 read, 1 lane 1 read, 2 lane 0 write, 3 lane 1 write, 4 drain read, 5 drain clear
-  logic [5:0] hit;
-  logic       lane_hit;
-  logic [5:0] select;
-
-  for (genvar i = 0; i < 6; i++) begin : g_hit
-    assign hit[i] = request_valid[i] && (request_bank[i] == INDEX);
-  end
-
-  assign lane_hit = |hit[3:0];
-  assign select   = {hit[5:4] & {2{!lane_hit}}, hit[3:0]};
-
-  logic       read_enable;
-  logic       write_enable;
-  logic [8:0] address;
-
-  assign read_enable  = select[0] | select[1] | select[4];
-  assign write_enable = select[2] | select[3] | select[5];
-
-  always_comb begin
-    address = 9'd0;
-    for (int i = 0; i < 6; i++) begin
-      address = address | (request_address[i] & {9{select[i]}});
-    end
-  end
-
-  // A drain clear selects neither lane word, so it writes zero.
+  logic [5:0]  hit;
+  logic [2:0]  read_select;
+  logic        read_enable;
+  logic        write_enable;
+  logic        access;
+  logic [8:0]  address;
   logic [63:0] write_word;
 
-  assign write_word = (request_data[0] & {64{select[2]}}) | (request_data[1] & {64{select[3]}});
+  lsa_bank_select #(
+    .INDEX (INDEX)
+  ) u_select (
+    .request_valid   (request_valid),
+    .request_bank    (request_bank),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .bist_ren        (bist_ren),
+    .bist_wen        (bist_wen),
+    .hit             (hit),
+    .read_select     (read_select),
+    .read_enable     (read_enable),
+    .write_enable    (write_enable),
+    .access          (access),
+    .address         (address),
+    .write_word      (write_word)
+  );
 
   // ==========================================================================
   // Macro and its clock
   // ==========================================================================
 
-  logic        access;
-  logic        macro_clk;
   logic [63:0] macro_word;
-
-  assign access = read_enable | write_enable | bist_ren | bist_wen;
+  logic        macro_clk;
 
   lsa_clkgate u_macro_gate (
     .clk         (clk_core),
@@ -111,7 +103,7 @@ module lsa_bank #(
       read_owner   <= 4'd0;
       return_owner <= 3'd0;
     end else begin
-      read_owner   <= {bist_ren, select[4], select[1], select[0]};
+      read_owner   <= {bist_ren, read_select};
       return_owner <= read_owner[2:0];
     end
   end

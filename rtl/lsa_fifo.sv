@@ -44,10 +44,12 @@ module lsa_fifo #(
   logic                     store;
   logic                     unload;
 
+  // A push goes straight to the head only when the FIFO is empty, so that no entry gate enable depends on
+  // cgm_ready, which arrives late. A push that meets a pop with nothing stored takes one cycle more.
   assign stored    = count != '0;
   assign pop       = head_valid & cgm_ready;
   assign head_free = !head_valid | cgm_ready;
-  assign bypass    = push & !stored & head_free;
+  assign bypass    = push & !stored & !head_valid;
   assign store     = push & !bypass;
   assign unload    = head_free & stored;
   assign empty     = !head_valid & !stored;
@@ -132,8 +134,10 @@ module lsa_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= push | stored;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
     end
   end
 
@@ -146,5 +150,9 @@ module lsa_fifo #(
   // ==========================================================================
 
   no_overflow : assert property (@(posedge clk) !store || unload || (count != COUNT_FULL));
+
+  head_overwrite : assert property (@(posedge clk) !head_load || head_free);
+
+  head_loaded : assert property (@(posedge clk) disable iff (!rst_n) !head_valid || $past(head_load || (head_valid && !pop)));
 
 endmodule
