@@ -10,7 +10,7 @@ source flow/geometry.tcl
 
 # Each bank slice, with its kept request select, is held in a band along its macro's pin edge, so that only the
 # request broadcast and the combined returns leave the spine. Row R1, R3 and R5 macros face down, the others up.
-set bank_depth 30.0
+set bank_depth 34.0
 set banks      0
 
 foreach macro [$block getInsts] {
@@ -40,9 +40,17 @@ foreach macro [$block getInsts] {
     set top    [expr {$bottom + $bank_depth}]
   }
 
+  # The fence lies on whole rows and sites, or the legaliser leaves cells across its edge.
+  set row_height 3.78
+  set bottom     [expr {$core_bottom + ceil(($bottom - $core_bottom) / $row_height - 1e-6) * $row_height}]
+  set top        [expr {$core_bottom + floor(($top - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  set left       [expr {$core_left + ceil(([$box xMin] / double($dbu) - $core_left) / $site_width - 1e-6) * $site_width}]
+  set right      [expr {$core_left + floor(([$box xMax] / double($dbu) - $core_left) / $site_width + 1e-6) * $site_width}]
+
   set region [odb::dbRegion_create $block bank_$index]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$box xMin] [expr {round($bottom * $dbu)}] [$box xMax] [expr {round($top * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
   set group [odb::dbGroup_create $region bank_$index]
   foreach inst $members {
     $group addInst $inst
