@@ -845,10 +845,17 @@ utilisation at the floorplan       49.94%                    49.93%
 =================================  ========================  ========================
 
 Each spine's read-return combiner is one module that synthesis keeps
-(``lsa_spine``), and an inclusive placement region holds its cells in its
-spine. Without that, flat synthesis merged the three combiners with the gating
-in the bank slices, single read bits crossed the macro rows, and a trial global
-route overflowed 66,989 times. With it the same trial gave 6.
+(``lsa_spine``). Without that, flat synthesis merged the three combiners with
+the gating in the bank slices, single read bits crossed the macro rows, and a
+trial global route overflowed 66,989 times. With it the same trial gave 6.
+
+The request select of each bank slice is kept in the same way
+(``lsa_bank_select``), so that synthesis cannot share one bank's decode with
+another's and place it in spine C. Each bank slice is held in a fence 30 um
+deep along its macro's pin edge, with the 10 um halo between them. Only the
+slice's cells may stand in the fence, and it holds about 8,800 um2 of cells in
+23,500 um2 (37%). At global placement 607 nets cross the rows R2 and R3 and 595
+cross R4 and R5, against 779 and 651 without the fences.
 
 13.2 Macro rows and spines
 --------------------------
@@ -1080,3 +1087,31 @@ the final layout: a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the clock-gating
 share, the utilisation as defined in section 13.1, the macro clock offset and
 skew, and the absence of any TopMetal2 shape.
+
+============
+15 RTL freeze
+============
+
+The RTL is frozen at the content of rtl/ in commit ``fc9dc90``, after the
+first full pass reached a GDS and coverage passed (99.37% of lines and 97.16%
+of branches). From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and the commit that makes it names that reason.
+
+The outline is fixed with the RTL. It is derived in the table below from the
+synthesised netlist of the frozen RTL by the rule of section 13.1, and the
+flow sizes the floorplan from the fixed cell area rather than from the
+netlist.
+
+=============================================  ============================
+Item                                           Value
+=============================================  ============================
+standard cells, without buffers and ties       389,006 um2 (26,388 cells)
+macros, 16 x 784.48 x 191.34 um                2,401,638 um2
+core area at 50%                               5.5813 mm2
+core, rounded to rows and sites                2592.48 um x 2154.60 um
+die, with 10.08 um and 11.34 um margins        2612.64 um x 2177.28 um
+utilisation at the floorplan                   49.96%
+=============================================  ============================
+
+The die is 1.2000 times as wide as it is tall. The floorplan check compares
+every placed database with these figures.

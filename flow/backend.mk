@@ -22,7 +22,8 @@ SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 # Clock tree. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so both are repeated as flags: the
 # kit's fanout limit of 8 binds the tree too.
 CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                         -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
+                         -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none \
+                         -macro_clustering_size 4 -macro_clustering_max_diameter 150
 PRE_CTS_TCL            = $(CURDIR)/flow/cts_pre.tcl
 SKIP_CTS_REPAIR_TIMING = 1
 LSA_SDC                = constraints/lsa_func.sdc
@@ -32,10 +33,10 @@ TNS_END_PERCENT        = 100
 SKIP_REPORT_METRICS    = 1
 
 # Detailed routing, then antenna repair and a second detailed route. Fillers follow, so that the diodes
-# find room.
+# find room. Twenty iterations bound a route that does not converge, which then ends with its violations.
 SKIP_ANTENNA_REPAIR_POST_DRT = 0
 MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-DETAILED_ROUTE_END_ITERATION = 30
+DETAILED_ROUTE_END_ITERATION = 20
 
 # Fill cells only: the kit's decap cells break M1.b.
 FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
@@ -77,7 +78,7 @@ stitch:
 
 cts: stitch
 	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_branch.tcl \
-	    flow/cts_repair.tcl \
+	    flow/cts_nets.tcl flow/cts_skew.tcl flow/cts_repair.tcl \
 	    --output $(FLOW_BUILD)/cts/lsa_cts.odb || { \
 	  mkdir -p $(FLOW_BUILD)/cts && \
 	  $(BACKEND_ORFS) do-4_1_cts > $(FLOW_BUILD)/cts/cts.log 2>&1 && \
@@ -94,15 +95,17 @@ cts: stitch
 	@grep -h "^clock_offset" $(FLOW_BUILD)/cts/clocks/clock_offset.rpt
 
 grt: cts
-	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl \
-	    --output $(FLOW_BUILD)/route/lsa_global.odb || { \
+	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl flow/route_layers.tcl \
+	    flow/route_antennas.tcl --output $(FLOW_BUILD)/route/lsa_global.odb || { \
 	  mkdir -p $(FLOW_BUILD)/route && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt run \
 	    > $(FLOW_BUILD)/route/grt.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas run \
+	    > $(FLOW_BUILD)/route/antennas.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/route/lsa_global.odb && \
 	  $(STAMP) --commit grt; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BUILD)/route/lsa_congestion.png
-	@grep -h "^lsa figure" $(FLOW_BUILD)/route/grt.log
+	@grep -h "^lsa figure" $(FLOW_BUILD)/route/grt.log $(FLOW_BUILD)/route/antennas.log
 	@cat $(FLOW_BUILD)/route/congestion.rpt
 
 # Congestion map of the global route, with the load of each corridor

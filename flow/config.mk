@@ -51,9 +51,10 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is sized from the synthesised cell area. LSA_CELL_AREA_UM2 replaces that measurement with a
-# fixed figure (the plan's estimate is 450000).
-export LSA_CELL_AREA_UM2 ?=
+# The outline was fixed at RTL freeze from the synthesised cell area without buffers and ties, 389,006 um2,
+# which gives a core of 2592.48 x 2154.60 um at 49.96%. The floorplan sizes the outline from this figure, and
+# from the netlist only when it is set empty.
+export LSA_CELL_AREA_UM2 ?= 389006
 
 export PRE_FLOORPLAN_TCL  = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
@@ -76,7 +77,10 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.55
-export GPL_TIMING_DRIVEN      = 1
+
+# Timing-driven placement is off: its rebuffering stops with RSZ-2008 (wire step options empty) on drivers
+# inside the fenced bank selects. Timing is repaired after detailed placement instead.
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = flow/test_nets.tcl
-export PRE_RESIZE_TCL         = flow/test_nets.tcl
+export PRE_RESIZE_TCL         = flow/broadcast.tcl

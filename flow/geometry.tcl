@@ -17,7 +17,10 @@ set core_top     [expr {double([$core yMax]) / $dbu}]
 set master       [[ord::get_db] findMaster $::env(LSA_MACRO)]
 set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# Later stages of the flow no longer see the halo setting.
+if {[info exists ::env(MACRO_PLACE_HALO)]} {
+  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+}
 
 # From north to south: R1, spine N, R2, R3, spine C, R4, R5, spine S, R6, with R2 and R3, and R4 and R5,
 # back to back. Spines N and S are a whole number of Metal1 tracks high, which keeps every macro on the

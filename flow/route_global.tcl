@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_global.tcl : global routing, antenna repair and figures
+# route_global.tcl : global routing and repair on its parasitics
 # ----------------------------------------------------------------------------
 
 # This replaces the flow's global_route.tcl, whose power recovery ends in an incremental route that stops on
@@ -8,56 +8,182 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 set_thread_count $::env(NUM_CORES)
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc grt_overflow { stage } {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set total 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] < 2 } {
+      continue
+    }
+    set excess 0
+    for { set i 0 } { $i < $columns } { incr i } {
+      for { set j 0 } { $j < $rows } { incr j } {
+        set over [expr { [$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j] }]
+        if { $over > 0 } {
+          set excess [expr { $excess + $over }]
+        }
+      }
+    }
+    if { $excess > 0 } {
+      puts [format "lsa figure grt_overflow_%s_%-10s %.0f" $stage [$layer getName] $excess]
+    }
+    set total [expr { $total + $excess }]
+  }
+  return [expr { round($total) }]
+}
+
+proc report_figures { stage } {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "lsa figure setup_wns_%s_%s_ns  %8.3f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts [format "lsa figure setup_tns_%s_%s_ns  %8.3f" $stage $corner \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts [format "lsa figure hold_wns_%s_%s_ns   %8.3f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts [format "lsa figure slew_violations_%s    %d" $stage [sta::max_slew_violation_count]]
+  puts [format "lsa figure cap_violations_%s     %d" $stage [sta::max_capacitance_violation_count]]
+}
+
+proc incremental_placement { report } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$report
+}
 
 # ----------------------------------------------------------------------------
 # Layers and capacity
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-TopMetal1
-
-# Metal2 and Metal3 carry most pin access, and the detailed router slows down when they are crowded, so
-# global routing leaves them more room. Metal2 keeps 45% rather than 35%, because the vertical crossings at
-# the macro pin edges of spine C overflowed with 35%. Metal4 and TopMetal1 carry no cell pins, so they keep
-# all but 5%.
-set_global_routing_layer_adjustment Metal2    0.55
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.05
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.05
+source $flow_dir/route_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
+set start_time [clock seconds]
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 40 \
   -congestion_report_iter_step 10 -verbose -allow_congestion
+set overflow [grt_overflow routed]
+puts "lsa figure grt_overflow_routed     $overflow"
+puts "lsa figure grt_minutes_routed      [expr {([clock seconds] - $start_time) / 60}]"
 
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 estimate_parasitics -global_routing
+report_figures grt
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+repair_design_helper
+incremental_placement congestion_repair_design.rpt
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+
+# Setup repair can string long chains of rebuffer cells on a side path and then fail on it. Chains of four
+# and more are removed. remove_buffers with no names strips every buffer, the clock tree too, so it is
+# called only with a list that is not empty.
+set chained {}
+foreach buffer [get_cells -quiet rebuffer*] {
+  set input [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if { $driver != "" && [string match rebuffer* [get_full_name [get_cells -of_objects $driver]]] } {
+    continue
+  }
+  set chain [list $buffer]
+  while { 1 } {
+    set output [get_pins -of_objects [lindex $chain end] -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set next [get_cells -of_objects $loads]
+    if { ![string match rebuffer* [get_full_name $next]] } {
+      break
+    }
+    lappend chain $next
+  }
+  if { [llength $chain] >= 4 } {
+    foreach cell $chain {
+      lappend chained [get_full_name $cell]
+    }
+  }
+}
+puts "lsa figure rebuffer_chain_cells    [llength $chained]"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+  estimate_parasitics -global_routing
+  report_figures unchained
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Inputs that miss hold by more than 0.3 ns (raw_in_data into u_raw.stage1 on the first pass) are a matter of
+# the clock tree and the port budget, not of delay chains. Their hold checks are set aside while hold is
+# repaired and restored afterwards. Held as dont_touch instead, their endpoints kept hold repair looping.
+set held_ports {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max -0.3 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  lappend held_ports [get_full_name [lindex [[$path_end path] pins] end]]
+}
+set held_ports [lsort -unique $held_ports]
+puts "lsa figure hold_held_ports         [llength $held_ports]"
+if { [llength $held_ports] > 0 } {
+  set_false_path -hold -from [get_ports $held_ports]
+}
+repair_timing_helper -hold
+foreach corner {slow fast} {
+  puts [format "lsa figure hold_wns_unheld_%s_ns %8.3f" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+if { [llength $held_ports] > 0 } {
+  unset_path_exceptions -hold -from [get_ports $held_ports]
+}
+incremental_placement congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+set overflow [grt_overflow repaired]
+puts "lsa figure grt_overflow_repaired   $overflow"
+puts "lsa figure grt_minutes_repaired    [expr {([clock seconds] - $start_time) / 60}]"
+report_figures repaired
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antenna repair waits for detailed routing. Here its incremental global route of 751 nets through the
-# remaining overflow was still running after 45 minutes. The check below records what detailed routing must
-# repair.
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+# Antennas are repaired by route_antennas.tcl in a session of its own, because the incremental route of
+# the repair did not end in 45 minutes when it followed global routing in this session.
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_unrepaired.log]
+puts "lsa figure grt_antenna_nets_unrepaired $violations"
 
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "lsa figure setup_wns_grt_%s_ns      %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-  puts [format "lsa figure setup_tns_grt_%s_ns      %.3f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
-  puts [format "lsa figure hold_wns_grt_%s_ns       %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORTS_DIR)/lsa_grt_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/lsa_grt_hold_paths.rpt
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db  $::env(RESULTS_DIR)/5_1_grt.odb

@@ -46,3 +46,11 @@ The kept hierarchy costs about 5,400 cells, because the OR trees can no longer
 be merged into the complex gates of the bank slices, and it costs 0.6 ns of
 the placed slack. The six remaining overflows have not been located yet. The
 trial took about 27 minutes on 8 threads. Not run: detailed routing.
+
+Correction
+----------
+
+The regions of this run had no group, and global placement ignores a region
+without one, so the spine combiners were never held in their spines. The gain
+came from keeping the combiners as modules alone. The regions were removed
+later, when the bank slices were given fences (plan, section 13.1).

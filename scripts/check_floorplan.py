@@ -19,6 +19,8 @@ UTILISATION_PCT = 50.0
 UTILISATION_TOLERANCE = 0.5
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.005
+FROZEN_DIE_UM = (2612.64, 2177.28)
+FROZEN_CORE_UM = (2592.48, 2154.60)
 BACK_TO_BACK = 10.0
 SITE_WIDTH = 0.48
 ROW_COUNTS = [2, 3, 3, 3, 3, 2]
@@ -226,6 +228,11 @@ def main():
     aspect = die_width / die_height
     report.item("outline", "aspect east-west/north-south", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                 f"{aspect:.4f} ({die_width:.2f} x {die_height:.2f} um)")
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    frozen = (abs(die_width - FROZEN_DIE_UM[0]) < 0.005 and abs(die_height - FROZEN_DIE_UM[1]) < 0.005
+              and abs(core_width - FROZEN_CORE_UM[0]) < 0.005 and abs(core_height - FROZEN_CORE_UM[1]) < 0.005)
+    report.item("outline", "frozen at RTL freeze", frozen,
+                f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
     cells, macros = synthesised_area(options.netlist, masters)
     utilisation = 100.0 * (cells + macros) / core_area
     report.item("outline", "utilisation at synthesis", abs(utilisation - UTILISATION_PCT) <= UTILISATION_TOLERANCE,
