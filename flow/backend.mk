@@ -61,8 +61,8 @@ BACKEND_DUMP = $(BACKEND_ORFS) $(addprefix print-,$(FLOW_SETTINGS) $(BACKEND_SET
 # Stages
 # ----------------------------------------------------------------------------
 
-# The placed database is read as it stands: the stamp of placement is an input.
-stitch:
+# The stamp of placement is an input, so a new placement restitches.
+stitch: place
 	@$(BACKEND_DUMP) | $(STAMP) stitch $(FLOW_STAMPS)/place flow/stitch.tcl \
 	    --output $(FLOW_BUILD)/stitch/lsa_stitched.odb || { \
 	  mkdir -p $(BACKEND_RESULTS) $(FLOW_BUILD)/stitch && \
