@@ -22,8 +22,7 @@ SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 # Clock tree. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so both are repeated as flags: the
 # kit's fanout limit of 8 binds the tree too.
 CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                         -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none \
-                         -macro_clustering_size 4 -macro_clustering_max_diameter 150
+                         -sink_clustering_max_diameter 60 -distance_between_buffers 100 -apply_ndr none
 PRE_CTS_TCL            = $(CURDIR)/flow/cts_pre.tcl
 SKIP_CTS_REPAIR_TIMING = 1
 LSA_SDC                = constraints/lsa_func.sdc
@@ -78,7 +77,7 @@ stitch: place
 
 cts: stitch
 	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_branch.tcl \
-	    flow/cts_nets.tcl flow/cts_skew.tcl flow/cts_repair.tcl \
+	    flow/cts_repair.tcl \
 	    --output $(FLOW_BUILD)/cts/lsa_cts.odb || { \
 	  mkdir -p $(FLOW_BUILD)/cts && \
 	  $(BACKEND_ORFS) do-4_1_cts > $(FLOW_BUILD)/cts/cts.log 2>&1 && \

@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------------
-# cts_branch.tcl : macro clock branch and clock net repair
+# cts_branch.tcl : early clock branch of the macros
 # ----------------------------------------------------------------------------
 
-set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
 
@@ -45,26 +44,8 @@ set gate_pins  [get_pins -of_objects [get_cells -of_objects [get_pins -of_object
                   -filter "direction == output"]] -filter "lib_pin_name == CLK"]
 unset_clock_latency -clock [get_clocks clk_core] [concat $macro_pins $gate_pins]
 
-# ----------------------------------------------------------------------------
-# Clock nets
-# ----------------------------------------------------------------------------
-
-# Every arrival below is read on a legal placement, because legalising the new buffers moves them by up to
-# 30 um, which shifts the macro branch by about 0.15 ns.
-set_placement_padding -global \
-  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-source $flow_dir/cts_nets.tcl
-
 set ::clock_tree_built 1
 source $::env(LSA_SDC)
-
-# ----------------------------------------------------------------------------
-# Port register balance
-# ----------------------------------------------------------------------------
-
-source $flow_dir/cts_skew.tcl
 
 # ----------------------------------------------------------------------------
 # Offset
@@ -72,15 +53,13 @@ source $flow_dir/cts_skew.tcl
 
 # The offset is the mean register arrival less the macro clock arrival, read at the slow corner, whose
 # arrivals are the latest in this session. Buffers go in front of the root buffer while the mean offset is
-# above its target and the smallest stays clear of the 0.8 ns floor. The loop stops at or just below 1.10 ns
-# rather than 1.0 ns, since each buffer moves the offset by about 90 ps and global routing takes some of it
-# back. Buffers rather than delay cells keep the offset in step with the tree at the fast corner.
-set macro_offset  1.10
+# above its target and the smallest stays clear of the 0.8 ns floor. Buffers rather than delay cells keep the
+# offset in step with the tree at the fast corner.
+set macro_offset  1.05
 set offset_floor  0.95
 set macro_clocks  [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"]
 
 proc offsets {macro_clocks} {
-  detailed_placement
   estimate_parasitics -placement
   set sum   0.0
   set count 0
@@ -100,51 +79,9 @@ proc offsets {macro_clocks} {
   return [list $smallest $average]
 }
 
-# Branch leaves
-# Each macro gate that sees the branch earlier than the latest one gets buffers in front of its clock pin, so
-# that the 16 macros share one offset. A buffer adds about 95 ps here, and three rounds take up the error.
-proc macro_gate {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {1} {
-    set driver {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {[$driver findITerm GCLK] ne "NULL"} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set leaf_delays 0
-for {set round 0} {$round < 3} {incr round} {
-  detailed_placement
-  estimate_parasitics -placement
-  set latest_macro [tcl::mathfunc::max {*}[lmap pin $macro_clocks {get_property $pin arrival_max_rise}]]
-  foreach pin $macro_clocks {
-    set early [expr {$latest_macro - [get_property $pin arrival_max_rise]}]
-    set gate  [macro_gate $pin]
-    lassign [$gate getLocation] x y
-    for {set index 0} {$index < int(floor($early / 0.095 + 0.3))} {incr index} {
-      set gate_clock [$gate findITerm CLK]
-      set input_net  [$gate_clock getNet]
-      set net        [odb::dbNet_create $block macro_leaf_tap_$leaf_delays]
-      $net setSigType CLOCK
-      $gate_clock disconnect
-      add_buffer macro_leaf_delay_$leaf_delays sg13g2_buf_1 $input_net $net $x $y
-      $gate_clock connect $net
-      incr leaf_delays
-    }
-  }
-}
-puts "lsa figure macro_leaf_buffers       $leaf_delays"
-
 lassign [offsets $macro_clocks] smallest average
 set delays 0
-while {$average > $macro_offset && $smallest > $offset_floor && $delays < 40} {
+while {$average > $macro_offset && $smallest > $offset_floor && $delays < 16} {
   set input_net [[$root findITerm A] getNet]
   set net       [odb::dbNet_create $block macro_clock_tap_$delays]
   lassign [$root getLocation] x y
@@ -158,6 +95,9 @@ puts [format "lsa figure macro_offset_min_branch_slow_ns  %.3f" $smallest]
 puts [format "lsa figure macro_offset_mean_branch_slow_ns %.3f" $average]
 puts "lsa figure macro_delay_buffers      $delays"
 
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
