@@ -33,6 +33,3 @@ if {$gates != 16} {
   error "cts_pre.tcl: found $gates macro clock gates, expected 16"
 }
 puts "lsa figure macro_clock_gates        $gates"
-
-# Cells that the tree builder puts inside a fence join it before legalisation.
-source [file join [file dirname [file normalize [info script]]] fences.tcl]
