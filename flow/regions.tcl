@@ -69,7 +69,7 @@ if {$banks != 16} {
 # The FIFO's entries hold about 40% of the flops. Left free, placement spread them over spine S and both
 # corridors, and every entry's clock tree and read word then crossed the R4 and R5 rows. A fence at the east
 # end of spine C, between the bank bands and beside the correlogram pins, keeps them together. With the read
-# multiplexer it holds about 140,000 um2 of cells, about 50% of its area.
+# multiplexer it holds about 165,000 um2 of cells, about 58% of its area.
 set fifo_width  1300.0
 set fifo_margin 52.92
 
@@ -105,20 +105,7 @@ while {[llength $queue] > 0} {
         continue
       }
       if {[string match "u_fifo.*" [$driver getName]] || [[$driver getMaster] isSequential] \
-            || [[$driver getMaster] isBlock] || [string first "/" [$driver getName]] >= 0} {
-        continue
-      }
-
-      # Only logic that feeds nothing but the FIFO joins it. The head also loads the drain's read word
-      # directly, and without this rule the spines' return combiners were taken in.
-      set private 1
-      foreach load [[$source getNet] getITerms] {
-        set name [[$load getInst] getName]
-        if {[$load isInputSignal] && ![string match "u_fifo.*" $name] && ![dict exists $fanin $name]} {
-          set private 0
-        }
-      }
-      if {!$private} {
+            || [[$driver getMaster] isBlock]} {
         continue
       }
       dict set fanin [$driver getName] $driver
