@@ -68,9 +68,8 @@ if {$banks != 16} {
 
 # The FIFO's entries hold about 40% of the flops. Left free, placement spread them over spine S and both
 # corridors, and every entry's clock tree and read word then crossed the R4 and R5 rows. A fence at the east
-# end of spine C, between the bank bands and beside the correlogram pins, keeps them together. With the read
-# multiplexer it holds about 165,000 um2 of cells, about 58% of its area.
-set fifo_width  1300.0
+# end of spine C, between the bank bands and beside the correlogram pins, keeps them together.
+set fifo_width  1000.0
 set fifo_margin 52.92
 
 set members {}
@@ -82,38 +81,6 @@ foreach inst [$block getInsts] {
 if {[llength $members] == 0} {
   utl::error FLW 914 "No cells of the output FIFO."
 }
-
-# The read multiplexer has no names after flat synthesis, so it is found as the logic in front of the head
-# register, up to the entries. Held outside the fence, it had spilled into the corridors.
-set fanin {}
-set queue {}
-foreach inst $members {
-  if {[string match "u_fifo.head_word*" [$inst getName]]} {
-    lappend queue $inst
-  }
-}
-while {[llength $queue] > 0} {
-  set inst  [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach pin [$inst getITerms] {
-    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    foreach source [[$pin getNet] getITerms] {
-      set driver [$source getInst]
-      if {![$source isOutputSignal] || [dict exists $fanin [$driver getName]]} {
-        continue
-      }
-      if {[string match "u_fifo.*" [$driver getName]] || [[$driver getMaster] isSequential] \
-            || [[$driver getMaster] isBlock]} {
-        continue
-      }
-      dict set fanin [$driver getName] $driver
-      lappend queue $driver
-    }
-  }
-}
-lappend members {*}[dict values $fanin]
 
 set left   [expr {$core_left + floor(($core_right - $fifo_width - $core_left) / $site_width) * $site_width}]
 set bottom [expr {$spine_c_bottom + $fifo_margin}]
