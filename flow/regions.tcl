@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# regions.tcl : placement fences of the bank slices and the FIFO
+# regions.tcl : placement fences of the bank slices
 # ----------------------------------------------------------------------------
 
 source flow/geometry.tcl
@@ -61,40 +61,3 @@ foreach macro [$block getInsts] {
 if {$banks != 16} {
   utl::error FLW 913 "Found $banks bank slices, expected 16."
 }
-
-# ----------------------------------------------------------------------------
-# Output FIFO
-# ----------------------------------------------------------------------------
-
-# The FIFO's entries hold about 40% of the flops. Left free, placement spread them over spine S and both
-# corridors, and every entry's clock tree and read word then crossed the R4 and R5 rows. A fence at the east
-# end of spine C, between the bank bands and beside the correlogram pins, keeps them together.
-set fifo_width  1000.0
-set fifo_margin 52.92
-
-set members {}
-foreach inst [$block getInsts] {
-  if {[string match "u_fifo.*" [$inst getName]]} {
-    lappend members $inst
-  }
-}
-if {[llength $members] == 0} {
-  utl::error FLW 914 "No cells of the output FIFO."
-}
-
-set left   [expr {$core_left + floor(($core_right - $fifo_width - $core_left) / $site_width) * $site_width}]
-set bottom [expr {$spine_c_bottom + $fifo_margin}]
-set top    [expr {$spine_c_bottom + $spine_c_height - $fifo_margin}]
-set bottom [expr {$core_bottom + ceil(($bottom - $core_bottom) / $row_height - 1e-6) * $row_height}]
-set top    [expr {$core_bottom + floor(($top - $core_bottom) / $row_height + 1e-6) * $row_height}]
-
-set region [odb::dbRegion_create $block fifo]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($top * $dbu)}]
-set group [odb::dbGroup_create $region fifo]
-foreach inst $members {
-  $group addInst $inst
-}
-puts [format "lsa region fifo              %5d cells, %.1f to %.1f um by %.1f to %.1f um" [llength $members] \
-        $left $core_right $bottom $top]
