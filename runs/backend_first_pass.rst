@@ -107,6 +107,62 @@ hold miss (disp_valid to u_disp.held) comes from the tree net
 clknet_4_6_1_clk_core_regs, whose driver in spine C serves leaves in spine S
 and in the north corridor; it reads 0.83 pF once routed.
 
+Whole sign-off run
+------------------
+
+The whole ``signoff run signoff/lsa.toml`` was run on this layout, in the
+three modes at every corner, with the crossing entries of commit 1723313. It
+started while the RTL of commit fc9dc90 was being written, so its rtl check
+compared the layout with newer RTL and failed for that reason alone, and its
+bench, coverage and mutant figures belong to neither RTL. The layout checks
+read the first pass's database and GDS. The verdict was SIGNOFF FAIL.
+
+===================  =======  ==============================================
+Check                Result   Figure
+===================  =======  ==============================================
+slack                FAIL     setup -3.954 ns (func, slow), hold -1.560 ns
+                              (shift, slow), -0.977 ns (func, fast)
+clocks               FAIL     port skew 1.28 ns (func, slow), clock slew
+                              1,436 ps (typical)
+electrical           FAIL     356 slew and 169 capacitance pins (slow),
+                              fanout 16 on one tree net
+antenna              FAIL     662 nets
+routing              FAIL     1,244 shorts, 3,849 rule markers
+lvs                  FAIL     4 shorts
+drc                  ERROR    the latch-up part of the deck had not finished
+                              after 180 minutes; the back-end part found 621
+                              markers and the front-end parts none
+record               ERROR    runs/signoff.csv holds no row yet
+ir                   PASS     0.66% on VDD, 0.50% on VSS (limit 1.6%)
+power                PASS     40.3 mW in all, 19.6 mW of it in the clock
+other 19 checks      PASS     lock, design, size, structure, equiv, bench,
+                              coverage, crossings, placement, gatesim, grid,
+                              macros, parasitics, corners, constrained,
+                              exceptions, sdc, mutants, goals
+===================  =======  ==============================================
+
+The project's own checks (``make checks``) on the same layout gave the
+figures below.
+
+=====================  =======  ============================================
+Check                  Result   Figure
+=====================  =======  ============================================
+scan shift             PASS     8 chains of 532 and 533, 96 of 96 bits each
+four-state reset       PASS     0 unknown control-output samples of 5,972
+power, idle            FAIL     25.0% of the sustained run (limit 15%)
+power, partial         FAIL     69.2% of the sustained run (limit 60%)
+memory enables         PASS     0 enables outside an access, 3 runs
+clock gating           PASS     98.88% of 4,003 flops
+utilisation            PASS     49.93%
+macro clock offset     FAIL     0.838 ns slow, 0.374 ns fast (floor 0.8)
+TopMetal2              PASS     no shape
+=====================  =======  ============================================
+
+The idle and partial runs miss their budgets on the routed netlist, where the
+estimate at placement gave 10.0% and 56.3%. The clock tree takes almost half
+of the full-load power (19.6 of 40.3 mW), and most of it keeps switching when
+the frames stop.
+
 Open
 ----
 

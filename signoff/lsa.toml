@@ -6,6 +6,9 @@ include = "signoff/lsa.limits.toml"
 design  = "design.json"
 name    = "lsa"
 
+# The latch-up part of the kit's DRC deck had not finished after 180 minutes on the first pass's GDS
+patience = 6
+
 # The flow's results; [vars] lets an early run point at another stage
 [vars]
 odb = "build/lsa/final/lsa.odb"
