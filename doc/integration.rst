@@ -14,11 +14,11 @@ The block ``lsa`` is one of the four correlogram assemblers of the acquisition
 chip, one for each 16-column sensor readout tap. It is delivered as a hard block
 with its own power grid up to TopMetal1, and the chip sees it through its pins,
 its abstract and its timing model. Its outline is a rectangle with an
-east-west side 1.2 times its north-south side. The plan derives about 2616 um
-by 2180 um, and the first synthesis, at an output FIFO depth of 16, gave a die
-of 2576.64 um by 2147.04 um. The flow recomputes the outline at the final depth
-of 24, and it is fixed at RTL freeze. The ports and registers are given in the
-LSA interface specification.
+east-west side 1.2 times its north-south side. It was fixed at RTL freeze at a
+die of 2612.64 um by 2177.28 um, with the core at 10.08 um and 11.34 um from
+the die edges (LSA correlogram assembler specification, section 15). Pin positions below are
+given for the plan's outline of about 2616 um by 2180 um and scale with the
+die. The ports and registers are given in the LSA interface specification.
 
 ========
 2 Clocks

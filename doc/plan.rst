@@ -857,6 +857,12 @@ slice's cells may stand in the fence, and it holds about 8,800 um2 of cells in
 23,500 um2 (37%). At global placement 607 nets cross the rows R2 and R3 and 595
 cross R4 and R5, against 779 and 651 without the fences.
 
+Each bank broadcast net (requests, write words and the BIST bus) reaches the
+five bank slices of an outer spine through one repeater at the mouth of a
+corridor, and the nets take the west and east corridors in turn. After the
+placement's repair 651 nets cross R2 and R3 and 601 cross R4 and R5, where the
+Steiner trees alone crossed about three times for each bus bit.
+
 13.2 Macro rows and spines
 --------------------------
 

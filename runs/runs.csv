@@ -6,3 +6,7 @@ place_spines,741605a,global placement and trial global route,24,35720,20069,5300
 cts_first,741605a,clock tree and global route,24,,,,,-0.479,-2.2,0.072,0.060,421,,backend_first_pass.rst
 grt_third,741605a,global route (Metal2 0.55),24,,,,,-1.553,-6.319,-1.019,-1.063,59,,backend_first_pass.rst
 route_first,741605a,detailed route (12 iterations) and GDS,24,39426,,639219,54.63,-3.048,-57.893,-1.098,-0.977,59,4116,backend_first_pass.rst
+place_second,fc9dc90,global placement and trial global route (5acfdaa; 8 threads),24,36076,20721,534018,52.56,-0.048,-0.112,0.285,0.082,43,,second_pass_setup.rst
+cts_grouped,fc9dc90,clock tree by register groups and global route (5acfdaa; 8 threads),24,,,,,-0.881,-4.349,0.064,0.060,4273,,second_pass_setup.rst
+cts_second,fc9dc90,clock tree of the first pass's scripts (ff869f1; 4 threads),24,,,,,-0.057,-0.058,0.077,0.060,,,second_pass_setup.rst
+grt_second,fc9dc90,global route and setup repair (ff869f1; 4 threads),24,,,,,-1.012,-5.845,-1.530,-1.604,1825,,second_pass_setup.rst

@@ -5,7 +5,7 @@ The first pass (backend_first_pass.rst) reached a GDS with detailed routing cut
 off at 4,116 violations, most of them Metal4 and Metal5 shorts over the R3
 macros. This record gives the trials that set up the second pass, each judged
 at placement, at the clock tree or at global route on the first pass's
-databases. The commits are 1723313 to ec60e3d.
+databases. The commits are 1723313 to ff869f1.
 
 Crossings of the macro row pairs
 --------------------------------
@@ -127,11 +127,55 @@ stages cross a row pair, and setup read -4.857 ns before repair. The register
 mean rose by 1.1 ns, because the tree builder balances the taps against the
 gates.
 
+Second pass to global route
+---------------------------
+
+A clean checkout of 5acfdaa ran ``make signoff`` at 8 threads. Synthesis,
+floorplan, placement and scan stitching passed, and the floorplan check
+passed with the frozen outline. The global route after the tree overflowed
+4,273 times, so the run was stopped there, and the tree was built again from
+the same stitched database with the first pass's tree scripts (4 threads).
+The table gives both.
+
+=============================================  =============  ===============
+Figure                                         grouped tree   first-pass tree
+=============================================  =============  ===============
+placement: cells                               36,076         36,076
+placement: setup WNS / TNS, slow (ns)          -0.048 / -0.112  same
+placement: hold WNS, fast (ns)                 +0.082         same
+placement: trial global route overflow         43             43
+tree: setup WNS, slow (ns)                     -0.881         -0.057
+tree: register mean, slow (ns)                 5.11           3.62
+tree: register spread, slow (ns)               1.65           1.11
+tree: macro offset, slow / fast (ns)           1.04 / 0.60    0.96 / 0.51
+nets across R2/R3 and R4/R5 after the tree     745 / 868      750 / 821
+global route overflow                          4,273          1,825
+setup WNS at global route, slow (ns)           -8.0           -11.6
+setup WNS after repair, slow (ns)              not run        -1.012
+=============================================  =============  ===============
+
+The placement itself routes (43 overflows on the honest capacity). The tree
+adds the clock nets and hold buffers that cross the row pairs, about 220 more
+nets at the southern line, and with them the overflow. Most of the new nets
+belong to the output FIFO. Its 1,560 entry flops were placed from y = 321 um to
+y = 1,466 um, over spine S and both corridors, so every entry's clock tree and
+read word crosses R4 and R5. The grouped tree made it worse, with 1,698 tree
+buffers of size 16 and 428 port delay buffers, so its scripts were taken out
+again.
+
+A fence for the FIFO and its read multiplexer at the east end of spine C
+brought the crossings at placement to 605 and 450. The tree builder's buffers
+then could not be legalised, neither in a solid fence (DPL-0036 on 123 cells)
+nor after joining new buffers to the fence or cutting it into stripes
+(DPL-0017). The fence was taken out again, and the flow keeps the bank fences
+alone. Detailed routing was not started on either global route, because
+neither came near zero overflow.
+
 Not checked
 -----------
 
-The fences, the repeaters and the new tree have not been through a detailed
-route together. The fast-corner macro offset stays about half the slow
+No layout of the second pass has been routed in detail, so no sign-off check
+has read one. The fast-corner macro offset stays about half the slow
 figure, because it is cell delay. The 70 delay buffers in front of the macro
 gates toggle in every cycle, and their share of idle power has not been
 measured separately.
