@@ -168,7 +168,20 @@ brought the crossings at placement to 605 and 450. The tree builder's buffers
 then could not be legalised, neither in a solid fence (DPL-0036 on 123 cells)
 nor after joining new buffers to the fence or cutting it into stripes
 (DPL-0017). The fence was taken out again, and the flow keeps the bank fences
-alone. Detailed routing was not started on either global route, because
+alone.
+
+The corridor map of review finding R10 for the second pass
+(runs/lsa_congestion_second.png, vertical usage on the left) comes from a
+trial global route of the first-pass tree database at 4 threads, with 30
+congestion iterations and no timing (2,371 overflows). Every corridor segment
+between the row pairs is full, and TopMetal1 over the macros carries the rest.
+
+.. code-block:: text
+
+   corridor x  792.0 to  914.4 um, y  532.8 to  720.0 um: vertical usage  554 of  548 tracks (101.1%)
+   corridor x  792.0 to  914.4 um, y 1260.0 to 1440.0 um: vertical usage  556 of  548 tracks (101.5%)
+   corridor x 1692.0 to 1821.6 um, y  734.4 to  921.6 um: vertical usage  578 of  579 tracks ( 99.8%)
+   corridor x 1692.0 to 1821.6 um, y 1260.0 to 1440.0 um: vertical usage  579 of  579 tracks (100.0%) Detailed routing was not started on either global route, because
 neither came near zero overflow.
 
 Not checked
