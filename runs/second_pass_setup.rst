@@ -152,7 +152,12 @@ nets across R2/R3 and R4/R5 after the tree     745 / 868      750 / 821
 global route overflow                          4,273          1,825
 setup WNS at global route, slow (ns)           -8.0           -11.6
 setup WNS after repair, slow (ns)              not run        -1.012
+hold WNS before hold repair, slow / fast (ns)  not run        -1.530 / -1.604
 =============================================  =============  ===============
+
+Hold repair at global route on the first-pass tree had not ended after about
+50 minutes at 4 threads and was stopped, so no global-route database of the second
+pass was written and antenna repair did not run on it.
 
 The placement itself routes (43 overflows on the honest capacity). The tree
 adds the clock nets and hold buffers that cross the row pairs, about 220 more
@@ -167,8 +172,12 @@ A fence for the FIFO and its read multiplexer at the east end of spine C
 brought the crossings at placement to 605 and 450. The tree builder's buffers
 then could not be legalised, neither in a solid fence (DPL-0036 on 123 cells)
 nor after joining new buffers to the fence or cutting it into stripes
-(DPL-0017). The fence was taken out again, and the flow keeps the bank fences
-alone.
+(DPL-0017). A last trial held the FIFO's named cells in a fence with 70 um of
+free rows above and below it, and legalised with a reach of 2000 sites and 300
+rows. Its tree legalised, but its global route overflowed 12,270 times
+(Metal4 7,555, TopMetal1 2,492), since the read multiplexer and the displaced
+tree buffers lay outside the fence. The fence was taken out again, and the
+flow keeps the bank fences alone.
 
 The corridor map of review finding R10 for the second pass
 (runs/lsa_congestion_second.png, vertical usage on the left) comes from a

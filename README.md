@@ -62,6 +62,7 @@ through global route. No later commit changes a file that these stages read.
   corridors, so their clock trees and read words cross the R4 and R5 rows. A FIFO fence cut the crossings at
   placement to 605 and 450, but the tree's buffers could not then be legalised.
 - Detailed routing, antenna repair on a routed layout, fill, GDS and the whole sign-off run of the second pass.
+  Hold repair in the global-route session had not ended after about 50 minutes at 4 threads.
 - Idle and partial power on the routed netlist (25.0% and 69.2% on the first pass), where the clock tree
   takes 19.6 of 40.3 mW.
 - The macro clock offset at the fast corner, where it scales with cell delay to about half its slow figure.
