@@ -53,4 +53,4 @@ Correction
 The regions of this run had no group, and global placement ignores a region
 without one, so the spine combiners were never held in their spines. The gain
 came from keeping the combiners as modules alone. The regions were removed
-later, when the bank slices were given fences (plan, section 13.1).
+later, when the bank slices were given fences (LSA correlogram assembler specification, section 13.1).

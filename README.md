@@ -16,8 +16,8 @@ cut off with violations.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit `fc9dc90`, outline 2612.64 x 2177.28 um, see
-doc/plan.rst, section 15). The first full pass reached a GDS, and the whole `signoff` run on it ended
+The design is **not signed off**. The RTL is frozen (commit `fc9dc90`, outline 2612.64 x 2177.28 um, see the
+LSA correlogram assembler specification, section 15). The first full pass reached a GDS, and the whole `signoff` run on it ended
 SIGNOFF FAIL; each miss stands in `signoff/pending` with its figure (runs/backend_first_pass.rst). The second
 pass, which fences the bank slices, puts repeaters on the bank broadcast nets and counts TopMetal1 honestly,
 places at -0.048 ns and routes at placement with 43 overflows, but after the clock tree its global route
@@ -37,7 +37,7 @@ on ideal clocks and estimated wires.
 | Coverage, lines / branches | 90% / 90% | 99.37% / 97.16% | `signoff run --only coverage` |
 | Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 26,388 | run `place_second`, outline report |
 | Utilisation at the floorplan | 50% | 49.96% | run `place_second`, `make check-floorplan` |
-| Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um, core 2592.48 x 2154.60 um (frozen) | doc/plan.rst, section 15 |
+| Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um, core 2592.48 x 2154.60 um (frozen) | LSA correlogram assembler specification, section 15 |
 | clk_core setup, slow corner, 5% OCV | met (117 MHz) | -0.048 ns placed (second pass); -3.954 ns routed (first pass) | runs `place_second`, `route_first` |
 | Hold, fast corner | met | +0.082 ns placed (second pass); -0.977 ns routed (first pass) | runs `place_second`, `route_first` |
 | Global route overflow | none | 1,825 after the tree (second pass) | run `grt_second` |
