@@ -151,7 +151,10 @@ puts "lsa figure hold_held_ports         [llength $held_ports]"
 if { [llength $held_ports] > 0 } {
   set_false_path -hold -from [get_ports $held_ports]
 }
-repair_timing_helper -hold
+# On the congested second-pass route, hold repair cycled on scan inputs whose capture clock ran 1.3 ns late
+# through detoured clock nets, and had not ended after about 50 minutes (1,020 passes). Five hundred passes
+# bound it; what remains is a matter of the clock tree's routes and is reported below.
+repair_timing_helper -hold -max_passes 500
 foreach corner {slow fast} {
   puts [format "lsa figure hold_wns_unheld_%s_ns %8.3f" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
