@@ -77,7 +77,7 @@ stitch: place
 
 cts: stitch
 	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_branch.tcl \
-	    flow/cts_repair.tcl \
+	    flow/cts_repair.tcl flow/fences.tcl \
 	    --output $(FLOW_BUILD)/cts/lsa_cts.odb || { \
 	  mkdir -p $(FLOW_BUILD)/cts && \
 	  $(BACKEND_ORFS) do-4_1_cts > $(FLOW_BUILD)/cts/cts.log 2>&1 && \
@@ -95,7 +95,7 @@ cts: stitch
 
 grt: cts
 	@$(BACKEND_DUMP) | $(STAMP) grt $(FLOW_STAMPS)/cts flow/route_global.tcl flow/route_layers.tcl \
-	    flow/route_antennas.tcl --output $(FLOW_BUILD)/route/lsa_global.odb || { \
+	    flow/route_antennas.tcl flow/fences.tcl --output $(FLOW_BUILD)/route/lsa_global.odb || { \
 	  mkdir -p $(FLOW_BUILD)/route && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt run \
 	    > $(FLOW_BUILD)/route/grt.log 2>&1 && \

@@ -84,3 +84,5 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = flow/test_nets.tcl
 export PRE_RESIZE_TCL         = flow/broadcast.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/fences.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/fences.tcl

@@ -33,3 +33,6 @@ if {$gates != 16} {
   error "cts_pre.tcl: found $gates macro clock gates, expected 16"
 }
 puts "lsa figure macro_clock_gates        $gates"
+
+# The tree builder's buffers that stand inside a fence join it before legalisation.
+source [file join [file dirname [file normalize [info script]]] fences.tcl]

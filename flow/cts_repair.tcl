@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_2_cts_branch.odb 4_2_cts_branch.sdc
+source [file join [file dirname [file normalize [info script]]] fences.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

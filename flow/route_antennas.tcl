@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 5_1_grt.odb 5_1_grt.sdc
+source [file join [file dirname [file normalize [info script]]] fences.tcl]
 set_thread_count $::env(NUM_CORES)
 source [file dirname [file normalize [info script]]]/route_layers.tcl
 

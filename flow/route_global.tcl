@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [file normalize [info script]]] fences.tcl]
 set_thread_count $::env(NUM_CORES)
 set flow_dir [file dirname [file normalize [info script]]]
 
