@@ -153,9 +153,16 @@ if { [llength $held_ports] > 0 } {
   set_false_path -hold -from [get_ports $held_ports]
 }
 # On the congested second-pass route, hold repair cycled on scan inputs whose capture clock ran 1.3 ns late
-# through detoured clock nets, and had not ended after about 50 minutes (1,020 passes). Five hundred passes
-# bound it; what remains is a matter of the clock tree's routes and is reported below.
-repair_timing_helper -hold -max_passes 500
+# through detoured clock nets, and had not ended after about 50 minutes. Neither -max_passes nor
+# -max_iterations bounds hold repair in this OpenROAD (a probe on the tree database ran 5,060 iterations with
+# either set low); the buffer count does, and stops it with RSZ-0060. Hold repair may add buffers up to 3% of
+# the cells; what remains is reported below and left to the later stages and sign-off.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  puts "lsa hold repair stopped: $message"
+  puts "lsa figure hold_repair_bounded    1"
+} else {
+  puts "lsa figure hold_repair_bounded    0"
+}
 foreach corner {slow fast} {
   puts [format "lsa figure hold_wns_unheld_%s_ns %8.3f" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]

@@ -190,7 +190,9 @@ between the row pairs is full, and TopMetal1 over the macros carries the rest.
    corridor x  792.0 to  914.4 um, y  532.8 to  720.0 um: vertical usage  554 of  548 tracks (101.1%)
    corridor x  792.0 to  914.4 um, y 1260.0 to 1440.0 um: vertical usage  556 of  548 tracks (101.5%)
    corridor x 1692.0 to 1821.6 um, y  734.4 to  921.6 um: vertical usage  578 of  579 tracks ( 99.8%)
-   corridor x 1692.0 to 1821.6 um, y 1260.0 to 1440.0 um: vertical usage  579 of  579 tracks (100.0%) Detailed routing was not started on either global route, because
+   corridor x 1692.0 to 1821.6 um, y 1260.0 to 1440.0 um: vertical usage  579 of  579 tracks (100.0%)
+
+Detailed routing was not started on either global route, because
 neither came near zero overflow.
 
 Not checked
