@@ -139,24 +139,30 @@ if { [llength $chained] > 0 } {
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Inputs that miss hold by more than 0.3 ns (raw_in_data into u_raw.stage1 on the first pass) are a matter of
-# the clock tree and the port budget, not of delay chains. Their hold checks are set aside while hold is
-# repaired and restored afterwards. Held as dont_touch instead, their endpoints kept hold repair looping.
-set held_ports {}
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max -0.3 \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  lappend held_ports [get_full_name [lindex [[$path_end path] pins] end]]
+# Endpoints that miss hold by more than 0.3 ns are a matter of the clock tree's routes and the port budgets,
+# not of delay chains: raw_in_data into u_raw.stage1 on the first pass, and scan inputs whose capture clock
+# runs late through a detoured tree net (u_lane1.stage5_odd[6] SCD at -1.284 ns on the second pass,
+# g_bank[8].u_bank.fail SCD at -0.550 ns with the FIFO fence). Hold repair cycled on such an endpoint without
+# end, inserting buffers and taking them out again. Their hold checks are set aside while hold is repaired
+# and restored afterwards, so they stay in every later report and in sign-off. Held as dont_touch instead,
+# their endpoints kept hold repair looping too.
+set held {}
+foreach path_end [find_timing_paths -path_delay min -slack_max -0.3 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  lappend held [$path_end pin]
 }
-set held_ports [lsort -unique $held_ports]
-puts "lsa figure hold_held_ports         [llength $held_ports]"
-if { [llength $held_ports] > 0 } {
-  set_false_path -hold -from [get_ports $held_ports]
+set held [lsort -unique $held]
+puts "lsa figure hold_held_endpoints     [llength $held]"
+foreach pin [lrange $held 0 19] {
+  puts "lsa hold held endpoint [get_full_name $pin]"
 }
-# On the congested second-pass route, hold repair cycled on scan inputs whose capture clock ran 1.3 ns late
-# through detoured clock nets, and had not ended after about 50 minutes. Neither -max_passes nor
-# -max_iterations bounds hold repair in this OpenROAD (a probe on the tree database ran 5,060 iterations with
-# either set low); the buffer count does, and stops it with RSZ-0060. Hold repair may add buffers up to 3% of
-# the cells; what remains is reported below and left to the later stages and sign-off.
+if { [llength $held] > 0 } {
+  set_false_path -hold -to $held
+}
+
+# Neither -max_passes nor -max_iterations bounds hold repair in this OpenROAD (a probe on the tree database
+# ran 5,060 iterations with either set low); the buffer count does, and stops it with RSZ-0060. Hold repair
+# may add buffers up to 3% of the cells; what remains is reported below and left to sign-off.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   puts "lsa hold repair stopped: $message"
   puts "lsa figure hold_repair_bounded    1"
@@ -167,8 +173,8 @@ foreach corner {slow fast} {
   puts [format "lsa figure hold_wns_unheld_%s_ns %8.3f" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
-if { [llength $held_ports] > 0 } {
-  unset_path_exceptions -hold -from [get_ports $held_ports]
+if { [llength $held] > 0 } {
+  unset_path_exceptions -hold -to $held
 }
 incremental_placement congestion_repair_timing.rpt
 

@@ -78,7 +78,8 @@ hold WNS at global route, slow / fast (ns)     -1.53 / -1.60    -0.69 / -0.83
 =============================================  ===============  ===============
 
 The fence was adopted (commit 3b5092f). The trial was stopped in the repair
-after global routing, once the clean-checkout run below had started.
+after global routing, so that a clean checkout could be built with it, and
+was later continued from its tree database with the hold repair bound below.
 
 At the tree, the least macro clock offset at the fast corner fell to 0.19 ns
 (bank 12's BIST clock), against 0.45 ns in the second pass; the macro branch's
@@ -100,6 +101,14 @@ Hold repair at global route
 
 In the second pass, hold repair after global routing cycled on scan inputs
 (u_lane1.stage5_odd[6] SCD at -1.284 ns) whose capture clock ran late through
-detoured tree nets, and had not ended after about 50 minutes and 1,020 passes.
-It is now bounded to 500 passes. The bound is a guard; the cause was the
+detoured tree nets, and had not ended after about 50 minutes. A bound of 500
+passes (commit 83fcf68) did not hold: a clean checkout of that commit,
+built at 8 threads, repeated the second pass (overflow 1,825, setup -1.012 ns
+after setup repair) and was past 800 iterations of hold repair on the same
+endpoint after 15 minutes, when it was stopped. A probe on the trial's tree
+database, with a hold margin of 0.4 ns, ran 5,060 iterations with
+``-max_passes 2`` and with ``-max_iterations 40`` alike; only
+``-max_buffer_percent`` stopped it (RSZ-0060). flow/route_global.tcl now
+lets hold repair add buffers up to 3% of the cells, catches RSZ-0060 and
+prints ``hold_repair_bounded``. The bound is a guard; the cause was the
 congestion.

@@ -10,3 +10,7 @@ place_second,fc9dc90,global placement and trial global route (5acfdaa; 8 threads
 cts_grouped,fc9dc90,clock tree by register groups and global route (5acfdaa; 8 threads),24,,,,,-0.881,-4.349,0.064,0.060,4273,,second_pass_setup.rst
 cts_second,fc9dc90,clock tree of the first pass's scripts (ff869f1; 4 threads),24,,,,,-0.057,-0.058,0.077,0.060,,,second_pass_setup.rst
 grt_second,fc9dc90,global route and setup repair (ff869f1; 4 threads),24,,,,,-1.012,-5.845,-1.530,-1.604,1825,,second_pass_setup.rst
+grt_83fcf68,fc9dc90,global route and setup repair (clean checkout 83fcf68; 8 threads; stopped in hold repair),24,,,,,-1.012,-5.845,-1.530,-1.604,1825,,fifo_fence.rst
+place_fence,fc9dc90,global placement with the FIFO fence (trial of 3b5092f; 6 threads),24,36117,20721,533675,52.55,-0.003,-0.016,0.289,0.086,,,fifo_fence.rst
+cts_fence,fc9dc90,clock tree with the FIFO fence (trial of 3b5092f; 6 threads),24,,,,,-0.037,-0.037,0.073,0.060,,,fifo_fence.rst
+grt_fence,fc9dc90,global route with the FIFO fence before repair (trial of 3b5092f; 6 threads),24,,,,,-5.252,-1219.012,-0.688,-0.828,37,,fifo_fence.rst
