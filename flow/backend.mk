@@ -31,11 +31,15 @@ HOLD_SLACK_MARGIN      = 0.06
 TNS_END_PERCENT        = 100
 SKIP_REPORT_METRICS    = 1
 
-# Detailed routing, then antenna repair and a second detailed route. Fillers follow, so that the diodes
-# find room. Twenty iterations bound a route that does not converge, which then ends with its violations.
-SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# Detailed routing, then fillers. The third pass's route did not converge: 31,216 violations after the first
+# optimisation iteration and 29,710 after the second, 12,088 of them Metal5 shorts, at about five minutes an
+# iteration. Five iterations bound it, so that the layout reaches a GDS and a whole sign-off run within a
+# working session, and it ends with its violations. Antennas are repaired after global routing
+# (route_antennas.tcl); the repair after detailed routing is left out for this pass, because each of its
+# rounds reruns the router, and signoff's antenna check judges the routed layout.
+SKIP_ANTENNA_REPAIR_POST_DRT = 1
 MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-DETAILED_ROUTE_END_ITERATION = 20
+DETAILED_ROUTE_END_ITERATION = 5
 
 # Fill cells only: the kit's decap cells break M1.b.
 FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
