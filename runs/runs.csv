@@ -14,3 +14,6 @@ grt_83fcf68,fc9dc90,global route and setup repair (clean checkout 83fcf68; 8 thr
 place_fence,fc9dc90,global placement with the FIFO fence (trial of 3b5092f; 6 threads),24,36117,20721,533675,52.55,-0.003,-0.016,0.289,0.086,,,fifo_fence.rst
 cts_fence,fc9dc90,clock tree with the FIFO fence (trial of 3b5092f; 6 threads),24,,,,,-0.037,-0.037,0.073,0.060,,,fifo_fence.rst
 grt_fence,fc9dc90,global route with the FIFO fence before repair (trial of 3b5092f; 6 threads),24,,,,,-5.252,-1219.012,-0.688,-0.828,37,,fifo_fence.rst
+place_third,fc9dc90,global placement (make signoff; clean checkout c435fc0; 8 threads),24,36117,20721,533675,52.55,-0.003,-0.016,0.289,0.086,,,third_pass.rst
+grt_third_pass,fc9dc90,global route with repair and antennas (125a1f0; 8 threads),24,,,,,-1.698,,-0.629,-0.866,236,,third_pass.rst
+route_third,fc9dc90,detailed route (six iterations; 86f6278) GDS and whole signoff,24,42704,26388,676871,55.11,-3.468,-1244,-0.613,-0.508,236,2327,third_pass.rst

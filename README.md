@@ -8,26 +8,31 @@ positions held in 16 single-port 512x64 SRAM macros. Complete positions are read
 envelope and phase estimator. An AHB-Lite slave on `hclk` holds control, status, counters and memory BIST, and
 a 128-bit raw-frame pass-through of the chip crosses the outline in two register stages.
 
-![Layout of the first pass](runs/lsa_layout.png)
+![Layout of the third pass](runs/lsa_layout.png)
 
-The picture is the GDS of the first full pass (Metal2 to Metal4 only, macros in six rows facing three logic
-spines), from the run `route_first` of `runs/runs.csv`. That layout is not a candidate: its detailed route was
-cut off with violations.
+The picture is the GDS of the third pass (Metal2 to Metal4 only, macros in six rows facing three logic
+spines), from the run `route_third` of `runs/runs.csv` (`make signoff` on a clean checkout, commit `86f6278`).
+That layout is not a candidate: its detailed route was bounded and ends with violations.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit `fc9dc90`, outline 2612.64 x 2177.28 um, see the
-LSA correlogram assembler specification, section 15). The first full pass reached a GDS, and the whole `signoff` run on it ended
-SIGNOFF FAIL; each miss stands in `signoff/pending` with its figure (runs/backend_first_pass.rst). The second
-pass, which fences the bank slices, puts repeaters on the bank broadcast nets and counts TopMetal1 honestly,
-places at -0.048 ns and routes at placement with 43 overflows, but after the clock tree its global route
-overflows 1,825 times, so it has not been routed in detail (runs/second_pass_setup.rst). `make signoff` on a
-clean checkout of `5acfdaa` ran through global route and was stopped there, and the stages from the clock tree
-on were rerun from its stitched database with the current tree scripts. The route stage refuses a global route
-with overflow unless `ROUTE_WITH_OVERFLOW=1` is given, so `make signoff` now stops there.
+LSA correlogram assembler specification, section 15). `make signoff` on a clean checkout reached a GDS and the
+whole `signoff` run for the first time in the third pass (runs/third_pass.rst): the verdict was
+**SIGNOFF OPEN**, 21 checks passed, and slack, clocks, electrical, antenna, routing, lvs, drc and record stand
+in `signoff/pending` with their figures, as do the project's own power and clock offset checks. The third pass
+fences the output FIFO with its read multiplexer at the east end of spine C (runs/fifo_fence.rst), which took
+the global route after the clock tree from 1,825 overflows to 37. Its detailed route was bounded to five
+iterations to leave time for the sign-off run, and ended with 2,327 violations while still converging.
 
-The table gives each target against its measured figure and the run that measured it. Placement figures rest
-on ideal clocks and estimated wires.
+The run was started on a clean checkout of `c435fc0` and twice fast-forwarded at the stage that did not end,
+to `125a1f0` (hold repair at global route) and `86f6278` (detailed route bound); each commit changed only that
+stage's files, so the layout is what a clean checkout of `86f6278` builds at 8 threads. It was run as
+`make signoff ROUTE_WITH_OVERFLOW=1`, since the route stage otherwise refuses a global route with overflow.
+The `signoff` run leaves out the kit's extra DRC rules, as a release run of a block over 10,000 cells does
+(`signoff/lsa.toml`); they have not been run on this layout.
+
+The table gives each target against its measured figure and the run that measured it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,41 +40,47 @@ on ideal clocks and estimated wires.
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | `signoff run --only mutants` |
 | Coverage, lines / branches | 90% / 90% | 99.37% / 97.16% | `signoff run --only coverage` |
-| Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 26,388 | run `place_second`, outline report |
-| Utilisation at the floorplan | 50% | 49.96% | run `place_second`, `make check-floorplan` |
+| Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 26,388 | run `route_third`, signoff size |
+| Utilisation at the floorplan | 50% | 49.96% | run `route_third`, `make check-utilisation` |
 | Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um, core 2592.48 x 2154.60 um (frozen) | LSA correlogram assembler specification, section 15 |
-| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -0.048 ns placed (second pass); -3.954 ns routed (first pass) | runs `place_second`, `route_first` |
-| Hold, fast corner | met | +0.082 ns placed (second pass); -0.977 ns routed (first pass) | runs `place_second`, `route_first` |
-| Global route overflow | none | 1,825 after the tree (second pass) | run `grt_second` |
-| Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 98.88% of 4,003 flops | `make check-gating`, first pass |
-| Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns | 0.96 ns slow, 0.51 ns fast (open) | `scripts/clock_offset.py`, run `cts_second` |
-| Scan chains | eight, balanced to one flop | 8 chains of 532 and 533, shift simulation passes | `make check-scan-shift`, first pass |
-| Four-state reset | no control output unknown | 0 of 5,972 samples | `make check-xcheck`, first pass |
-| Static IR drop per rail | 1.6% at the sustained run's power | 0.66% VDD, 0.50% VSS | `signoff` ir, first pass |
-| Idle / partial standard-cell power | 15% / 60% of full load | 25.0% / 69.2% (open) | `make check-power`, first pass routed |
-| Memory enable check, three runs | no idle enable | 0 | `make check-enables`, first pass |
-| DRC, LVS, antennas | clean | DRC not finished (latch-up rules over 180 minutes), 4 LVS shorts, 662 antenna nets (open) | `signoff`, first pass |
+| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -3.468 ns routed (open) | run `route_third`, signoff slack |
+| Hold, every mode and corner | met | -0.508 ns func fast, -1.713 ns shift slow (open) | run `route_third`, signoff slack |
+| Global route overflow | none | 37 after the tree, 236 after repair | run `route_third`, grt.log |
+| Detailed route | no violation | 2,327 after six iterations (bounded, open) | run `route_third`, drt log |
+| Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 98.88% of 4,003 flops | `make check-gating`, run `route_third` |
+| Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns | 1.08 ns slow, 0.47 ns fast (open) | `make check-clock-offset`, run `route_third` |
+| Port skew and clock slew | 0.5 ns (func), 150 ps | 1.100 ns, 955 ps (open) | run `route_third`, signoff clocks |
+| Scan chains | eight, balanced to one flop | 8 chains of 532 and 533, shift simulation passes | `make check-scan-shift`, run `route_third` |
+| Four-state reset | no control output unknown | 0 of 5,972 samples | `make check-xcheck`, run `route_third` |
+| Static IR drop per rail | 1.6% at the sustained run's power | 0.61% | run `route_third`, signoff ir |
+| Power, sustained run | figure only | 47.4 mW, 22.1 mW in the clock | run `route_third`, signoff power |
+| Idle / partial standard-cell power | 15% / 60% of full load | 26.3% / 70.0% (open) | `make check-power`, run `route_third` |
+| Memory enable check, three runs | no idle enable | 0 | `make check-enables`, run `route_third` |
+| DRC, LVS, antennas | clean | 235 DRC markers (main rules), 36 LVS shorts, 308 antenna nets (open) | run `route_third`, signoff |
 
-The bench, coverage and mutant figures come from `signoff` on the RTL of commit `fc9dc90`, which CI repeats.
-The first pass figures come from its layout (commit `e0ca965`, placement of `741605a`) and the whole
-`signoff` run on it. The second pass figures come from `make signoff` on a clean checkout of `5acfdaa` through
-placement, at 8 threads, and from the same build with the tree scripts of commit `ff869f1`, at 4 threads,
-through global route. No later commit changes a file that these stages read.
+The bench, coverage and mutant figures come from `signoff` on the RTL of commit `fc9dc90`, which CI repeats
+and which the third pass's sign-off run repeated. Every other figure comes from the third pass: the layout that
+`make signoff` built from the commits above at 8 threads, the whole `signoff` run on it and `make -k checks`.
+Earlier passes are recorded in runs/backend_first_pass.rst and runs/second_pass_setup.rst.
 
 ## What is open
 
-- The corridors after the clock tree: the output FIFO's 1,560 entry flops spread over spine S and both
-  corridors, so their clock trees and read words cross the R4 and R5 rows. A FIFO fence cut the crossings at
-  placement to 605 and 450, but the tree's buffers could not then be legalised.
-- Detailed routing, antenna repair on a routed layout, fill, GDS and the whole sign-off run of the second pass.
-  Hold repair in the global-route session had not ended after about 50 minutes at 4 threads.
-- Idle and partial power on the routed netlist (25.0% and 69.2% on the first pass), where the clock tree
-  takes 19.6 of 40.3 mW.
-- The macro clock offset at the fast corner, where it scales with cell delay to about half its slow figure.
-- The clock tree's port skew and slew (first pass: 1.28 ns and 1,436 ps). A tree built by register groups met
-  both at the tree but tripled the global-route overflow.
-- DRC: the latch-up part of the kit's deck did not finish in 180 minutes; patience is now 6.
-- `runs/signoff.csv`, which the record check reads, has no row until a layout is a candidate.
+- Setup: the spine S return reaches the FIFO's head register (through its bypass) across the R4/R5 pair in
+  one cycle, through an undersized select with 6.1 ns of slew (-3.468 ns routed). It needs a register or a
+  repeater on that return, or no bypass from it; an RTL change would need this report as its reason.
+- Routing: the detailed route was bounded to five iterations and stopped at 2,327 violations while still
+  converging; most lie at the north mouths of the R2/R3 corridors, where spine N's broadcast repeaters stand.
+  The DRC markers, the LVS shorts and part of the slack follow from them.
+- Antennas: 308 nets, with repair at global route only; the repair after detailed routing was left out.
+- Hold at ports and scan inputs whose clocks run late through the tree's routes (45 endpoints were set aside
+  during hold repair), recovery and removal on reset pins, port skew 1.10 ns and clock slew 955 ps.
+- Idle and partial power (26.3% and 70.0%), where the clock takes 22.1 of 47.4 mW.
+- The macro clock offset at the fast corner (0.47 ns), which scales with cell delay. The final stage's own
+  measurement of the offset (one parasitics file for both corners) disagrees with the check's; not yet
+  reconciled.
+- The kit's extra DRC rules (latch-up among them) have not been run since the first pass.
+- The locked `cells` limit of 60,000 is twice the planned 30,000, and the locked limits carry no outline; both
+  are for the owner of the locked limits.
 
 ## Tools
 
