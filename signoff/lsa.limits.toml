@@ -76,3 +76,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 260
+
+# Outline, fixed at RTL freeze: 50% starting utilisation, east-west 1.2 times
+# north-south, die 2612.64 x 2177.28 um. The bounds hold it to within one
+# placement site of that size.
+[[goal]]
+figure = "die_area_um2"
+min    = 5688000
+max    = 5689000
