@@ -45,6 +45,7 @@ include model/murphi/model.mk
 include flow/flow.mk
 -include flow/backend.mk
 include scripts/checks.mk
+include scripts/handoff_bist.mk
 
 # ----------------------------------------------------------------------------
 # CI and sign-off
