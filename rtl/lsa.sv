@@ -86,6 +86,110 @@ module lsa #(
     .rst_out_n (rst_xhclk_n)
   );
 
+  // Release by region
+  // Each region leaves reset through its own release register, one clk_core edge after the synchroniser. The
+  // registers take the synchroniser's asynchronous clear, so the stage delays the release by one edge and leaves
+  // the minimum reset length as it was. The crossing ends on clk_core get the same stage, so that they still
+  // leave reset on the same edge as the units they work with.
+  logic [15:0] rst_bank_n;
+  logic        rst_pixin_n;
+  logic        rst_lane0_n;
+  logic        rst_lane1_n;
+  logic        rst_drain_n;
+  logic        rst_fifo_n;
+  logic        rst_disp_n;
+  logic        rst_mbist_n;
+  logic        rst_raw_n;
+  logic        rst_crossing_n;
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank_reset
+    lsa_rstrelease u_rst_bank (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_sync_n),
+      .test_mode (test_mode),
+      .rst_out_n (rst_bank_n[b])
+    );
+  end
+
+  lsa_rstrelease u_rst_pixin (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_pixin_n)
+  );
+
+  lsa_rstrelease u_rst_lane0 (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane0_n)
+  );
+
+  lsa_rstrelease u_rst_lane1 (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane1_n)
+  );
+
+  lsa_rstrelease u_rst_drain (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_drain_n)
+  );
+
+  lsa_rstrelease u_rst_fifo (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_fifo_n)
+  );
+
+  lsa_rstrelease u_rst_disp (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_disp_n)
+  );
+
+  lsa_rstrelease u_rst_mbist (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_mbist_n)
+  );
+
+  lsa_rstrelease u_rst_raw (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_raw_n)
+  );
+
+  lsa_rstrelease u_rst_crossing (
+    .clk       (clk_core),
+    .rst_in_n  (rst_xcore_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_crossing_n)
+  );
+
+  // Every region enters and leaves reset on the same edge
+  logic [23:0] rst_region_n;
+  logic        checking;
+
+  assign rst_region_n = {rst_bank_n, rst_pixin_n, rst_lane0_n, rst_lane1_n, rst_drain_n, rst_fifo_n, rst_disp_n,
+                         rst_mbist_n, rst_raw_n};
+
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .active (checking)
+  );
+
+  region_release : assert property (@(posedge clk_core) disable iff (!checking)
+                                    (rst_region_n == '0) || (&rst_region_n));
+
   // Chains are stitched by the flow.
   assign scan_out = 8'd0;
 
@@ -142,7 +246,7 @@ module lsa #(
   logic        malformed;
   logic        frame_active;
   logic        head_valid;
-  logic        pix_ready_next;
+  logic        pipe_need;
   logic        lanes_busy;
   logic        beat_valid;
   logic        beat_first;
@@ -153,9 +257,12 @@ module lsa #(
   logic [7:0]  fraction;
 
   lsa_pixin u_pixin (
-    .clk          (clk_pipe),
-    .rst_n        (rst_core_sync_n),
+    .clk          (clk_core),
+    .clk_unit     (clk_pipe),
+    .rst_n        (rst_pixin_n),
     .scan_en      (scan_en),
+    .unit_enable  (pipe_enable),
+    .unit_need    (pipe_need),
     .pix_valid    (pix_valid),
     .pix_data     (pix_data),
     .pix_sof      (pix_sof),
@@ -169,7 +276,6 @@ module lsa #(
     .malformed    (malformed),
     .frame_active (frame_active),
     .head_valid   (head_valid),
-    .ready_next   (pix_ready_next),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
     .beat_row     (beat_row),
@@ -221,7 +327,7 @@ module lsa #(
     .LANE (0)
   ) u_lane0 (
     .clk              (clk_pipe),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_lane0_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
@@ -266,7 +372,7 @@ module lsa #(
     .LANE (1)
   ) u_lane1 (
     .clk              (clk_pipe),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_lane1_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
@@ -363,7 +469,7 @@ module lsa #(
     ) u_bank (
       .clk_core        (clk_core),
       .clk             (clk_bank),
-      .rst_n           (rst_core_sync_n),
+      .rst_n           (rst_bank_n[b]),
       .scan_en         (scan_en),
       .request_valid   (request_valid),
       .request_bank    (request_bank),
@@ -393,6 +499,7 @@ module lsa #(
   logic [23:0]     restart_position;
   logic [23:0]     drain_position;
   logic            drain_idle;
+  logic            return_valid;
   logic            push;
   logic            push_sop;
   logic            pop;
@@ -410,7 +517,7 @@ module lsa #(
     .FIFO_DEPTH (FIFO_DEPTH)
   ) u_drain (
     .clk              (clk_drain),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_drain_n),
     .scan_en          (scan_en),
     .limit            (limit),
     .restart          (restart),
@@ -425,6 +532,7 @@ module lsa #(
     .clear_valid      (drain_clear_valid),
     .clear_bank       (drain_clear_bank),
     .clear_address    (drain_clear_address),
+    .return_valid     (return_valid),
     .push             (push),
     .push_sop         (push_sop),
     .pop              (pop)
@@ -433,18 +541,19 @@ module lsa #(
   lsa_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
-    .clk       (clk_drain),
-    .rst_n     (rst_core_sync_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_sop  (push_sop),
-    .push_data (drain_read_data),
-    .cgm_valid (cgm_valid),
-    .cgm_sop   (cgm_sop),
-    .cgm_data  (cgm_data),
-    .cgm_ready (cgm_ready),
-    .pop       (pop),
-    .empty     (fifo_empty)
+    .clk          (clk_drain),
+    .rst_n        (rst_fifo_n),
+    .scan_en      (scan_en),
+    .return_valid (return_valid),
+    .return_data  (drain_read_data),
+    .push         (push),
+    .push_sop     (push_sop),
+    .cgm_valid    (cgm_valid),
+    .cgm_sop      (cgm_sop),
+    .cgm_data     (cgm_data),
+    .cgm_ready    (cgm_ready),
+    .pop          (pop),
+    .empty        (fifo_empty)
   );
 
   // ==========================================================================
@@ -474,7 +583,7 @@ module lsa #(
   lsa_disp u_disp (
     .clk                (clk_core),
     .clk_unit           (clk_disp),
-    .rst_n              (rst_core_sync_n),
+    .rst_n              (rst_disp_n),
     .scan_en            (scan_en),
     .disp_valid         (disp_valid),
     .disp_data          (disp_data),
@@ -486,11 +595,11 @@ module lsa #(
     .frame_active       (frame_active),
     .head_valid         (head_valid),
     .pix_ready          (pix_ready),
-    .pix_ready_next     (pix_ready_next),
     .start_commit       (start_commit),
     .port_open          (port_open),
     .accept             (accept),
     .pipeline_busy      (beat_valid | lanes_busy),
+    .pipe_need          (pipe_need),
     .saturate           (lane0_saturated | lane1_saturated),
     .frame_slot         (frame_slot),
     .fraction           (fraction),
@@ -527,7 +636,7 @@ module lsa #(
 
   lsa_mbist u_mbist (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_mbist_n),
     .unit_enable     (bist_enable),
     .scan_en         (scan_en),
     .start           (bist_start),
@@ -591,7 +700,7 @@ module lsa #(
     .src_data  (cfg_word),
     .src_busy  (cfg_busy),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_xcore_n),
+    .dst_rst_n (rst_crossing_n),
     .dst_valid (cfg_valid),
     .dst_data  (cfg_data)
   );
@@ -606,7 +715,7 @@ module lsa #(
   ) u_sts_cdc (
     .scan_en   (scan_en),
     .src_clk   (clk_core),
-    .src_rst_n (rst_xcore_n),
+    .src_rst_n (rst_crossing_n),
     .src_send  (!sts_busy),
     .src_data  (sts_word),
     .src_busy  (sts_busy),
@@ -622,7 +731,7 @@ module lsa #(
 
   lsa_raw u_raw (
     .clk       (clk_core),
-    .rst_n     (rst_core_sync_n),
+    .rst_n     (rst_raw_n),
     .in_valid  (raw_in_valid),
     .in_data   (raw_in_data),
     .out_valid (raw_out_valid),

@@ -167,9 +167,16 @@ module lsa_bank #(
 
   // The lanes never meet, and the drain yields to them before it sends a request.
   logic [6:0] requests;
+  logic       checking;
 
   assign requests = {bist_ren | bist_wen, hit};
 
-  one_request : assert property (@(posedge clk_core) (requests & (requests - 7'd1)) == 7'd0);
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk_core),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
+
+  one_request : assert property (@(posedge clk_core) disable iff (!checking) (requests & (requests - 7'd1)) == 7'd0);
 
 endmodule

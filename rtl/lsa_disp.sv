@@ -20,12 +20,12 @@ module lsa_disp (
   input  logic        frame_active,
   input  logic        head_valid,
   input  logic        pix_ready,
-  input  logic        pix_ready_next,
   output logic        start_commit,
   output logic        port_open,
   output logic        accept,
 
   input  logic        pipeline_busy,
+  input  logic        pipe_need,
   input  logic        saturate,
   output logic [5:0]  frame_slot,
   output logic [7:0]  fraction,
@@ -64,6 +64,8 @@ module lsa_disp (
   // Holding register
   // ==========================================================================
 
+  // The holding register is on clk_core behind its own stage gate, so that a word can be taken while the
+  // displacement unit clock is off.
   logic        transfer;
   logic        word_clk;
   logic [31:0] word;
@@ -71,7 +73,7 @@ module lsa_disp (
   assign transfer = disp_valid & disp_ready;
 
   lsa_clkgate u_word_gate (
-    .clk         (clk_unit),
+    .clk         (clk),
     .enable      (transfer),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
@@ -249,6 +251,7 @@ module lsa_disp (
   // ==========================================================================
 
   logic frame_clk;
+  logic limit_load;
   logic limit_clk;
 
   lsa_clkgate u_frame_gate (
@@ -268,9 +271,11 @@ module lsa_disp (
     end
   end
 
+  assign limit_load = started | (flush_take & framed);
+
   lsa_clkgate u_limit_gate (
     .clk         (clk_unit),
-    .enable      (started | (flush_take & framed)),
+    .enable      (limit_load),
     .test_enable (scan_en),
     .gated_clk   (limit_clk)
   );
@@ -342,17 +347,17 @@ module lsa_disp (
   // ==========================================================================
 
   // The unit gates sit near the root and see the clock early, so every enable is a register loaded one cycle
-  // ahead. Each term names what may happen at the edge after next. The gates stay open in reset, so that every
-  // unit flop sees its reset value even in a simulation that starts with the reset already low.
-  logic pipe_need;
+  // ahead. Each term is work that has already arrived, never a port that is merely ready, and comes from a
+  // register. The gates stay open in reset, so that every unit flop sees its reset value even in a simulation
+  // that starts with the reset already low.
   logic drain_need;
   logic bist_need;
   logic disp_need;
 
-  assign pipe_need  = pix_ready_next | pix_ready | head_valid | pipeline_busy;
-  assign drain_need = !drain_idle | !fifo_empty | (new_scan & (pix_ready | head_valid));
+  // A frame can start in any cycle in which the pipeline runs, so the drain and the displacement unit follow it.
+  assign drain_need = !drain_idle | !fifo_empty | (new_scan & pipe_need);
   assign bist_need  = !ready | bist_pending | bist_running | bist_busy;
-  assign disp_need  = pipe_need | ready_next | disp_ready | cfg_valid | clear_pending | flush_pending;
+  assign disp_need  = pipe_need | clear_pending | flush_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,9 +394,21 @@ module lsa_disp (
   // Assertions
   // ==========================================================================
 
-  frame_clocked   : assert property (@(posedge clk) !frame_start || (pipe_enable && disp_enable && bank_enable));
-  restart_clocked : assert property (@(posedge clk) !restart || drain_enable);
-  word_clocked    : assert property (@(posedge clk) !transfer || disp_enable);
-  count_clocked   : assert property (@(posedge clk) !(malformed || saturate) || disp_enable);
+  logic checking;
+
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
+
+  frame_clocked   : assert property (@(posedge clk) disable iff (!checking)
+                                     !frame_start || (pipe_enable && disp_enable && bank_enable));
+
+  restart_clocked : assert property (@(posedge clk) disable iff (!checking) !restart || drain_enable);
+
+  word_clocked    : assert property (@(posedge clk) disable iff (!checking) !(started || limit_load) || disp_enable);
+
+  count_clocked   : assert property (@(posedge clk) disable iff (!checking) !(malformed || saturate) || disp_enable);
 
 endmodule

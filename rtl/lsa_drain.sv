@@ -25,6 +25,7 @@ module lsa_drain #(
   output logic [3:0]      clear_bank,
   output logic [8:0]      clear_address,
 
+  output logic            return_valid,
   output logic            push,
   output logic            push_sop,
   input  logic            pop
@@ -183,9 +184,11 @@ module lsa_drain #(
   // Return timing and credits
   // ==========================================================================
 
-  // A read in c2 reaches the return bus in c4, where the FIFO takes it.
+  // A read in c2 crosses the spines in c4 into the FIFO's return register, and the FIFO takes it in c5. The
+  // return register adds one cycle to the drain, because the crossing may not end in a multiplexer.
   logic stage3_valid;
   logic stage3_sop;
+  logic return_sop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,6 +196,8 @@ module lsa_drain #(
       clear_valid  <= 1'b0;
       stage3_valid <= 1'b0;
       stage3_sop   <= 1'b0;
+      return_valid <= 1'b0;
+      return_sop   <= 1'b0;
       push         <= 1'b0;
       push_sop     <= 1'b0;
     end else begin
@@ -200,12 +205,15 @@ module lsa_drain #(
       clear_valid  <= clear_issue;
       stage3_valid <= read_valid;
       stage3_sop   <= read_valid & read_sop;
-      push         <= stage3_valid;
-      push_sop     <= stage3_sop;
+      return_valid <= stage3_valid;
+      return_sop   <= stage3_sop;
+      push         <= return_valid;
+      push_sop     <= return_sop;
     end
   end
 
-  // Every read takes a FIFO entry from its issue until the estimator accepts the word.
+  // Every read takes a FIFO entry from its issue until the estimator accepts the word, so the return register
+  // needs no entry of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= CREDITS_FULL;
@@ -216,14 +224,22 @@ module lsa_drain #(
     end
   end
 
-  assign idle = !complete & !pending_valid & !read_valid & !clear_valid & !stage3_valid & !push;
+  assign idle = !complete & !pending_valid & !read_valid & !clear_valid & !stage3_valid & !return_valid & !push;
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  restart_idle : assert property (@(posedge clk) !restart || idle);
+  logic checking;
 
-  credit_bound : assert property (@(posedge clk) credits <= CREDITS_FULL);
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
+
+  restart_idle : assert property (@(posedge clk) disable iff (!checking) !restart || idle);
+
+  credit_bound : assert property (@(posedge clk) disable iff (!checking) credits <= CREDITS_FULL);
 
 endmodule

@@ -9,9 +9,10 @@ module lsa_fifo #(
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        return_valid,
+  input  logic [63:0] return_data,
   input  logic        push,
   input  logic        push_sop,
-  input  logic [63:0] push_data,
 
   output logic        cgm_valid,
   output logic        cgm_sop,
@@ -29,6 +30,29 @@ module lsa_fifo #(
 
   localparam logic [POINTER_WIDTH-1:0] POINTER_LAST = POINTER_WIDTH'(ENTRIES - 1);
   localparam logic [COUNT_WIDTH-1:0]   COUNT_FULL   = COUNT_WIDTH'(ENTRIES);
+
+  // ==========================================================================
+  // Return register
+  // ==========================================================================
+
+  // The drain's return bus crosses the row pairs in a whole cycle and ends here, so that the head bypass and
+  // the entry writes start from a register.
+  logic        return_clk;
+  logic [63:0] return_word;
+  logic [64:0] push_word;
+
+  lsa_clkgate u_return_gate (
+    .clk         (clk),
+    .enable      (return_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_word <= return_data;
+  end
+
+  assign push_word = {push_sop, return_word};
 
   // ==========================================================================
   // Head control
@@ -72,7 +96,7 @@ module lsa_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {push_sop, push_data};
+      word <= push_word;
     end
 
     assign entry_word[i] = word;
@@ -127,7 +151,7 @@ module lsa_fifo #(
     end else if (stored) begin
       head_word <= entry_word[read_pointer];
     end else begin
-      head_word <= {push_sop, push_data};
+      head_word <= push_word;
     end
   end
 
@@ -149,10 +173,21 @@ module lsa_fifo #(
   // Assertions
   // ==========================================================================
 
-  no_overflow : assert property (@(posedge clk) !store || unload || (count != COUNT_FULL));
+  logic checking;
 
-  head_overwrite : assert property (@(posedge clk) !head_load || head_free);
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
 
-  head_loaded : assert property (@(posedge clk) disable iff (!rst_n) !head_valid || $past(head_load || (head_valid && !pop)));
+  no_overflow : assert property (@(posedge clk) disable iff (!checking) !store || unload || (count != COUNT_FULL));
+
+  head_overwrite : assert property (@(posedge clk) disable iff (!checking) !head_load || head_free);
+
+  return_held : assert property (@(posedge clk) disable iff (!checking) !push || $past(return_valid));
+
+  head_loaded : assert property (@(posedge clk) disable iff (!checking)
+                                 !head_valid || $past(head_load || (head_valid && !pop)));
 
 endmodule

@@ -233,9 +233,17 @@ module lsa_mbist (
   // Assertions
   // ==========================================================================
 
+  logic checking;
+
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
+
   // The unit clock must run for the whole run
   always @(posedge clk) begin
-    if (start || busy || bist_en) begin
+    if (checking && (start || busy || bist_en)) begin
       assert (unit_enable);
     end
   end

@@ -4,8 +4,11 @@
 
 module lsa_pixin (
   input  logic        clk,
+  input  logic        clk_unit,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        unit_enable,
+  output logic        unit_need,
 
   input  logic        pix_valid,
   input  logic [19:0] pix_data,
@@ -21,7 +24,6 @@ module lsa_pixin (
   output logic        malformed,
   output logic        frame_active,
   output logic        head_valid,
-  output logic        ready_next,
 
   output logic        beat_valid,
   output logic        beat_first,
@@ -35,29 +37,68 @@ module lsa_pixin (
   localparam logic [1:0] STATE_DROP   = 2'd2;
 
   // ==========================================================================
-  // Input register (c0)
+  // Input register (c0) and skid register
   // ==========================================================================
 
+  // Both registers sit on clk_core behind their own stage gates, so that the port can take beats while the
+  // pipeline clock is off. A beat that arrives then waits a cycle in the input register for the unit gate, and
+  // the beat behind it goes to the skid register, so the port stays open for the rest of the frame.
   logic        transfer;
+  logic        head_take;
+  logic        head_free;
+  logic        input_load;
   logic        input_clk;
   logic        input_valid;
+  logic        input_valid_next;
   logic [19:0] input_data;
   logic        input_sof;
   logic        input_sol;
+  logic        skid_load;
+  logic        skid_clk;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [19:0] skid_data;
+  logic        skid_sof;
+  logic        skid_sol;
 
-  assign transfer = pix_valid & pix_ready;
+  assign transfer   = pix_valid & pix_ready;
+  assign head_free  = !input_valid | head_take;
+  assign input_load = head_free & (skid_valid | transfer);
+  assign skid_load  = transfer & (!head_free | skid_valid);
+
+  assign input_valid_next = !head_free | skid_valid | transfer;
+  assign skid_valid_next  = (skid_valid & !head_free) | skid_load;
 
   lsa_clkgate u_input_gate (
     .clk         (clk),
-    .enable      (transfer),
+    .enable      (input_load),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= pix_data;
-    input_sof  <= pix_sof;
-    input_sol  <= pix_sol;
+    if (skid_valid) begin
+      input_data <= skid_data;
+      input_sof  <= skid_sof;
+      input_sol  <= skid_sol;
+    end else begin
+      input_data <= pix_data;
+      input_sof  <= pix_sof;
+      input_sol  <= pix_sol;
+    end
+  end
+
+  lsa_clkgate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= pix_data;
+    skid_sof  <= pix_sof;
+    skid_sol  <= pix_sol;
   end
 
   // ==========================================================================
@@ -70,18 +111,20 @@ module lsa_pixin (
   logic        accumulate;
   logic        cut;
   logic        stray_run;
+  logic        head_live;
   logic [19:0] head_data;
   logic        head_sof;
   logic        head_sol;
 
+  // The head is handled only in a cycle in which the pipeline clock runs.
   assign head_valid = input_valid;
+  assign head_live  = input_valid & unit_enable;
   assign head_data  = input_data;
   assign head_sof   = input_sof;
   assign head_sol   = input_sol;
 
   logic start_allowed;
   logic head_hold;
-  logic head_take;
   logic in_frame;
   logic marker_ok;
   logic in_order;
@@ -95,14 +138,14 @@ module lsa_pixin (
   assign start_allowed = start_commit & (!cut | (!beat_valid & !lanes_busy));
 
   assign in_frame    = state == STATE_ACTIVE;
-  assign frame_start = head_valid & head_sof & !in_frame & start_allowed;
-  assign head_hold   = head_valid & head_sof & !frame_start;
-  assign head_take   = head_valid & !head_hold;
+  assign frame_start = head_live & head_sof & !in_frame & start_allowed;
+  assign head_hold   = head_live & head_sof & !frame_start;
+  assign head_take   = head_live & !head_hold;
 
   assign marker_ok = (beat == 3'd0) ? head_sol : !head_sol;
   assign in_order  = in_frame & head_take & marker_ok;
   assign broken    = in_frame & head_take & !marker_ok;
-  assign early_sof = in_frame & head_valid & head_sof;
+  assign early_sof = in_frame & head_live & head_sof;
   assign stray     = (state == STATE_IDLE) & head_take & !head_sof;
   assign last_beat = (row == 5'd31) & (beat == 3'd7);
 
@@ -128,7 +171,7 @@ module lsa_pixin (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       state      <= STATE_IDLE;
       row        <= 5'd0;
@@ -160,7 +203,7 @@ module lsa_pixin (
         cut <= 1'b0;
       end
 
-      if (head_valid && head_sof) begin
+      if (head_live && head_sof) begin
         stray_run <= 1'b0;
       end else if (stray) begin
         stray_run <= 1'b1;
@@ -168,23 +211,37 @@ module lsa_pixin (
     end
   end
 
+  assign frame_active = in_frame;
+
+  // Work for the pipeline unit: a beat waiting, a frame in progress or beats in the lanes
+  assign unit_need = input_valid | in_frame | beat_valid | lanes_busy;
+
   // ==========================================================================
   // Port frame tracking
   // ==========================================================================
 
   // pix_ready is registered, so the port counts the beats it still owes the frame and decides one cycle ahead.
   // A first beat taken while the port was open between frames always starts its frame. Any other pix_sof
-  // closes the port at once and waits in the input register until its frame can start.
+  // closes the port at once and waits until its frame can start.
+  logic       port_clk;
   logic [7:0] port_left;
   logic [7:0] port_left_next;
+  logic       ready_next;
   logic       open_between;
   logic       guaranteed;
+  logic       caught_up_next;
   logic       sof_wait;
   logic       sof_wait_next;
 
+  // Between frames the port opens only once the pipeline has caught up with it, so that the beat ahead of a
+  // first beat has been checked when the first beat is taken.
+  assign caught_up_next = !skid_valid_next & (!input_valid_next | unit_need);
+
   // A frame found broken in the same cycle leaves the lanes to retire, so its follower is not sure to start.
+  // The wait flag stays set when an older first beat starts its frame with the waiting pix_sof in the skid
+  // register.
   assign guaranteed    = transfer & pix_sof & open_between & (state_next != STATE_DROP);
-  assign sof_wait_next = (sof_wait & !frame_start) | (transfer & pix_sof & !guaranteed);
+  assign sof_wait_next = (sof_wait & !(frame_start & !skid_valid)) | (transfer & pix_sof & !guaranteed);
 
   always_comb begin
     port_left_next = port_left;
@@ -203,27 +260,40 @@ module lsa_pixin (
     end else if (state_next == STATE_DROP) begin
       ready_next = port_open;
     end else begin
-      ready_next = port_open & start_allowed;
+      ready_next = port_open & start_allowed & caught_up_next;
+    end
+  end
+
+  lsa_clkgate u_port_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_left <= 8'd0;
+    end else begin
+      port_left <= port_left_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid  <= 1'b0;
+      skid_valid   <= 1'b0;
       pix_ready    <= 1'b0;
-      port_left    <= 8'd0;
       open_between <= 1'b0;
       sof_wait     <= 1'b0;
     end else begin
-      input_valid  <= transfer | (input_valid & !head_take);
+      input_valid  <= input_valid_next;
+      skid_valid   <= skid_valid_next;
       pix_ready    <= ready_next;
-      port_left    <= port_left_next;
       open_between <= ready_next & !sof_wait_next & (port_left_next == 8'd0) & (state_next != STATE_DROP);
       sof_wait     <= sof_wait_next;
     end
   end
-
-  assign frame_active = in_frame;
 
   // ==========================================================================
   // Beat register (c1)
@@ -232,7 +302,7 @@ module lsa_pixin (
   logic beat_clk;
 
   lsa_clkgate u_beat_gate (
-    .clk         (clk),
+    .clk         (clk_unit),
     .enable      (accumulate_beat),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
@@ -245,7 +315,7 @@ module lsa_pixin (
     beat_data  <= head_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -257,16 +327,33 @@ module lsa_pixin (
   // Assertions
   // ==========================================================================
 
-  no_overwrite    : assert property (@(posedge clk) !(transfer && input_valid && !head_take));
+  logic checking;
+
+  lsa_assert_guard u_assert_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .active (checking)
+  );
+
+  no_overwrite : assert property (@(posedge clk) disable iff (!checking) !(transfer && skid_valid && !head_free));
+
+  head_clocked : assert property (@(posedge clk) disable iff (!checking) !(head_take || frame_start) || unit_enable);
+
+  // A sure first beat starts in the first cycle in which the pipeline clock runs, at most one cycle late.
   logic guaranteed_seen;
+  logic guaranteed_late;
 
   always_ff @(posedge clk) begin
     guaranteed_seen <= guaranteed;
+    guaranteed_late <= guaranteed_seen & !unit_enable;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && guaranteed_seen) begin
+    if (checking && guaranteed_seen && unit_enable) begin
       sure_start : assert (frame_start);
+    end
+    if (checking && guaranteed_late) begin
+      sure_late_start : assert (frame_start);
     end
   end
 
