@@ -124,11 +124,15 @@ BIST run
 
 A first beat taken while the port is open between frames starts its frame in
 the next cycle, even if a command or a change of ``CTRL.ENABLE`` reaches the
-core in the same cycle. The only exception is a first beat right behind a beat
-that breaks its frame, which waits as the table gives. A ``pix_sof`` beat with ``pix_sol`` = 0 consumes the held
-word and counts as a malformed frame. The ring hold-off of the LSA correlogram
-assembler specification, section 5.6, is the only way in which an estimator
-stall reaches the pixel input.
+core in the same cycle. A first beat right behind a beat that breaks its frame
+waits instead, as the table gives. After an idle spell, a gap between frames in
+which the pipeline's clock gate has closed, the start can come one cycle later
+while the gate opens. ``pix_ready`` stays high for the frame's beats in that
+cycle too, and frames that follow each other back to back never wait, so the
+sustained frame time is unchanged. A ``pix_sof`` beat with ``pix_sol`` = 0
+consumes the held word and counts as a malformed frame. The ring hold-off of
+the LSA correlogram assembler specification, section 5.6, is the only way in
+which an estimator stall reaches the pixel input.
 
 2.3 Displacement input
 ----------------------
@@ -148,7 +152,10 @@ Each complete position is sent as 128 words, row 0 to 31 and, within a row,
 group 0 to 3, with ``cgm_sop`` high on the first word. Positions are sent in
 increasing order, modulo 2^24. The word layout is given in the LSA correlogram
 assembler specification, section 2.4. The latency from completion to output is
-free within the throughput condition of section 5.9 of that specification.
+free within the throughput condition of section 5.9 of that specification. A
+word enters the output FIFO in the third cycle after its read request (section
+4.4 of that specification), and ``cgm_valid`` follows from the FIFO's head
+register.
 ``cgm_valid`` is low while the core is in reset.
 
 2.5 Pass-through
@@ -158,8 +165,9 @@ free within the throughput condition of section 5.9 of that specification.
 ``raw_in_data`` two ``clk_core`` edges later, with no ready and no gating.
 The stages do not depend on ``CTRL.ENABLE``, the clear or a BIST run. Both
 stages are reset with the ``clk_core`` domain, and they pass beats again once
-the synchronised core reset is released, two to three ``clk_core`` edges after
-``rst_core_n`` rises.
+the core reset is released, three to four ``clk_core`` edges after
+``rst_core_n`` rises (two synchroniser stages and the release register of the
+region).
 
 ===========
 3 Registers

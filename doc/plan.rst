@@ -162,24 +162,39 @@ Wrappers          ``lsa_sram``,             macro, clock gate, synchroniser,
                   ``lsa_clkmux``
 ================  ========================  ==================================
 
-3.2 Lane pipeline
------------------
+3.2 Lane and drain pipeline
+---------------------------
 
 A lane takes seven cycles from the accepted beat to its write. Cycles are
-counted from the beat's input register, as the table below shows.
+counted from the beat's input register. A read of the drain is placed in the
+same count so that its request register drives the bank in c2, as a lane's
+read does. Both are given in the table below.
 
-=====  =======================================================================
-Cycle  Lane step
-=====  =======================================================================
+=====  ======================================  ================================
+Cycle  Lane step                               Drain read step
+=====  ======================================  ================================
 c0     beat in the input register
-c1     positions, bank and address, weights, multiplier partial products
-c2     request register drives the bank, and the macro reads at the end of c2
-c3     macro output captured in the bank slice's read register
-c4     read word in the lane's return register
-c5     accumulate loop: the return register or the forwarded sum is selected,
-       the weighted pixels are added and the sum register is loaded
-c6     sum register drives the bank, and the macro writes at the end of c6
-=====  =======================================================================
+c1     positions, bank and address, weights,   read decided against the lanes'
+       multiplier partial products             next requests, credit taken
+c2     request register drives the bank, and   read request register drives the
+       the macro reads at the end of c2        bank, and the macro reads at the
+                                               end of c2
+c3     macro output captured in the bank       macro output captured in the
+       slice's read register                   bank slice's read register
+c4     read word in the lane's return          read word in the drain's return
+       register                                register
+c5     accumulate loop: the return register    FIFO takes the word from the
+       or the forwarded sum is selected, the   drain's return register
+       weighted pixels are added and the sum
+       register is loaded
+c6     sum register drives the bank, and the
+       macro writes at the end of c6
+=====  ======================================  ================================
+
+In c4 the read word crosses from the bank slice to its destination on a return
+bus, and the crossing ends in the destination's register (section 4.3). A first
+beat that arrives after an idle spell can stay in c0 for one more cycle, until
+the pipeline's clock gate is open (section 9).
 
 The two beats of a group land on the same word in consecutive beats. The lanes
 accept only whole groups in order, first beat then second. Only the first beat
@@ -243,6 +258,12 @@ inside each spine, so only three 64-bit buses from each outer spine reach the
 centre. The BIST compare is also made in the bank slice, and only one fail bit
 for each macro goes back.
 
+A return bus that crosses a row pair takes a whole cycle (c4) for the crossing
+and ends in a register at its destination, the lane's return register or the
+drain's return register. No bypass or multiplexer follows the crossing in the
+same cycle, so the output FIFO is loaded from the drain's return register and
+never from the bus itself.
+
 4.4 Drain accesses
 ------------------
 
@@ -264,8 +285,10 @@ clear and read         At most one clear is pending. The clear of a word is
                        next read waits until the pending clear has been sent,
                        in the same cycle at the earliest.
 read return            A read returns in the second cycle after its request,
-                       on the drain's own return bus, and the output FIFO
-                       takes the word in that cycle.
+                       on the drain's own return bus, and is loaded into the
+                       drain's return register at the end of that cycle. The
+                       output FIFO takes the word from the return register in
+                       the next cycle, the third after the request.
 end of a position      ``dp`` advances at the end of the cycle in which the
                        last clear of its position is sent, one cycle before
                        the macro writes it. No read is sent in that cycle.
@@ -273,8 +296,9 @@ FIFO credit            The drain holds FIFO_DEPTH credits. A read takes one
                        when it is sent, and the credit returns when the
                        estimator accepts the word. The credits therefore
                        cover the reads in the drain's request register, in
-                       the macro and in the bank read register, and the FIFO
-                       entries. A read is sent only while a credit is left.
+                       the macro, in the bank read register and in the
+                       drain's return register, and the FIFO entries. A read
+                       is sent only while a credit is left.
 =====================  ========================================================
 
 A read and a clear sent in one cycle belong to consecutive words of one
@@ -338,13 +362,15 @@ the following hold:
 
 A first beat that is taken while the port is open between frames starts its
 frame in the next cycle, when it is in the input register. An assertion in
-``lsa_pixin`` checks this. Any other ``pix_sof`` beat closes the port from the
-next cycle and waits in the input register. This is an early ``pix_sof``
-inside a frame, a ``pix_sof`` during the dropped rest of a broken frame, and a
-``pix_sof`` taken in the cycle in which the beat before it is found to break
-its frame. The waiting beat starts a new frame with its own displacement word
-once that word is held, the core is ready, both lanes have retired and the
-hold-off is met or not needed.
+``lsa_pixin`` checks this. If the pipeline's clock gate closed after the
+previous frame, the start can be one cycle later, while the gate opens, and
+``pix_ready`` stays high for the frame's beats all the same (section 9). Any
+other ``pix_sof`` beat closes the port from the next cycle and waits in the
+input register. This is an early ``pix_sof`` inside a frame, a ``pix_sof``
+during the dropped rest of a broken frame, and a ``pix_sof`` taken in the cycle
+in which the beat before it is found to break its frame. The waiting beat
+starts a new frame with its own displacement word once that word is held, the
+core is ready, both lanes have retired and the hold-off is met or not needed.
 
 5.3 Step check
 --------------
@@ -473,9 +499,10 @@ take only one every other cycle. In steady state the FIFO is therefore close to
 full. A stall longer than the FIFO can cover stops the drain, and the pixel
 input is throttled only when the backlog reaches the ring hold-off of section
 5.6. The depth must cover the drain's read loop from the issue of a read to the
-FIFO write, which is four cycles (the issue, the request register, the macro
-access and the bank read register), and the rest of it keeps the output at its
-rate while the drain waits for the lanes.
+FIFO write, which is five cycles (c1 to c5 of section 3.2: the issue, the
+request register, the macro access, the bank read register and the drain's
+return register), and the rest of it keeps the output at its rate while the
+drain waits for the lanes.
 
 A longer stall is absorbed by the ring. At a word every other cycle, each two
 cycles of stall leave one word of backlog. At step 1 the backlog may grow by
@@ -515,16 +542,38 @@ register.
 6.2 Early macro clock
 ---------------------
 
-The macro's read access is long, and its data inputs need up to 1.06 ns of hold
-at the slow corner (Liberty of the kit, ``A_DIN`` and ``A_BM``). The macros'
-clock pins are therefore on a branch of the tree that arrives about 1.0 ns
-ahead of the registers. The read register of each bank slice is placed at the
-macro's pins. About 0.8 ns is the least offset at which hold at the macro
-inputs closes at the slow corner without hold buffers. There the offset, the
-launching register's clock-to-output delay of about 0.24 ns and the bank
-select together just cover the worst hold and the 50 ps uncertainty. The offset
-is made of buffer delay and shrinks at the fast corner. It is therefore set from
-the routed reports at both corners, and never below 0.8 ns.
+The macro's read access is long, and its data inputs need about 1.05 ns of hold
+at the slow corner (Liberty of the kit, ``A_DIN`` and ``A_BM`` at the sharpest
+edges). The macros' clock pins are therefore on a branch of the tree that
+arrives about 1.0 ns ahead of the registers. The read register of each bank
+slice is placed at the macro's pins. About 0.8 ns is the least offset at which
+hold at the macro inputs closes at the slow corner without hold buffers. There
+the offset, the launching register's clock-to-output delay of about 0.24 ns
+and the bank select together just cover the worst hold and the 50 ps
+uncertainty.
+
+The offset is cell and wire delay, so it shrinks to about 0.45 of its slow
+figure at the fast corner. There the macro inputs need only 0.41 ns of hold
+and the read takes 2.37 ns. The 0.8 ns floor therefore applies at the slow
+corner only. The floor at the fast corner is the macros' own largest input
+hold time at that corner, and sign-off timing judges the hold paths
+themselves. At 0.45 of the slow figure this floor is met from a slow offset of
+about 0.92 ns, which the target of 1.0 ns covers.
+
+The offset of a macro clock pin is the mean late clock arrival at the
+``clk_core`` registers less the late arrival at that pin. It is measured on the
+routed layout at each corner with that corner's own extracted parasitics, as
+sign-off timing uses them. The bars are given in the table below.
+
+======  ===================  =================================================
+Corner  Mean offset          Least offset
+======  ===================  =================================================
+slow    1.0 ns +- 0.25 ns    0.8 ns
+fast    not bounded          largest input hold time of the macro's fast view
+                             (1.32 V, -55 C), read at the clock slew measured
+                             at the macro clock pins and at the sharpest data
+                             edge, 0.41 ns at the sharpest clock edge
+======  ===================  =================================================
 
 6.3 Read and request path budgets
 ---------------------------------
@@ -606,8 +655,8 @@ the new scan state, and a displacement word held before the run is kept.
 ``clk_core`` runs at 117 MHz (8.547 ns). ``hclk`` runs at 50 MHz (20 ns) and is
 asynchronous to ``clk_core``. The ``hclk`` domain is clocked through
 ``u_hclk_mux`` (``lsa_clkmux``), which selects ``clk_core`` when ``test_mode``
-is 1. The ``clk_core`` tree has the root-level unit gates of section 9 and the
-early macro branch of section 6.2.
+is 1. The ``clk_core`` tree has the root-level unit gates and the shallow
+branch of section 9, and the early macro branch of section 6.2.
 
 7.2 Crossings
 -------------
@@ -654,11 +703,13 @@ nets are given in the table below.
 Net                  Clock         Source                  Resets
 ===================  ============  ======================  =====================
 ``rst_core_sync_n``  ``clk_core``  ``u_rst_core`` from     the ``clk_core``
-                                   ``rst_core_n``          domain
+                                   ``rst_core_n``          domain, through one
+                                                           release register for
+                                                           each region
 ``hresetn``          ``hclk``      port, no synchroniser   the register file
 ``rst_xcore_n``      ``clk_core``  ``u_rst_xcore`` from    core ends of both
-                                   ``rst_core_n &          crossings
-                                   hresetn``
+                                   ``rst_core_n &          crossings, through
+                                   hresetn``               one release register
 ``rst_xhclk_n``      ``hclk``      ``u_rst_xhclk`` from    ``hclk`` ends of both
                                    ``hresetn &             crossings, the core
                                    rst_core_n``            ready flag, the
@@ -671,6 +722,18 @@ and bypassed when ``test_mode`` is 1. ``hresetn`` is released synchronously to
 ``hclk`` by the chip, as AHB requires, and its release is timed as recovery and
 removal against ``hclk``. An AHB transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is therefore served.
+
+The core reset is released by region at equal depth. ``rst_core_sync_n`` feeds
+one release register (``lsa_rstrelease``) for each region: each bank slice,
+the pixel input, each lane, the drain, the FIFO, the displacement unit, the
+BIST and the pass-through. Each release register resets only the flops of its
+own region. Every region therefore leaves reset on the same ``clk_core`` edge,
+one cycle after ``rst_core_sync_n`` rises. The core ends of the crossings leave
+reset in the same way, through a release register fed from ``rst_xcore_n``.
+The release registers are cleared asynchronously by their synchroniser and are
+bypassed when ``test_mode`` is 1. The release is split by region to keep each
+recovery and removal path inside one region, where a single net from
+``u_rst_core`` would cross the whole outline.
 
 Every crossing end is reset by both resets and released on its own clock, so
 a reset of either domain restarts both ends of every handshake together, and
@@ -706,10 +769,11 @@ both                   Everything is reset, and the core runs the clear.
 ------------------------
 
 Each reset, alone or together with the other, must stay low for at least two
-``hclk`` cycles and four ``clk_core`` cycles, which is 40 ns at the nominal
-clocks, with both clocks running. This lets every two-stage reset synchroniser
-on either clock load the asserted level before release, and it is the length at
-which the testbench applies each reset.
+``hclk`` cycles and **[N from the RTL]** ``clk_core`` cycles, with both clocks
+running. At the nominal clocks the longer of 40 ns and N x 8.547 ns applies.
+This lets every two-stage reset synchroniser on either clock, and the release
+registers behind ``u_rst_core``, load the asserted level before release, and it
+is the length at which the testbench applies each reset.
 
 =======
 8 Modes
@@ -752,15 +816,35 @@ unit         near the root of ``clk_core``: lanes with weighting and the pixel
              pipeline, drain with FIFO, bank slices, BIST, displacement unit
 stage        below the unit gates: each pipeline register by its valid, each
              FIFO entry by its write, each bank read register by its capture
+shallow      the pixel input and skid registers and the displacement word
+             register, each behind its own stage gate on a branch near the root
+             that no unit gate switches
 ``hclk``     the register file, by its write strobes
 ungated      frame control, synchronisers, the enable registers of the root
              gates, ``lsa_raw``
 ===========  ==================================================================
 
 The unit-level enables are registered one cycle ahead in frame control,
-because the root gates see the clock early. The ungated flops outside
-``lsa_raw`` are about 100 of the about 3,400 flops (the plan's estimate), so
-about 97% of the roughly 3,140 flops outside the pass-through are gated.
+because the root gates see the clock early. A unit gate opens on the arrival
+of work for its unit (a beat in the pixel input register, a displacement word
+in its holding register, a position to drain, a command), never on a port
+merely being ready. Every unit gate is open while its unit is in reset, so
+that every flop takes its reset value. The pixel input register and the
+displacement word register are on the shallow branch, so they can take a beat
+or a word while every unit gate is closed. The first beat after an idle spell
+waits in the input register for at most one cycle, until the pipeline's gate
+is open, and the beat behind it waits in the skid register, so the port stays
+open for the rest of the frame.
+
+The pipeline's gate can close once the lanes have retired and no beat waits in
+the input register. A first beat that arrives while the gate is still open
+goes on at once, so back-to-back frames keep the gates open and the sustained
+frame time is unchanged. In idle and in an empty frame slot the whole tree
+below the unit gates is still.
+
+The ungated flops outside ``lsa_raw`` are about 100 of the about 3,400 flops
+(the plan's estimate), so about 97% of the roughly 3,140 flops outside the
+pass-through are gated.
 
 =======
 10 Scan
@@ -771,9 +855,9 @@ location, with lengths that differ by at most one flop. No chain ends on the
 first stage of a synchroniser. The chains shift at 25 MHz from ``scan_in[7:0]``
 to ``scan_out[7:0]`` on the south edge. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied low. When ``test_mode`` is 1 the ``hclk`` domain runs on
-``clk_core`` and the reset synchronisers are bypassed, so every flop shifts on
-one clock. At about 3,400 flops (the plan's estimate) a chain holds about 425
-flops, and one load takes about 17 us.
+``clk_core`` and the reset synchronisers and release registers are bypassed, so
+every flop shifts on one clock. At about 3,400 flops (the plan's estimate) a
+chain holds about 425 flops, and one load takes about 17 us.
 
 ============
 11 Registers
@@ -791,19 +875,29 @@ section 3.
 The output FIFO depth, FIFO_DEPTH, is the size parameter. The range of 8 to 24
 entries is accepted, and the value is the one that comes nearest the planned
 30,000 cells. Every value in the range covers the drain's read loop of section
-5.10. The first synthesis was made at the planned 16 entries, with the results
-given in the table below.
+5.10. The first synthesis was made at the planned 16 entries, and the counts of
+the later syntheses at 24 entries are given with it in the table below.
 
-=============================================  ============
-Item                                           Cells
-=============================================  ============
-first synthesis, without buffers and ties      17,776
-first synthesis, with buffers and ties         20,271
-planned size                                   30,000
-=============================================  ============
+=================================================  ============  ============
+Synthesis                                          Cells         Without
+                                                                 buffers and
+                                                                 ties
+=================================================  ============  ============
+first synthesis, FIFO_DEPTH 16                     20,271        17,776
+FIFO_DEPTH 24, RTL ``c5617da``                     21,803        19,247
+FIFO_DEPTH 24, frozen RTL, sign-off size check     28,847        26,388
+of run ``route_third``
+planned size                                       30,000
+=================================================  ============  ============
 
 Every depth from 8 to 24 stays below the planned 30,000 cells, so the largest
 depth comes nearest. FIFO_DEPTH is therefore set to 24.
+
+The sign-off size check counts 28,847 synthesised cells at FIFO_DEPTH 24
+against the planned 30,000, and it judges the 26,388 cells without buffers and
+ties. The locked ``cells`` limit of 60,000 is a ceiling of twice the planned
+size, not the planned size itself, and the size check holds the design to 1.5
+times that limit, which is 90,000 cells. The design is well within it.
 
 ============
 13 Floorplan
@@ -1040,11 +1134,12 @@ not cleared, that positions leave in order and once, that the FIFO never
 overflows, and that the pixel input is never held off with nothing left to
 drain, which is the deadlock that the hold-off could cause.
 
-Both models leave out BIST, the resets, stray beats and the wait of an early
-``pix_sof`` in the input register. The pipeline model counts the parts added
-to each word modulo 4 and leaves out pixel values, rounding, saturation,
-malformed frames and the register crossings. The crossbar model carries no
-word contents and leaves out the flush, but it includes cut frames.
+Both models leave out BIST, the resets, stray beats, the wait of an early
+``pix_sof`` in the input register and the wait of a first beat for the
+pipeline's clock gate. The pipeline model counts the parts added to each word
+modulo 4 and leaves out pixel values, rounding, saturation, malformed frames
+and the register crossings. The crossbar model carries no word contents and
+leaves out the flush, but it includes cut frames.
 
 Each model was seen to fail on a copy with one rule broken, with the check
 given in the table below.
@@ -1069,12 +1164,15 @@ The rules that the models settled are part of sections 4.4, 5.1 and 5.6. They
 are the comparison with the lanes' next requests, the order of clear and read,
 the end of a position, the FIFO credit, the read return, the loading of
 ``limit`` and the cases without hold-off. The RTL differs from the pipeline
-model in two points. It advances ``dp`` when the last clear of a position is
+model in three points. It advances ``dp`` when the last clear of a position is
 sent, one cycle before that clear is written, where the model waits for the
 write, and section 4.4 gives why this is safe at full size. It also keeps at
 most one clear pending, where the model lets clears fall further behind the
-reads. The second point only removes behaviour from what the model checked,
-but the first is not covered by the models.
+reads. Finally, a drain read passes through the drain's return register before
+the FIFO takes it (section 4.3), a cycle that the model does not have, and the
+FIFO credit counts that register. The second point only removes behaviour from
+what the model checked, but the first and the third are not covered by the
+models.
 
 14.3 Power runs
 ---------------
@@ -1092,11 +1190,12 @@ Besides the sign-off command, the project's own scripts check the following on
 the final layout: a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the clock-gating
 share, the utilisation as defined in section 13.1, the macro clock offset and
-skew, and the absence of any TopMetal2 shape.
+skew at both corners against the bars of section 6.2, and the absence of any
+TopMetal2 shape.
 
-============
+=============
 15 RTL freeze
-============
+=============
 
 The RTL is frozen at the content of rtl/ in commit ``fc9dc90``, after the
 first full pass reached a GDS and coverage passed (99.37% of lines and 97.16%

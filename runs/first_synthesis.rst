@@ -30,3 +30,42 @@ The synthesis at 24 (run place_fifo24_a in runs.csv) gave 21,803 cells and
 
 Not checked here: the count after the scan flops, the tree and repair, which
 the placement runs record.
+
+Runs table correction
+---------------------
+
+Run place_fifo24_a in runs.csv gave 17,803 cells without buffers, against the
+19,247 above for the same netlist. The runs table had taken that figure from
+the placement report, which leaves out inverters and delay cells as well as
+buffers and ties. It was therefore not the count without buffers and ties
+that the column holds for the synthesis. Placement leaves that count as it
+is. In the third pass the synthesised netlist and the placed design both had
+20,721 cells without buffers, inverters, ties and delay cells, and 26,388 and
+26,387 cells without buffers and ties.
+
+The RTL of c5617da was synthesised again with the flow of 826273f, since the
+flow of c5617da was never committed. Its netlist gave:
+
+.. code-block:: text
+
+   cells                                            21735
+   cells without buffers, ties                      19148
+   cells without buffers, inverters, ties, delays   17732
+   inverters                                        1416
+
+These are within 0.5% of the first synthesis at 24 and of the placement report,
+and the 1,416 inverters account for nearly all of the gap of 1,444 between
+19,247 and 17,803. The figures of this record stand, and the row of the runs
+table was corrected as the table below gives. Its 30,824 cells are the placed
+cells, with the placer's buffers and tie cells, and were left as they are.
+
+==============================  ==========  ==========
+run place_fifo24_a              before      after
+==============================  ==========  ==========
+cells                           30,824      30,824
+cells_no_buf                    17,803      19,247
+==============================  ==========  ==========
+
+Not corrected here: the later placement rows of the runs table (place_fifo24_b,
+place_spines, place_second, place_fence and place_third) hold the placement
+report's count in the same column.

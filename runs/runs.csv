@@ -1,6 +1,6 @@
 run,rtl_commit,stage,fifo_depth,cells,cells_no_buf,cell_area_um2,util_pct,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_slow_ns,hold_wns_fast_ns,overflow,drc,record
 synth_fifo16,pre-c2b9235,synthesis,16,20271,17776,329511,49.94,,,,,,,first_synthesis.rst
-place_fifo24_a,c5617da,global placement,24,30824,17803,502719,52.92,-0.595,-0.829,0.289,0.089,,,placement_bist_broadcast.rst
+place_fifo24_a,c5617da,global placement,24,30824,19247,502719,52.92,-0.595,-0.829,0.289,0.089,,,placement_bist_broadcast.rst
 place_fifo24_b,ccfdb1e,global placement,24,30938,17775,506190,52.98,0.906,0.000,0.286,0.088,,,placement_bist_broadcast.rst
 place_spines,741605a,global placement and trial global route,24,35720,20069,530028,52.66,0.283,0.000,0.296,0.091,6,,placement_congestion.rst
 cts_first,741605a,clock tree and global route,24,,,,,-0.479,-2.2,0.072,0.060,421,,backend_first_pass.rst
