@@ -13,7 +13,7 @@ BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts grt route final redo-stitch redo-cts redo-grt redo-route redo-final
+.PHONY: stitch cts grt route eco final redo-stitch redo-cts redo-grt redo-route redo-eco redo-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -31,15 +31,11 @@ HOLD_SLACK_MARGIN      = 0.06
 TNS_END_PERCENT        = 100
 SKIP_REPORT_METRICS    = 1
 
-# Detailed routing, then fillers. The third pass's route did not converge: 31,216 violations after the first
-# optimisation iteration and 29,710 after the second, 12,088 of them Metal5 shorts, at about five minutes an
-# iteration. Five iterations bound it, so that the layout reaches a GDS and a whole sign-off run within a
-# working session, and it ends with its violations. Antennas are repaired after global routing
-# (route_antennas.tcl); the repair after detailed routing is left out for this pass, because each of its
-# rounds reruns the router, and signoff's antenna check judges the routed layout.
-SKIP_ANTENNA_REPAIR_POST_DRT = 1
-MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing, then fillers. The router runs to its own end: the third pass bounded it to five
+# iterations and cut off a route that was still converging (65,056 to 2,327 violations). Antennas are repaired
+# after global routing (route_antennas.tcl) and again after detailed routing, where each round reruns the
+# router.
+MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Fill cells only: the kit's decap cells break M1.b.
 FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
@@ -49,7 +45,7 @@ ADDITIONAL_GDS         = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM_MACRO).gds
 
 BACKEND_SETTINGS := CTS_ARGS PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING LSA_SDC SETUP_SLACK_MARGIN \
                     HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS MAX_REPAIR_ANTENNAS_ITER_DRT \
-                    SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_END_ITERATION FILL_CELLS ADDITIONAL_GDS
+                    FILL_CELLS ADDITIONAL_GDS
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -80,7 +76,7 @@ stitch: place
 	@cat $(FLOW_BUILD)/stitch/lsa_chains.rpt
 
 cts: stitch
-	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_branch.tcl \
+	@$(BACKEND_DUMP) | $(STAMP) cts $(FLOW_STAMPS)/stitch constraints/*.sdc flow/cts_pre.tcl flow/cts_branch.tcl flow/clock_slew.tcl \
 	    flow/cts_repair.tcl flow/fences.tcl \
 	    --output $(FLOW_BUILD)/cts/lsa_cts.odb || { \
 	  mkdir -p $(FLOW_BUILD)/cts && \
@@ -128,8 +124,26 @@ route: grt
 	  $(STAMP) --commit route; }
 	@grep -h "Total wire length =\|Total number of violations" $(FLOW_BUILD)/route/drt.log | tail -2
 
-final: route
-	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/route flow/final_figures.tcl flow/final_picture.py \
+# Repair on the routed layout with the parasitics that sign-off extracts from it, one file a corner. The
+# routed database of the stage before is the input, so that a rerun never repairs a repaired layout.
+eco: route
+	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/fences.tcl \
+	    --output $(FLOW_BUILD)/eco/lsa_eco.odb || { \
+	  mkdir -p $(FLOW_BUILD)/eco && \
+	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
+	    -D odb=$(FLOW_BUILD)/route/lsa_routed.odb --out $(FLOW_BUILD)/eco/parasitics \
+	    > $(FLOW_BUILD)/eco/parasitics.log 2>&1 && \
+	  cp $(FLOW_BUILD)/route/lsa_routed.odb $(BACKEND_RESULTS)/5_3_eco_input.odb && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    LSA_ECO_SPEF_SLOW=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/slow_1p08V_125C.spef \
+	    LSA_ECO_SPEF_FAST=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/fast_1p32V_m40C.spef \
+	    run > $(FLOW_BUILD)/eco/eco.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_route.odb $(FLOW_BUILD)/eco/lsa_eco.odb && \
+	  $(STAMP) --commit eco; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco.log
+
+final: eco
+	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_picture.py \
 	    --output $(FLOW_BUILD)/final/lsa.gds || { \
 	  mkdir -p $(FLOW_BUILD)/final && \
 	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
@@ -145,8 +159,7 @@ final: route
 	  klayout -zz -r flow/final_picture.py -rd gds=$(FLOW_BUILD)/final/lsa.gds \
 	    -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$(FLOW_BUILD)/final/lsa_layout.png && \
 	  mkdir -p $(FLOW_BUILD)/final/clocks && \
-	  { $(call clock_offset,$(FLOW_BUILD)/final/lsa.odb,--spef-slow $(FLOW_BUILD)/final/lsa_final.spef \
-	      --spef-fast $(FLOW_BUILD)/final/lsa_final.spef,$(FLOW_BUILD)/final/clocks) || true; } && \
+	  { $(call clock_offset,$(FLOW_BUILD)/final/lsa.odb,,$(FLOW_BUILD)/final/clocks) || true; } && \
 	  $(STAMP) --commit final; }
 	@grep -h "^lsa figure" $(FLOW_BUILD)/final/figures.log
 	@grep -h "^clock_offset" $(FLOW_BUILD)/final/clocks/clock_offset.rpt
@@ -164,6 +177,6 @@ endef
 # Restart
 # ----------------------------------------------------------------------------
 
-redo-stitch redo-cts redo-grt redo-route redo-final: redo-%:
+redo-stitch redo-cts redo-grt redo-route redo-eco redo-final: redo-%:
 	rm -f $(FLOW_STAMPS)/$*
 	$(MAKE) --no-print-directory $*

@@ -85,9 +85,14 @@ foreach net [$block getNets] {
 # Repeaters
 # ----------------------------------------------------------------------------
 
-# Nets take the west and east corridors in turn.
+# Nets take the west and east corridors in turn. The repeaters of one corridor and spine stand on a grid of
+# 12 um pitch, eleven wide and reaching into the spine from the mouth. On the third pass they stood at one
+# point of each mouth, and 1,819 of the router's 2,327 last violations lay around those points.
 set repeaters 0
 set turn      0
+set slots     {}
+set columns   11
+set pitch     12.0
 foreach item $broadcast {
   lassign $item net loads
   set x [lindex $corridors [expr {$turn % 2}]]
@@ -113,7 +118,12 @@ foreach item $broadcast {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round([dict get $mouth_y $spine] * $dbu)}]
+    set slot [expr {[dict exists $slots $x,$spine] ? [dict get $slots $x,$spine] : 0}]
+    dict set slots $x,$spine [expr {$slot + 1}]
+    set inward [expr {$spine eq "north" ? 1 : -1}]
+    set site_x [expr {$x + ($slot % $columns - $columns / 2) * $pitch}]
+    set site_y [expr {[dict get $mouth_y $spine] + $inward * ($slot / $columns) * $pitch}]
+    $buffer setLocation [expr {round($site_x * $dbu)}] [expr {round($site_y * $dbu)}]
     $buffer setPlacementStatus PLACED
     incr repeaters
   }

@@ -10,16 +10,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Branch
+# Branches
 # ----------------------------------------------------------------------------
 
-# A root buffer beside the clk_core pin drives the macro clock gates that cts_pre.tcl set aside, and the tree
-# builder gives them a tree of their own. It runs here, in a session of its own, because a second run in the
-# session of the main tree stops with CTS-0065.
-set branch   [$block findNet macro_clock]
+# Root buffers beside the clk_core pin drive the two nets that cts_pre.tcl set aside, and the tree builder
+# gives each a tree of its own. It runs here, in a session of its own, because a second run in the session of
+# the main tree stops with CTS-0065.
 set root_net [[$block findBTerm clk_core] getNet]
 set pin_box  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set core     [$block getCoreArea]
+set root_x   [$pin_box xMin]
+set root_y   [expr {[$core yMax] - 20 * $dbu}]
 
 proc add_buffer {name master input_net output_net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -30,8 +31,10 @@ proc add_buffer {name master input_net output_net x y} {
   return $inst
 }
 
-set root [add_buffer macro_clock_root sg13g2_buf_16 $root_net $branch [$pin_box xMin] [expr {[$core yMax] - 20 * $dbu}]]
-clock_tree_synthesis -clk_nets macro_clock {*}$::env(CTS_ARGS)
+foreach name {macro_clock test_clock} {
+  add_buffer ${name}_root sg13g2_buf_16 $root_net [$block findNet $name] $root_x $root_y
+}
+clock_tree_synthesis -clk_nets {macro_clock test_clock} {*}$::env(CTS_ARGS)
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
@@ -49,30 +52,85 @@ set ::clock_tree_built 1
 source $::env(LSA_SDC)
 
 # ----------------------------------------------------------------------------
-# Offset
+# Clock slew
 # ----------------------------------------------------------------------------
 
-# The offset is the mean register arrival less the macro clock arrival, read at the slow corner, whose
-# arrivals are the latest in this session. Buffers go in front of the root buffer while the mean offset is
-# above its target and the smallest stays clear of the 0.8 ns floor. Buffers rather than delay cells keep the
-# offset in step with the tree at the fast corner.
-set macro_offset  1.05
-set offset_floor  0.95
-set macro_clocks  [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"]
+# The limit is 150 ps at the typical corner, where slews are about two thirds of the slow corner's. The
+# branches are tuned below with these buffers in place.
+source [file join [file dirname [file normalize [info script]]] clock_slew.tcl]
+lsa_repair_clock_slew 0.20
 
-proc offsets {macro_clocks} {
-  estimate_parasitics -placement
-  set sum   0.0
-  set count 0
-  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] &&
-        [get_name [get_property $pin clocks]] eq "clk_core"} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Every figure is read at the slow corner, whose arrivals are the latest in this session.
+set macro_clocks [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"]
+set core_clocks  {}
+set port_clocks  {}
+set hclk_clocks  {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
   }
-  set mean [expr {$sum / $count}]
-  set values [lmap pin $macro_clocks {expr {$mean - [get_property $pin arrival_max_rise]}}]
+  set clock [get_name [get_property $pin clocks]]
+  if {$clock eq "clk_core"} {
+    lappend core_clocks $pin
+    if {[string match u_raw.* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_clocks $pin
+    }
+  } elseif {$clock eq "hclk"} {
+    lappend hclk_clocks $pin
+  }
+}
+
+if {[llength $port_clocks] != 258 || [llength $hclk_clocks] == 0 || [llength $core_clocks] == 0} {
+  error "cts_branch.tcl: [llength $core_clocks] clk_core, [llength $port_clocks] port branch and\
+         [llength $hclk_clocks] hclk register clock pins"
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set delay_count {}
+
+# Buffers go in front of a branch's root to delay it. Buffers rather than delay cells keep each branch in step
+# with the tree at the fast corner.
+proc delay_branch {name count} {
+  set block [ord::get_db_block]
+  set root  [$block findInst ${name}_root]
+  for {set index 0} {$index < $count} {incr index} {
+    set delays [expr {[dict exists $::delay_count $name] ? [dict get $::delay_count $name] : 0}]
+    dict set ::delay_count $name [expr {$delays + 1}]
+    set input_net [[$root findITerm A] getNet]
+    set net       [odb::dbNet_create $block ${name}_tap_$delays]
+    lassign [$root getLocation] x y
+    [$root findITerm A] disconnect
+    add_buffer ${name}_delay_$delays sg13g2_buf_1 $input_net $net $x $y
+    [$root findITerm A] connect $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro offset
+# ----------------------------------------------------------------------------
+
+# The offset is the mean register arrival less the macro clock arrival. Buffers go in while the mean offset
+# is above its target and the smallest stays clear of its floor.
+# The targets are lower than the routed ones: on the first pass the routed offsets came out 1.28 times the
+# tree's estimate (mean 1.153 to 1.477 ns) and the least 1.5 times (0.829 to 1.243 ns).
+set macro_offset  0.85
+set offset_floor  0.65
+
+proc macro_offsets {} {
+  estimate_parasitics -placement
+  set mean   [mean_arrival $::core_clocks]
+  set values [lmap pin $::macro_clocks {expr {$mean - [get_property $pin arrival_max_rise]}}]
   set smallest [tcl::mathfunc::min {*}$values]
   set average  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "register mean %.3f ns, macro offset %.3f to %.3f ns, mean %.3f ns" \
@@ -80,21 +138,76 @@ proc offsets {macro_clocks} {
   return [list $smallest $average]
 }
 
-lassign [offsets $macro_clocks] smallest average
+lassign [macro_offsets] smallest average
 set delays 0
-while {$average > $macro_offset && $smallest > $offset_floor && $delays < 16} {
-  set input_net [[$root findITerm A] getNet]
-  set net       [odb::dbNet_create $block macro_clock_tap_$delays]
-  lassign [$root getLocation] x y
-  [$root findITerm A] disconnect
-  add_buffer macro_clock_delay_$delays sg13g2_buf_1 $input_net $net $x $y
-  [$root findITerm A] connect $net
+while {$average > $macro_offset && $smallest > $offset_floor && $delays < 24} {
+  delay_branch macro_clock 1
   incr delays
-  lassign [offsets $macro_clocks] smallest average
+  lassign [macro_offsets] smallest average
 }
 puts [format "lsa figure macro_offset_min_branch_slow_ns  %.3f" $smallest]
 puts [format "lsa figure macro_offset_mean_branch_slow_ns %.3f" $average]
 puts "lsa figure macro_delay_buffers      $delays"
+
+# ----------------------------------------------------------------------------
+# Port branch at the mean
+# ----------------------------------------------------------------------------
+
+# The branch is early, so buffers go in until its mean arrival is within 50 ps of the register mean. The first
+# buffer measures the step, and the rest go in together before the last few are counted one by one.
+proc port_lag {} {
+  estimate_parasitics -placement
+  set lag [expr {[mean_arrival $::core_clocks] - [mean_arrival $::port_clocks]}]
+  puts [format "port branch %.3f ns ahead of the register mean" $lag]
+  return $lag
+}
+
+proc close_lag {name lag_proc limit} {
+  set lag   [$lag_proc]
+  set added 0
+  if {$lag > 0.05} {
+    delay_branch $name 1
+    incr added
+    set next [$lag_proc]
+    set step [expr {max(0.02, $lag - $next)}]
+    set lag  $next
+    set bulk [expr {int(($lag - 0.05) / $step) - 1}]
+    if {$bulk > 0} {
+      delay_branch $name [expr {min($bulk, $limit - $added)}]
+      incr added [expr {min($bulk, $limit - $added)}]
+      set lag [$lag_proc]
+    }
+  }
+  while {$lag > 0.05 && $added < $limit} {
+    delay_branch $name 1
+    incr added
+    set lag [$lag_proc]
+  }
+  return [list $lag $added]
+}
+
+lassign [close_lag port_clock port_lag 60] lag added
+puts [format "lsa figure port_branch_lag_slow_ns  %.3f" $lag]
+puts "lsa figure port_delay_buffers       $added"
+
+# ----------------------------------------------------------------------------
+# Test clock at the mean in shift
+# ----------------------------------------------------------------------------
+
+# With test_mode and scan_en at 1 the hclk registers take clk_core through the mux. Buffers go in front of the
+# test clock root until their mean arrival is within 50 ps of the other registers' mean.
+proc test_lag {} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  set lag [expr {[mean_arrival $::core_clocks] - [mean_arrival $::hclk_clocks]}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts [format "hclk registers %.3f ns ahead of the register mean in shift" $lag]
+  return $lag
+}
+
+lassign [close_lag test_clock test_lag 60] lag added
+puts [format "lsa figure test_clock_lag_shift_slow_ns %.3f" $lag]
+puts "lsa figure test_delay_buffers       $added"
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -139,43 +139,30 @@ if { [llength $chained] > 0 } {
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Endpoints that miss hold by more than 0.3 ns are a matter of the clock tree's routes and the port budgets,
-# not of delay chains: raw_in_data into u_raw.stage1 on the first pass, and scan inputs whose capture clock
-# runs late through a detoured tree net (u_lane1.stage5_odd[6] SCD at -1.284 ns on the second pass,
-# g_bank[8].u_bank.fail SCD at -0.550 ns with the FIFO fence). Hold repair cycled on such an endpoint without
-# end, inserting buffers and taking them out again. Their hold checks are set aside while hold is repaired
-# and restored afterwards, so they stay in every later report and in sign-off. Held as dont_touch instead,
-# their endpoints kept hold repair looping too.
-set held {}
-foreach path_end [find_timing_paths -path_delay min -slack_max -0.3 -group_path_count 100000 \
-                    -endpoint_path_count 1] {
-  lappend held [$path_end pin]
-}
-set held [lsort -unique $held]
-puts "lsa figure hold_held_endpoints     [llength $held]"
-foreach pin [lrange $held 0 19] {
-  puts "lsa hold held endpoint [get_full_name $pin]"
-}
-if { [llength $held] > 0 } {
-  set_false_path -hold -to $held
-}
+# The endpoints that missed hold by more than 0.3 ns on the first pass were port registers and scan inputs
+# whose clocks came late: the pass-through at the die edges and the hclk registers in shift. Both now have
+# branches of their own at the mean (cts_branch.tcl), and every endpoint is repaired. Their count is still
+# reported, since such a miss points at the tree rather than at a missing delay.
+set deep [llength [find_timing_paths -path_delay min -slack_max -0.3 -group_path_count 100000 -endpoint_path_count 1]]
+puts "lsa figure hold_deep_endpoints     $deep"
 
 # Neither -max_passes nor -max_iterations bounds hold repair in this OpenROAD (a probe on the tree database
-# ran 5,060 iterations with either set low); the buffer count does, and stops it with RSZ-0060. Hold repair
-# may add buffers up to 3% of the cells; what remains is reported below and left to sign-off.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
-  puts "lsa hold repair stopped: $message"
-  puts "lsa figure hold_repair_bounded    1"
-} else {
-  puts "lsa figure hold_repair_bounded    0"
+# ran 5,060 iterations with either set low); the buffer count does, and stops it with RSZ-0060.
+proc repair_hold {mode} {
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+    puts "lsa hold repair in $mode stopped: $message"
+    puts "lsa figure hold_repair_bounded_$mode 1"
+  } else {
+    puts "lsa figure hold_repair_bounded_$mode 0"
+  }
 }
-foreach corner {slow fast} {
-  puts [format "lsa figure hold_wns_unheld_%s_ns %8.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
-}
-if { [llength $held] > 0 } {
-  unset_path_exceptions -hold -to $held
-}
+repair_hold func
+
+# Shift paths get hold repair as well, with scan_en and test_mode released as after the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_hold shift
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 incremental_placement congestion_repair_timing.rpt
 
 estimate_parasitics -global_routing

@@ -14,7 +14,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see

@@ -43,9 +43,12 @@ foreach inst $flops {
   }
 }
 
-# Synchroniser flops never end a chain, so that no chain starts or ends on their first stage.
-proc is_synchroniser {inst} {
-  return [regexp {(^|\.)(u_rst_[a-z]+|u_[a-z_]*sync)\.} [$inst getName]]
+# Synchroniser flops never end a chain, so that no chain starts or ends on their first stage. Nor do bank
+# slice flops: the scan ports stay timed in the mission modes, which makes a chain's ends port registers, and
+# the bank slices' clocks, two gates deep at the far spines, arrived up to 1.1 ns after the mean on the first
+# pass.
+proc unfit_end {inst} {
+  return [regexp {(^|\.)(u_rst_[a-z]+|u_[a-z_]*sync)\.|^g_bank\\?\[} [$inst getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -83,13 +86,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops_in_chain [lrange $order $start [expr {$start + $size - 1}]]
   incr start $size
 
-  # Move the nearest other flop to each end that a synchroniser holds.
+  # Move the nearest fit flop to each end that an unfit one holds.
   for {set end 0} {$end < 2} {incr end} {
     set last [expr {[llength $flops_in_chain] - 1}]
     set index [expr {$end ? $last : 0}]
     set step  [expr {$end ? -1 : 1}]
     set other $index
-    while {[is_synchroniser [lindex $flops_in_chain $other]]} {
+    while {[unfit_end [lindex $flops_in_chain $other]]} {
       incr other $step
     }
     if {$other != $index} {
