@@ -31,9 +31,9 @@ proc add_buffer {name master input_net output_net x y} {
   return $inst
 }
 
-foreach name {macro_clock test_clock} {
-  add_buffer ${name}_root sg13g2_buf_16 $root_net [$block findNet $name] $root_x $root_y
-}
+add_buffer macro_clock_root sg13g2_buf_16 $root_net [$block findNet macro_clock] $root_x $root_y
+add_buffer test_clock_root sg13g2_buf_16 $root_net [$block findNet test_clock] $root_x \
+  [expr {$root_y - 8 * $dbu}]
 clock_tree_synthesis -clk_nets {macro_clock test_clock} {*}$::env(CTS_ARGS)
 
 # ----------------------------------------------------------------------------
@@ -111,9 +111,26 @@ proc delay_branch {name count} {
     set net       [odb::dbNet_create $block ${name}_tap_$delays]
     lassign [$root getLocation] x y
     [$root findITerm A] disconnect
-    add_buffer ${name}_delay_$delays sg13g2_buf_1 $input_net $net $x $y
+    # Side by side in the root's row, so that legalisation moves them little
+    set step [expr {round(4.32 * [$block getDbUnitsPerMicron])}]
+    add_buffer ${name}_delay_$delays sg13g2_buf_1 $input_net $net [expr {$x - ($delays + 1) * $step}] $y
     [$root findITerm A] connect $net
   }
+}
+
+# The newest buffer stands right in front of the root.
+proc undelay_branch {name} {
+  set block  [ord::get_db_block]
+  set root   [$block findInst ${name}_root]
+  set delays [dict get $::delay_count $name]
+  set newest [$block findInst ${name}_delay_[expr {$delays - 1}]]
+  set input_net  [[$newest findITerm A] getNet]
+  set output_net [[$newest findITerm X] getNet]
+  [$root findITerm A] disconnect
+  odb::dbInst_destroy $newest
+  odb::dbNet_destroy $output_net
+  [$root findITerm A] connect $input_net
+  dict set ::delay_count $name [expr {$delays - 1}]
 }
 
 # ----------------------------------------------------------------------------
@@ -143,6 +160,22 @@ set delays 0
 while {$average > $macro_offset && $smallest > $offset_floor && $delays < 24} {
   delay_branch macro_clock 1
   incr delays
+  lassign [macro_offsets] smallest average
+}
+# Legalisation spreads the delay buffers and lengthens the branch, so the offset is read again after it, and
+# buffers come out while the mean is more than 0.1 ns under its target.
+proc legalise {} {
+  set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+}
+legalise
+lassign [macro_offsets] smallest average
+while {$average < $macro_offset - 0.1 && $delays > 0} {
+  undelay_branch macro_clock
+  incr delays -1
+  legalise
   lassign [macro_offsets] smallest average
 }
 puts [format "lsa figure macro_offset_min_branch_slow_ns  %.3f" $smallest]
