@@ -66,6 +66,10 @@ module lsa_disp (
 
   // The holding register is on clk_core behind its own stage gate, so that a word can be taken while the
   // displacement unit clock is off.
+  // The gate sees the clock well ahead of the mean arrival, so its enable must not depend on disp_valid. It
+  // opens on the registered disp_ready, which is low whenever a word is held, and held marks whether the
+  // register took a word. The 32 word flops are then clocked in every idle cycle, since a word can arrive in
+  // any of them.
   logic        transfer;
   logic        word_clk;
   logic [31:0] word;
@@ -74,7 +78,7 @@ module lsa_disp (
 
   lsa_clkgate u_word_gate (
     .clk         (clk),
-    .enable      (transfer),
+    .enable      (disp_ready),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -410,5 +414,8 @@ module lsa_disp (
   word_clocked    : assert property (@(posedge clk) disable iff (!checking) !(started || limit_load) || disp_enable);
 
   count_clocked   : assert property (@(posedge clk) disable iff (!checking) !(malformed || saturate) || disp_enable);
+
+  word_kept       : assert property (@(posedge clk) disable iff (!checking)
+                                     !$past(held) || (word == $past(word)));
 
 endmodule

@@ -133,14 +133,19 @@ module lsa_fifo #(
   // ==========================================================================
 
   logic        head_load;
+  logic        head_enable;
   logic        head_clk;
   logic [64:0] head_word;
 
   assign head_load = bypass | unload;
 
+  // The gate sees the clock well ahead of the mean arrival, so its enable must not depend on cgm_ready. It
+  // stays open while entries are stored, and the head keeps its word until the estimator takes it.
+  assign head_enable = bypass | stored;
+
   lsa_clkgate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_enable),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -148,10 +153,10 @@ module lsa_fifo #(
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_word <= 65'd0;
-    end else if (stored) begin
-      head_word <= entry_word[read_pointer];
-    end else begin
+    end else if (!stored) begin
       head_word <= push_word;
+    end else if (head_free) begin
+      head_word <= entry_word[read_pointer];
     end
   end
 
@@ -184,6 +189,9 @@ module lsa_fifo #(
   no_overflow : assert property (@(posedge clk) disable iff (!checking) !store || unload || (count != COUNT_FULL));
 
   head_overwrite : assert property (@(posedge clk) disable iff (!checking) !head_load || head_free);
+
+  head_kept : assert property (@(posedge clk) disable iff (!checking)
+                              $past(head_free) || (head_word == $past(head_word)));
 
   return_held : assert property (@(posedge clk) disable iff (!checking) !push || $past(return_valid));
 

@@ -43,10 +43,13 @@ module lsa_pixin (
   // Both registers sit on clk_core behind their own stage gates, so that the port can take beats while the
   // pipeline clock is off. A beat that arrives then waits a cycle in the input register for the unit gate, and
   // the beat behind it goes to the skid register, so the port stays open for the rest of the frame.
+  // The stage gates see the clock well ahead of the mean arrival, so their enables must not depend on
+  // pix_valid. Each register is clocked in every cycle in which it may have to take a beat, and then takes a
+  // bubble when none comes, which its valid bit marks. Neither is clocked while it holds a beat that must wait.
   logic        transfer;
   logic        head_take;
   logic        head_free;
-  logic        input_load;
+  logic        input_enable;
   logic        input_clk;
   logic        input_valid;
   logic        input_valid_next;
@@ -54,6 +57,7 @@ module lsa_pixin (
   logic        input_sof;
   logic        input_sol;
   logic        skid_load;
+  logic        skid_enable;
   logic        skid_clk;
   logic        skid_valid;
   logic        skid_valid_next;
@@ -63,15 +67,17 @@ module lsa_pixin (
 
   assign transfer   = pix_valid & pix_ready;
   assign head_free  = !input_valid | head_take;
-  assign input_load = head_free & (skid_valid | transfer);
   assign skid_load  = transfer & (!head_free | skid_valid);
 
   assign input_valid_next = !head_free | skid_valid | transfer;
   assign skid_valid_next  = (skid_valid & !head_free) | skid_load;
 
+  assign input_enable = head_free & (skid_valid | pix_ready);
+  assign skid_enable  = pix_ready & ((head_free & skid_valid) | (!head_free & !skid_valid));
+
   lsa_clkgate u_input_gate (
     .clk         (clk),
-    .enable      (input_load),
+    .enable      (input_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -90,7 +96,7 @@ module lsa_pixin (
 
   lsa_clkgate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -264,9 +270,10 @@ module lsa_pixin (
     end
   end
 
+  // The count changes only on a transfer, so the gate follows the registered pix_ready.
   lsa_clkgate u_port_gate (
     .clk         (clk),
-    .enable      (transfer),
+    .enable      (pix_ready),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -336,6 +343,14 @@ module lsa_pixin (
   );
 
   no_overwrite : assert property (@(posedge clk) disable iff (!checking) !(transfer && skid_valid && !head_free));
+
+  // A waiting head beat is kept
+  logic [21:0] input_beat;
+
+  assign input_beat = {input_sof, input_sol, input_data};
+
+  input_kept   : assert property (@(posedge clk) disable iff (!checking)
+                                 $past(head_free) || (input_beat == $past(input_beat)));
 
   head_clocked : assert property (@(posedge clk) disable iff (!checking) !(head_take || frame_start) || unit_enable);
 
