@@ -33,9 +33,9 @@ SKIP_REPORT_METRICS    = 1
 
 # Detailed routing, then fillers. The router runs to its own end: the third pass bounded it to five
 # iterations and cut off a route that was still converging (65,056 to 2,327 violations). Antennas are repaired
-# after global routing (route_antennas.tcl) and again after detailed routing, where each round reruns the
-# router.
-MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# after global routing (route_antennas.tcl) and again in the ECO stage (eco.tcl), whose repair allows a
+# congested global route; the stock repair after detailed routing does not, and its next route then stops.
+SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Fill cells only: the kit's decap cells break M1.b.
 FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
@@ -44,7 +44,7 @@ FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 ADDITIONAL_GDS         = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM_MACRO).gds
 
 BACKEND_SETTINGS := CTS_ARGS PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING LSA_SDC SETUP_SLACK_MARGIN \
-                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS MAX_REPAIR_ANTENNAS_ITER_DRT \
+                    HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_REPORT_METRICS SKIP_ANTENNA_REPAIR_POST_DRT \
                     FILL_CELLS ADDITIONAL_GDS
 
 # ----------------------------------------------------------------------------

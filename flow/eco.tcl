@@ -105,12 +105,24 @@ foreach net [$block getNets] {
 }
 puts "lsa figure eco_nets_rerouted       $touched"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Without -allow_congestion the incremental route went on for over 40 minutes on a layout whose global route
+# had overflowed.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1
-if {[repair_antennas]} {
+
+# Antennas are repaired here rather than after the route stage's detailed route. The diodes' incremental global
+# route marks the guides congested unless it allows congestion, and the detailed route after it then stops with
+# DRT-0352 (seen on the first pass's layout, after the ECO's route had reached no violation).
+set antennas [check_antennas]
+set round 0
+while {$antennas > 0 && $round < 3} {
+  puts "lsa eco antenna round $round: $antennas nets"
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  set antennas [check_antennas]
+  incr round
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "lsa figure eco_antenna_nets        $antennas"
