@@ -72,9 +72,12 @@ module lsa #(
   );
 
   // Both ends of every crossing are reset by either reset, and released on their own clock.
+  // On clk_core only hresetn takes a synchroniser of its own, and rst_core_n reaches the crossing ends through
+  // u_rst_core. Two synchronisers sampling the same rst_core_n edge could resolve a cycle apart, and the
+  // crossing ends would then leave reset on a different edge from the regions.
   lsa_rstsync u_rst_xcore (
     .clk       (clk_core),
-    .rst_in_n  (rst_core_n & hresetn),
+    .rst_in_n  (hresetn),
     .test_mode (test_mode),
     .rst_out_n (rst_xcore_n)
   );
@@ -89,8 +92,9 @@ module lsa #(
   // Release by region
   // Each region leaves reset through its own release register, one clk_core edge after the synchroniser. The
   // registers take the synchroniser's asynchronous clear, so the stage delays the release by one edge and leaves
-  // the minimum reset length as it was. The crossing ends on clk_core get the same stage, so that they still
-  // leave reset on the same edge as the units they work with.
+  // the minimum reset length as it was. The crossing ends on clk_core get the same stage, cleared by either
+  // synchroniser, so that after rst_core_n they leave reset on exactly the edge of the units they work with.
+  // The pass-through has a register at each edge of the outline, one for each of its stages.
   logic [15:0] rst_bank_n;
   logic        rst_pixin_n;
   logic        rst_lane0_n;
@@ -99,7 +103,8 @@ module lsa #(
   logic        rst_fifo_n;
   logic        rst_disp_n;
   logic        rst_mbist_n;
-  logic        rst_raw_n;
+  logic        rst_raw_in_n;
+  logic        rst_raw_out_n;
   logic        rst_crossing_n;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank_reset
@@ -160,26 +165,36 @@ module lsa #(
     .rst_out_n (rst_mbist_n)
   );
 
-  lsa_rstrelease u_rst_raw (
+  lsa_rstrelease u_rst_raw_in (
     .clk       (clk_core),
     .rst_in_n  (rst_core_sync_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_raw_n)
+    .rst_out_n (rst_raw_in_n)
+  );
+
+  lsa_rstrelease u_rst_raw_out (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_raw_out_n)
   );
 
   lsa_rstrelease u_rst_crossing (
     .clk       (clk_core),
-    .rst_in_n  (rst_xcore_n),
+    .rst_in_n  (rst_xcore_n & rst_core_sync_n),
     .test_mode (test_mode),
     .rst_out_n (rst_crossing_n)
   );
 
   // Every region enters and leaves reset on the same edge
-  logic [23:0] rst_region_n;
+  logic [24:0] rst_region_n;
+  logic        regions_released;
   logic        checking;
 
   assign rst_region_n = {rst_bank_n, rst_pixin_n, rst_lane0_n, rst_lane1_n, rst_drain_n, rst_fifo_n, rst_disp_n,
-                         rst_mbist_n, rst_raw_n};
+                         rst_mbist_n, rst_raw_in_n, rst_raw_out_n};
+
+  assign regions_released = &rst_region_n;
 
   lsa_assert_guard u_assert_guard (
     .clk    (clk_core),
@@ -187,8 +202,22 @@ module lsa #(
     .active (checking)
   );
 
-  region_release : assert property (@(posedge clk_core) disable iff (!checking)
-                                    (rst_region_n == '0) || (&rst_region_n));
+  region_release   : assert property (@(posedge clk_core) disable iff (!checking)
+                                      (rst_region_n == '0) || regions_released);
+
+  // The crossing ends never leave reset ahead of the regions, and leave it with them once hresetn is released.
+  // The reset nets are read through a vector, since lint takes a direct read in an assertion for a synchronous
+  // use of an asynchronous reset.
+  logic [1:0] crossing_reset_n;
+
+  assign crossing_reset_n = {rst_xcore_n, rst_crossing_n};
+
+  crossing_behind  : assert property (@(posedge clk_core) disable iff (!checking)
+                                      !crossing_reset_n[0] || regions_released);
+
+  crossing_release : assert property (@(posedge clk_core) disable iff (!checking)
+                                      !(regions_released && crossing_reset_n[1] && $past(crossing_reset_n[1]))
+                                      || crossing_reset_n[0]);
 
   // Chains are stitched by the flow.
   assign scan_out = 8'd0;
@@ -239,6 +268,7 @@ module lsa #(
   // Pixel input and weighting
   // ==========================================================================
 
+  logic        pix_transfer;
   logic        start_commit;
   logic        port_open;
   logic        accept;
@@ -268,6 +298,7 @@ module lsa #(
     .pix_sof      (pix_sof),
     .pix_sol      (pix_sol),
     .pix_ready    (pix_ready),
+    .pix_transfer (pix_transfer),
     .start_commit (start_commit),
     .port_open    (port_open),
     .accept       (accept),
@@ -595,6 +626,7 @@ module lsa #(
     .frame_active       (frame_active),
     .head_valid         (head_valid),
     .pix_ready          (pix_ready),
+    .pix_transfer       (pix_transfer),
     .start_commit       (start_commit),
     .port_open          (port_open),
     .accept             (accept),
@@ -730,12 +762,13 @@ module lsa #(
   // ==========================================================================
 
   lsa_raw u_raw (
-    .clk       (clk_core),
-    .rst_n     (rst_raw_n),
-    .in_valid  (raw_in_valid),
-    .in_data   (raw_in_data),
-    .out_valid (raw_out_valid),
-    .out_data  (raw_out_data)
+    .clk          (clk_core),
+    .rst_stage1_n (rst_raw_in_n),
+    .rst_stage2_n (rst_raw_out_n),
+    .in_valid     (raw_in_valid),
+    .in_data      (raw_in_data),
+    .out_valid    (raw_out_valid),
+    .out_data     (raw_out_data)
   );
 
 endmodule

@@ -20,6 +20,7 @@ module lsa_disp (
   input  logic        frame_active,
   input  logic        head_valid,
   input  logic        pix_ready,
+  input  logic        pix_transfer,
   output logic        start_commit,
   output logic        port_open,
   output logic        accept,
@@ -351,17 +352,24 @@ module lsa_disp (
   // ==========================================================================
 
   // The unit gates sit near the root and see the clock early, so every enable is a register loaded one cycle
-  // ahead. Each term is work that has already arrived, never a port that is merely ready, and comes from a
-  // register. The gates stay open in reset, so that every unit flop sees its reset value even in a simulation
-  // that starts with the reset already low.
+  // ahead. Each term is work that has already arrived, never a port that is merely ready. The gates stay open
+  // in reset, so that every unit flop sees its reset value even in a simulation that starts with the reset
+  // already low.
+  logic pipe_work;
   logic drain_need;
   logic bist_need;
   logic disp_need;
 
+  // A pixel beat accepted at the port loads the enables at its own edge, so that the gates pass the next edge,
+  // at which the beat leaves the input register. This is the only port term, and it ends at these registers.
+  // Its path from the west pins has about 4.9 ns, which is what the input delay and the setup uncertainty
+  // leave of the period.
+  assign pipe_work = pipe_need | pix_transfer;
+
   // A frame can start in any cycle in which the pipeline runs, so the drain and the displacement unit follow it.
-  assign drain_need = !drain_idle | !fifo_empty | (new_scan & pipe_need);
+  assign drain_need = !drain_idle | !fifo_empty | (new_scan & pipe_work);
   assign bist_need  = !ready | bist_pending | bist_running | bist_busy;
-  assign disp_need  = pipe_need | clear_pending | flush_pending;
+  assign disp_need  = pipe_work | clear_pending | flush_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -371,9 +379,9 @@ module lsa_disp (
       bist_enable  <= 1'b1;
       disp_enable  <= 1'b1;
     end else begin
-      pipe_enable  <= pipe_need;
+      pipe_enable  <= pipe_work;
       drain_enable <= drain_need;
-      bank_enable  <= pipe_need | drain_need | bist_need;
+      bank_enable  <= pipe_work | drain_need | bist_need;
       bist_enable  <= bist_need;
       disp_enable  <= disp_need;
     end

@@ -15,6 +15,7 @@ module lsa_pixin (
   input  logic        pix_sof,
   input  logic        pix_sol,
   output logic        pix_ready,
+  output logic        pix_transfer,
 
   input  logic        start_commit,
   input  logic        port_open,
@@ -37,74 +38,36 @@ module lsa_pixin (
   localparam logic [1:0] STATE_DROP   = 2'd2;
 
   // ==========================================================================
-  // Input register (c0) and skid register
+  // Input register (c0)
   // ==========================================================================
 
-  // Both registers sit on clk_core behind their own stage gates, so that the port can take beats while the
-  // pipeline clock is off. A beat that arrives then waits a cycle in the input register for the unit gate, and
-  // the beat behind it goes to the skid register, so the port stays open for the rest of the frame.
-  // The stage gates see the clock well ahead of the mean arrival, so their enables must not depend on
-  // pix_valid. Each register is clocked in every cycle in which it may have to take a beat, and then takes a
-  // bubble when none comes, which its valid bit marks. Neither is clocked while it holds a beat that must wait.
+  // The input register sits on clk_core behind its own stage gate, so that it can take a beat while the
+  // pipeline clock is off. That gate sees the clock early, so its enable is the registered pix_ready alone,
+  // and a cycle without a beat loads a bubble that input_valid marks. Each accepted beat also loads the
+  // pipeline's unit enable at the same edge, so the head is handled in the next cycle and never waits.
   logic        transfer;
   logic        head_take;
   logic        head_free;
-  logic        input_enable;
   logic        input_clk;
   logic        input_valid;
-  logic        input_valid_next;
   logic [19:0] input_data;
   logic        input_sof;
   logic        input_sol;
-  logic        skid_load;
-  logic        skid_enable;
-  logic        skid_clk;
-  logic        skid_valid;
-  logic        skid_valid_next;
-  logic [19:0] skid_data;
-  logic        skid_sof;
-  logic        skid_sol;
 
-  assign transfer   = pix_valid & pix_ready;
-  assign head_free  = !input_valid | head_take;
-  assign skid_load  = transfer & (!head_free | skid_valid);
-
-  assign input_valid_next = !head_free | skid_valid | transfer;
-  assign skid_valid_next  = (skid_valid & !head_free) | skid_load;
-
-  assign input_enable = head_free & (skid_valid | pix_ready);
-  assign skid_enable  = pix_ready & ((head_free & skid_valid) | (!head_free & !skid_valid));
+  assign transfer     = pix_valid & pix_ready;
+  assign pix_transfer = transfer;
 
   lsa_clkgate u_input_gate (
     .clk         (clk),
-    .enable      (input_enable),
+    .enable      (pix_ready),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
-    if (skid_valid) begin
-      input_data <= skid_data;
-      input_sof  <= skid_sof;
-      input_sol  <= skid_sol;
-    end else begin
-      input_data <= pix_data;
-      input_sof  <= pix_sof;
-      input_sol  <= pix_sol;
-    end
-  end
-
-  lsa_clkgate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= pix_data;
-    skid_sof  <= pix_sof;
-    skid_sol  <= pix_sol;
+    input_data <= pix_data;
+    input_sof  <= pix_sof;
+    input_sol  <= pix_sol;
   end
 
   // ==========================================================================
@@ -117,14 +80,11 @@ module lsa_pixin (
   logic        accumulate;
   logic        cut;
   logic        stray_run;
-  logic        head_live;
   logic [19:0] head_data;
   logic        head_sof;
   logic        head_sol;
 
-  // The head is handled only in a cycle in which the pipeline clock runs.
   assign head_valid = input_valid;
-  assign head_live  = input_valid & unit_enable;
   assign head_data  = input_data;
   assign head_sof   = input_sof;
   assign head_sol   = input_sol;
@@ -144,14 +104,15 @@ module lsa_pixin (
   assign start_allowed = start_commit & (!cut | (!beat_valid & !lanes_busy));
 
   assign in_frame    = state == STATE_ACTIVE;
-  assign frame_start = head_live & head_sof & !in_frame & start_allowed;
-  assign head_hold   = head_live & head_sof & !frame_start;
-  assign head_take   = head_live & !head_hold;
+  assign frame_start = input_valid & head_sof & !in_frame & start_allowed;
+  assign head_hold   = input_valid & head_sof & !frame_start;
+  assign head_take   = input_valid & !head_hold;
+  assign head_free   = !head_hold;
 
   assign marker_ok = (beat == 3'd0) ? head_sol : !head_sol;
   assign in_order  = in_frame & head_take & marker_ok;
   assign broken    = in_frame & head_take & !marker_ok;
-  assign early_sof = in_frame & head_live & head_sof;
+  assign early_sof = in_frame & input_valid & head_sof;
   assign stray     = (state == STATE_IDLE) & head_take & !head_sof;
   assign last_beat = (row == 5'd31) & (beat == 3'd7);
 
@@ -209,7 +170,7 @@ module lsa_pixin (
         cut <= 1'b0;
       end
 
-      if (head_live && head_sof) begin
+      if (input_valid && head_sof) begin
         stray_run <= 1'b0;
       end else if (stray) begin
         stray_run <= 1'b1;
@@ -235,19 +196,12 @@ module lsa_pixin (
   logic       ready_next;
   logic       open_between;
   logic       guaranteed;
-  logic       caught_up_next;
   logic       sof_wait;
   logic       sof_wait_next;
 
-  // Between frames the port opens only once the pipeline has caught up with it, so that the beat ahead of a
-  // first beat has been checked when the first beat is taken.
-  assign caught_up_next = !skid_valid_next & (!input_valid_next | unit_need);
-
   // A frame found broken in the same cycle leaves the lanes to retire, so its follower is not sure to start.
-  // The wait flag stays set when an older first beat starts its frame with the waiting pix_sof in the skid
-  // register.
   assign guaranteed    = transfer & pix_sof & open_between & (state_next != STATE_DROP);
-  assign sof_wait_next = (sof_wait & !(frame_start & !skid_valid)) | (transfer & pix_sof & !guaranteed);
+  assign sof_wait_next = (sof_wait & !frame_start) | (transfer & pix_sof & !guaranteed);
 
   always_comb begin
     port_left_next = port_left;
@@ -266,7 +220,7 @@ module lsa_pixin (
     end else if (state_next == STATE_DROP) begin
       ready_next = port_open;
     end else begin
-      ready_next = port_open & start_allowed & caught_up_next;
+      ready_next = port_open & start_allowed;
     end
   end
 
@@ -289,13 +243,11 @@ module lsa_pixin (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid  <= 1'b0;
-      skid_valid   <= 1'b0;
       pix_ready    <= 1'b0;
       open_between <= 1'b0;
       sof_wait     <= 1'b0;
     end else begin
-      input_valid  <= input_valid_next;
-      skid_valid   <= skid_valid_next;
+      input_valid  <= head_hold | transfer;
       pix_ready    <= ready_next;
       open_between <= ready_next & !sof_wait_next & (port_left_next == 8'd0) & (state_next != STATE_DROP);
       sof_wait     <= sof_wait_next;
@@ -342,7 +294,8 @@ module lsa_pixin (
     .active (checking)
   );
 
-  no_overwrite : assert property (@(posedge clk) disable iff (!checking) !(transfer && skid_valid && !head_free));
+  // The port is open only while the input register is free, and a held first beat keeps it closed.
+  port_free    : assert property (@(posedge clk) disable iff (!checking) !pix_ready || head_free);
 
   // A waiting head beat is kept
   logic [21:0] input_beat;
@@ -352,24 +305,15 @@ module lsa_pixin (
   input_kept   : assert property (@(posedge clk) disable iff (!checking)
                                  $past(head_free) || (input_beat == $past(input_beat)));
 
-  head_clocked : assert property (@(posedge clk) disable iff (!checking) !(head_take || frame_start) || unit_enable);
+  head_clocked : assert property (@(posedge clk) disable iff (!checking) !input_valid || unit_enable);
 
-  // A sure first beat starts in the first cycle in which the pipeline clock runs, at most one cycle late.
+  // A sure first beat starts in the next cycle.
   logic guaranteed_seen;
-  logic guaranteed_late;
 
   always_ff @(posedge clk) begin
     guaranteed_seen <= guaranteed;
-    guaranteed_late <= guaranteed_seen & !unit_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (checking && guaranteed_seen && unit_enable) begin
-      sure_start : assert (frame_start);
-    end
-    if (checking && guaranteed_late) begin
-      sure_late_start : assert (frame_start);
-    end
-  end
+  sure_start   : assert property (@(posedge clk) disable iff (!checking) !guaranteed_seen || frame_start);
 
 endmodule
