@@ -44,6 +44,7 @@ include model/murphi/model.mk
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/handoff_bist.mk
 
@@ -54,20 +55,24 @@ include scripts/handoff_bist.mk
 ci:
 	bash .ci/run
 
-# The whole sign-off: every level from the RTL to GDS, then the command, the project's own checks and the
-# memory BIST on the final netlist side by side. All run to the end, and the target fails if any does.
+# The whole sign-off: every level from the RTL to GDS, then the command, the project's own checks, the
+# memory BIST on the final netlist and the hand-off views side by side. All run to the end, and the target
+# fails if any does.
 signoff: final
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/lsa > $(BUILD)/signoff/lsa.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k checks > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory bist-netlist > $(BUILD)/signoff/bist.log 2>&1 & bist=$$!; \
+	$(MAKE) --no-print-directory views > $(BUILD)/signoff/views.log 2>&1 & views=$$!; \
 	status=0; \
 	wait $$command || status=1; \
 	wait $$checks || status=1; \
 	wait $$bist || status=1; \
+	wait $$views || status=1; \
 	tail -n 1 $(BUILD)/signoff/lsa.log; \
 	grep -h "PASS\|FAIL" $(BUILD)/signoff/checks.log; \
 	tail -n 1 $(BUILD)/signoff/bist.log; \
+	tail -n 1 $(BUILD)/signoff/views.log; \
 	exit $$status
 
 clean:
