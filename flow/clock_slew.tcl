@@ -8,7 +8,7 @@
 # slew is over the limit at the slow corner gets a buffer beside its driver when a gate or the mux drives
 # it, and otherwise a buffer for each half of its loads at that half's centre.
 # Clock nets are found from the register, gate and macro clock pins upwards, through the buffers, gates and
-# the mux that drive them.
+# the mux that drive them. The pins' is_clock property does not serve: it stopped the walk at the leaf nets.
 proc lsa_clock_nets {} {
   set queue [all_registers -clock_pins]
   set seen  [dict create]
@@ -26,11 +26,18 @@ proc lsa_clock_nets {} {
       continue
     }
     lappend nets $net
-    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-      if {[get_property $input is_clock]} {
-        lappend queue $input
-      }
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set inputs [get_pins -of_objects $cell -filter "lib_pin_name =~ A*"]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      set inputs {}
     }
+    lappend queue {*}$inputs
   }
   return $nets
 }
@@ -113,5 +120,46 @@ proc lsa_repair_clock_slew {limit} {
     puts [format "lsa clock slew %-44s %.3f ns, %s, %d buffers" $name $worst $driver_cell $part]
   }
   puts "lsa figure clock_slew_buffers       $added"
+  return $added
+}
+
+# A clock gate (slgcp_1, the only size) or the test mux drove the root of its own tree over hundreds of
+# microns: u_pipe_gate's output reached 607 ps of slew at the slow corner and took 0.55 ns, and at global
+# route the branches behind the unit gates came out up to 2 ns later than the tree's estimate, against
+# delay chains that the tree builder had sized on it. Each such output gets a buffer beside its driver.
+proc lsa_buffer_gate_outputs {reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[$inst getName] eq "u_hclk_mux.u_cell"} {
+      set output [$inst findITerm X]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set far 0.0
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] load_x load_y
+      set far [expr {max($far, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name gate_buffer_${added} -net_name gate_buffer_net_${added}
+    puts [format "lsa gate buffer %-40s %6.0f um to its farthest load" [$inst getName] $far]
+    incr added
+  }
+  puts "lsa figure gate_output_buffers      $added"
   return $added
 }

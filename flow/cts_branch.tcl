@@ -55,10 +55,12 @@ source $::env(LSA_SDC)
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# The limit is 150 ps at the typical corner, where slews are about two thirds of the slow corner's. The
-# branches are tuned below with these buffers in place.
+# The limit is 150 ps at the typical corner. Clock slews there came out 0.9 times the slow corner's on the
+# tree of this pass (176 against 196 ps at the pixel input registers), and routing adds to them, so the bar is
+# 130 ps at the slow corner. The branches are tuned below with these buffers in place.
 source [file join [file dirname [file normalize [info script]]] clock_slew.tcl]
-lsa_repair_clock_slew 0.20
+lsa_buffer_gate_outputs 30.0
+lsa_repair_clock_slew 0.13
 
 # ----------------------------------------------------------------------------
 # Arrivals
