@@ -14,7 +14,9 @@ The block ``lsa`` assembles correlograms from pixel frames and stage
 displacement words in a ring of 64 object positions held in 16 SRAM macros.
 Its plan was reviewed twice from the requirements and the plan alone, and each
 fault found was fixed in the plan or in the LSA correlogram assembler
-specification ahead of the RTL. This document keeps the result.
+specification ahead of the RTL. The specification was reviewed a third time
+after the unit clock gating, the drain's return and the core reset release
+were changed. This document keeps the result.
 
 ==========
 2 Findings
@@ -165,9 +167,102 @@ C5    In test mode both         moderate  The shift mode leaves     planned: rou
       their patterns.
 ====  ========================  ========  ========================  ==========================
 
-Every case of both reviews is settled in the LSA correlogram assembler
+The third review covered only the changed specification, and the table below
+holds its findings (D1 to D6) and one finding from the clock tree of the last
+pass (D7).
+
+====  ========================  ========  ========================  ==========================
+Item  Failing case              Severity  Fix                       Cover
+====  ========================  ========  ========================  ==========================
+D1    Port handshake state      serious   ``pix_ready``,            idle, partial and wrap
+      behind a closed unit                ``input_valid``,          runs, the wrap run with an
+      gate. If ``pix_ready``,             ``open_between``,         idle spell of 600 cycles
+      ``disp_ready`` or the               ``sof_wait``,             before frame 12, and the
+      holding register's full             ``disp_ready`` and        assertion ``head_clocked``
+      flag ran on a unit                  ``held`` are on           in all runs
+      clock, the pipeline gate            ``clk_core`` without a
+      closes after the reset              gate. The beat counter,
+      release with no beat in             the input register and
+      the input register,                 the word register have
+      ``pix_ready`` never                 their own gates fed from
+      rises and the port hangs            ``clk_core``. The marker
+      after the clear. If the             check stays on the
+      port counter ran there,             pipeline clock, which
+      a frame after an idle               the accepted beat opens
+      spell misses beats in               for the next edge (9.2,
+      its count and is cut.               9.3, 9.4).
+D2    After an idle spell the   moderate  The pipeline's enable     wrap run with the idle
+      first beat waited a                 register takes the        spell: the first beat is
+      cycle for the pipeline              accepted beat, so the     taken when offered and the
+      gate and the next one in            gate passes the next      next two frames take 256
+      the skid register. The              edge, and the skid        and 256 cycles. Assertion
+      pipeline then ran a beat            register is removed       ``sure_start`` in all
+      behind the port, and the            (``ff3de03``, 3.2, 5.2,   runs.
+      lag lasted over                     9.2).
+      back-to-back frames,
+      which took 257 cycles.
+D3    No minimum reset length   moderate  Every flop with a reset   resets and resetsweep runs
+      was given, and the reset            is cleared                at the minimum length,
+      text disagreed with                 asynchronously, the       with the assertion
+      itself. With synchronous            minimum is two ``hclk``   ``region_release``
+      resets, flops behind a              and four ``clk_core``
+      stage gate that is                  cycles (40 ns), and the
+      closed in reset would               25 regions are listed
+      never be reset, and the             (7.3, 7.5).
+      region list left regions
+      out.
+D4    The pass-through was one  moderate  One release register for  resets run: a beat in every
+      reset region, with one              each stage at its own     cycle across two core
+      release register for                edge, data flops without  resets. ``raw_out_valid``
+      stages at the west and              reset, and the loss       must stay low from the
+      east edges, so its reset            stated edge by edge       assertion to the fourth
+      net crossed the outline.            (7.3, 7.4).               edge after the rise, and
+      A core reset alone lost                                       each beat from the fifth
+      one more beat at the                                          edge on must come out two
+      release, and the text                                         edges later with its data.
+      did not say so.                                               The beats of the third and
+                                                                    fourth edges are not
+                                                                    checked.
+D5    The depth rule counted    note      The loop is counted       stalls run, with the
+      the drain's loop as five            cycle by cycle, and       assertions
+      cycles. From the RTL a              every depth from 8 to 24  ``credit_bound`` and
+      credit is held for six              still covers it (5.10).   ``no_overflow`` in all
+      cycles, or seven with a             The model's missing       runs. The Murphi model was
+      registered credit                   stage is stated (14.2).   not run again.
+      return, and the pipeline
+      model lacks the drain's
+      return register.
+D6    ``u_rst_xcore`` and       note      ``u_rst_xcore`` takes     assertions
+      ``u_rst_core`` both                 ``hresetn`` alone, and    ``crossing_behind`` and
+      sampled ``rst_core_n``              ``u_rst_crossing`` is     ``crossing_release`` in
+      and could resolve a                 cleared by                all runs, resets and
+      cycle apart, so the                 ``rst_xcore_n &           resetsweep runs
+      crossing ends could                 rst_core_sync_n``, so
+      leave reset on a                    the crossing ends leave
+      different edge from the             reset with the regions
+      regions.                            (``ff3de03``, 7.3). It
+                                          was harmless as well,
+                                          because the ``hclk``
+                                          side configures the core
+                                          only after READY.
+D7    A clock gate whose        moderate  No input port reaches a   planned: sign-off clocks
+      enable came from an                 gate's enable on          check on the next routed
+      input port sat up to                ``clk_core``. The gates   pass
+      1.04 ns ahead of the                take registered enables,
+      clock mean on the tree              with hold multiplexers
+      of the last pass                    where needed
+      (``u_fifo.u_head_gate``,            (``76310c5``, 9.3). On
+      the input and skid gates            ``hclk``
+      of ``u_pixin``), against            ``u_ahb.u_read_gate``
+      the 0.5 ns bar at port              still takes its enable
+      registers.                          from the AHB ports.
+====  ========================  ========  ========================  ==========================
+
+Every case of the three reviews is settled in the LSA correlogram assembler
 specification or the LSA interface specification, which give the rule that the
 testbench checks. This includes the behaviour that the second review found open:
 the wait of an early ``pix_sof`` in the input register, the fate of a held
 displacement word at a flush or a BIST run, the resets of the crossing ends and
-the scan capture timing.
+the scan capture timing. Two covers of the third group are not complete. The
+Murphi pipeline model has not been run with the drain's return register, and
+D7 waits for the next routed pass.

@@ -125,11 +125,11 @@ BIST run
 A first beat taken while the port is open between frames starts its frame in
 the next cycle, even if a command or a change of ``CTRL.ENABLE`` reaches the
 core in the same cycle. A first beat right behind a beat that breaks its frame
-waits instead, as the table gives. After an idle spell, a gap between frames in
-which the pipeline's clock gate has closed, the start can come one cycle later
-while the gate opens. ``pix_ready`` stays high for the frame's beats in that
-cycle too, and frames that follow each other back to back never wait, so the
-sustained frame time is unchanged. A ``pix_sof`` beat with ``pix_sol`` = 0
+waits instead, as the table gives. A frame after an idle spell, a gap between
+frames in which all unit clock gates have closed, is not delayed. Its first
+beat is taken when it is offered at an open port, the frame starts in the next
+cycle, and ``pix_ready`` stays high for the other 255 beats, as it does for
+frames that follow each other directly. A ``pix_sof`` beat with ``pix_sol`` = 0
 consumes the held word and counts as a malformed frame. The ring hold-off of
 the LSA correlogram assembler specification, section 5.6, is the only way in
 which an estimator stall reaches the pixel input.
@@ -163,11 +163,13 @@ register.
 
 ``raw_out_valid`` and ``raw_out_data`` repeat ``raw_in_valid`` and
 ``raw_in_data`` two ``clk_core`` edges later, with no ready and no gating.
-The stages do not depend on ``CTRL.ENABLE``, the clear or a BIST run. Both
-stages are reset with the ``clk_core`` domain, and they pass beats again once
-the core reset is released, three to four ``clk_core`` edges after
-``rst_core_n`` rises (two synchroniser stages and the release register of the
-region).
+The stages do not depend on ``CTRL.ENABLE``, the clear or a BIST run. Only the
+two valid flops are reset, each through the release register at its own edge
+of the outline, and the data flops have no reset. A core reset drops
+``raw_out_valid`` at once and loses the beats in flight, those offered during
+the reset and those of the first edges after it, as the LSA correlogram
+assembler specification, section 7.4, gives edge by edge. ``hresetn`` does not
+reach the pass-through.
 
 ===========
 3 Registers

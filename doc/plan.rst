@@ -182,19 +182,27 @@ c2     request register drives the bank, and   read request register drives the
 c3     macro output captured in the bank       macro output captured in the
        slice's read register                   bank slice's read register
 c4     read word in the lane's return          read word in the drain's return
-       register                                register
-c5     accumulate loop: the return register    FIFO takes the word from the
-       or the forwarded sum is selected, the   drain's return register
-       weighted pixels are added and the sum
+       register                                register (``u_fifo.return_word``)
+c5     accumulate loop: the return register    a FIFO entry or the head register
+       or the forwarded sum is selected, the   takes the word from the return
+       weighted pixels are added and the sum   register
        register is loaded
-c6     sum register drives the bank, and the
-       macro writes at the end of c6
+c6     sum register drives the bank, and the   word on ``cgm_data`` if the FIFO
+       macro writes at the end of c6           was empty, and the estimator can
+                                               take it
 =====  ======================================  ================================
 
 In c4 the read word crosses from the bank slice to its destination on a return
-bus, and the crossing ends in the destination's register (section 4.3). A first
-beat that arrives after an idle spell can stay in c0 for one more cycle, until
-the pipeline's clock gate is open (section 9).
+bus, and the crossing ends in the destination's register (section 4.3). The
+drain's return register stands at the FIFO in ``lsa_fifo``, and its valid bit
+is kept in the drain.
+
+A beat leaves c0 at the edge after the one that took it, the first beat after
+an idle spell included. The pipeline's enable register is loaded with the
+accepted beat at the same edge as the input register (section 9.2), so the
+pipeline's clock gate is open for the next edge and no beat waits for it. The
+only beats that stay in c0 are the ``pix_sof`` beats of section 5.2 that cannot
+start their frame yet.
 
 The two beats of a group land on the same word in consecutive beats. The lanes
 accept only whole groups in order, first beat then second. Only the first beat
@@ -360,17 +368,21 @@ the following hold:
 * the ring hold-off is met (section 5.6), unless the word is rejected by the
   step check or starts a new scan.
 
+``pix_ready``, the port's beat counter and the displacement handshake run on
+clocks that no unit gate switches (section 9.3), so the port opens, takes beats
+and counts them while the pipeline's clock is stopped.
+
 A first beat that is taken while the port is open between frames starts its
-frame in the next cycle, when it is in the input register. An assertion in
-``lsa_pixin`` checks this. If the pipeline's clock gate closed after the
-previous frame, the start can be one cycle later, while the gate opens, and
-``pix_ready`` stays high for the frame's beats all the same (section 9). Any
-other ``pix_sof`` beat closes the port from the next cycle and waits in the
-input register. This is an early ``pix_sof`` inside a frame, a ``pix_sof``
-during the dropped rest of a broken frame, and a ``pix_sof`` taken in the cycle
-in which the beat before it is found to break its frame. The waiting beat
-starts a new frame with its own displacement word once that word is held, the
-core is ready, both lanes have retired and the hold-off is met or not needed.
+frame in the next cycle, when it is in the input register. This holds after an
+idle spell too, when all unit gates have closed, because the beat itself opens
+the pipeline's gate for that cycle (section 9.2). The assertion ``sure_start``
+in ``lsa_pixin`` checks it. Any other ``pix_sof`` beat closes the port from the
+next cycle and waits in the input register. This is an early ``pix_sof`` inside
+a frame, a ``pix_sof`` during the dropped rest of a broken frame, and a
+``pix_sof`` taken in the cycle in which the beat before it is found to break
+its frame. The waiting beat starts a new frame with its own displacement word
+once that word is held, the core is ready, both lanes have retired and the
+hold-off is met or not needed.
 
 5.3 Step check
 --------------
@@ -498,11 +510,37 @@ The drain can read a word in most cycles, while the estimator is required to
 take only one every other cycle. In steady state the FIFO is therefore close to
 full. A stall longer than the FIFO can cover stops the drain, and the pixel
 input is throttled only when the backlog reaches the ring hold-off of section
-5.6. The depth must cover the drain's read loop from the issue of a read to the
-FIFO write, which is five cycles (c1 to c5 of section 3.2: the issue, the
-request register, the macro access, the bank read register and the drain's
-return register), and the rest of it keeps the output at its rate while the
-drain waits for the lanes.
+5.6.
+
+The depth must cover the drain's credit loop. A read takes a credit when it is
+sent, and the credit comes back when the estimator takes the word. The loop is
+counted in the table below from the RTL, with the cycles of section 3.2 and a
+FIFO that was empty.
+
+=====  =============================================  ========================
+Cycle  Step                                           Loaded at the end
+=====  =============================================  ========================
+c1     read decided against the lanes, credit taken   ``u_drain.credits``,
+                                                      read request register
+c2     read request drives the bank                   macro access
+c3     macro word into the bank slice's read          ``read_word`` of the bank
+       register                                       slice
+c4     return bus crossing                            ``u_fifo.return_word``
+c5     FIFO takes the word, by the bypass to the      ``u_fifo.head_word``
+       head register
+c6     word on ``cgm_data``, the estimator takes it   ``u_drain.credits``,
+                                                      credit back
+c7     the credit can be taken by the next read
+=====  =============================================  ========================
+
+A credit is therefore held for six cycles at the least. The credit comes back
+in the cycle of the transfer, because ``pop`` goes straight to the credit
+counter. A registered credit return would make the loop seven cycles. To send
+a read in every cycle the drain needs six credits, and at the estimator's
+required rate of a word every other cycle it needs three. The drain holds
+FIFO_DEPTH credits, so any depth from 8 to 24 covers the loop, with a
+registered return as well. The credits beyond the loop keep the output at its
+rate while the drain waits for the lanes.
 
 A longer stall is absorbed by the ring. At a word every other cycle, each two
 cycles of stall leave one word of backlog. At step 1 the backlog may grow by
@@ -696,25 +734,31 @@ specification, section 3.3, from it.
 7.3 Reset structure
 -------------------
 
-Each domain has its own active-low reset, asserted asynchronously. The reset
-nets are given in the table below.
+Each domain has its own active-low reset, asserted asynchronously. Every flop
+with a reset is cleared asynchronously. The data registers of the pipeline,
+the request words, the FIFO entries, the input and word registers and the
+pass-through data have no reset, because a valid bit guards each of them. The
+reset nets are given in the table below.
 
-===================  ============  ======================  =====================
-Net                  Clock         Source                  Resets
-===================  ============  ======================  =====================
-``rst_core_sync_n``  ``clk_core``  ``u_rst_core`` from     the ``clk_core``
-                                   ``rst_core_n``          domain, through one
-                                                           release register for
-                                                           each region
-``hresetn``          ``hclk``      port, no synchroniser   the register file
-``rst_xcore_n``      ``clk_core``  ``u_rst_xcore`` from    core ends of both
-                                   ``rst_core_n &          crossings, through
-                                   hresetn``               one release register
-``rst_xhclk_n``      ``hclk``      ``u_rst_xhclk`` from    ``hclk`` ends of both
-                                   ``hresetn &             crossings, the core
-                                   rst_core_n``            ready flag, the
-                                                           status shadow
-===================  ============  ======================  =====================
+===================  ============  =====================  ===================
+Net                  Clock         Source                 Resets
+===================  ============  =====================  ===================
+``rst_core_sync_n``  ``clk_core``  ``u_rst_core`` from    the release
+                                   ``rst_core_n``         registers of the 25
+                                                          regions and
+                                                          ``u_rst_crossing``
+``rst_xcore_n``      ``clk_core``  ``u_rst_xcore`` from   ``u_rst_crossing``
+                                   ``hresetn``
+``rst_crossing_n``   ``clk_core``  ``u_rst_crossing``,    core ends of both
+                                   cleared by             crossings
+                                   ``rst_xcore_n &
+                                   rst_core_sync_n``
+``hresetn``          ``hclk``      port, no synchroniser  the register file
+``rst_xhclk_n``      ``hclk``      ``u_rst_xhclk`` from   ``hclk`` ends of
+                                   ``hresetn &            both crossings, the
+                                   rst_core_n``           core ready flag,
+                                                          the status shadow
+===================  ============  =====================  ===================
 
 ``u_rst_core``, ``u_rst_xcore`` and ``u_rst_xhclk`` are two-stage reset
 synchronisers (``lsa_rstsync``), each on the clock of the flops it releases,
@@ -723,17 +767,42 @@ and bypassed when ``test_mode`` is 1. ``hresetn`` is released synchronously to
 removal against ``hclk``. An AHB transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is therefore served.
 
-The core reset is released by region at equal depth. ``rst_core_sync_n`` feeds
-one release register (``lsa_rstrelease``) for each region: each bank slice,
-the pixel input, each lane, the drain, the FIFO, the displacement unit, the
-BIST and the pass-through. Each release register resets only the flops of its
-own region. Every region therefore leaves reset on the same ``clk_core`` edge,
-one cycle after ``rst_core_sync_n`` rises. The core ends of the crossings leave
-reset in the same way, through a release register fed from ``rst_xcore_n``.
-The release registers are cleared asynchronously by their synchroniser and are
-bypassed when ``test_mode`` is 1. The release is split by region to keep each
-recovery and removal path inside one region, where a single net from
-``u_rst_core`` would cross the whole outline.
+The core reset is released by region. ``rst_core_sync_n`` drives one release
+register (``lsa_rstrelease``) for each of the 25 regions in the table below,
+and each release register resets only the flops of its own region. The split
+keeps each recovery and removal path inside one region, where a single net from
+``u_rst_core`` would cross the whole outline. Each pass-through stage has its
+own register at its edge of the outline.
+
+===================================  ==========================================
+Release register                     Region
+===================================  ==========================================
+``g_bank_reset[b].u_rst_bank`` (16)  bank slice b
+``u_rst_pixin``                      pixel input
+``u_rst_lane0``, ``u_rst_lane1``     accumulate lanes 0 and 1
+``u_rst_drain``                      drain
+``u_rst_fifo``                       output FIFO
+``u_rst_disp``                       displacement unit and frame control, with
+                                     the unit enable registers
+``u_rst_mbist``                      memory BIST
+``u_rst_raw_in``                     valid flop of the first pass-through
+                                     stage, at the west edge
+``u_rst_raw_out``                    valid flop of the second pass-through
+                                     stage, at the east edge
+===================================  ==========================================
+
+The core ends of the crossings have a release register of their own,
+``u_rst_crossing``, which is cleared by either reset. ``u_rst_xcore`` takes
+``hresetn`` alone, and ``rst_core_n`` reaches the crossing ends only through
+``u_rst_core``. After a core reset the crossing ends therefore leave reset on
+the same edge as the regions, and no two synchronisers can resolve the same
+``rst_core_n`` edge a cycle apart. The release registers are cleared
+asynchronously by their inputs and are bypassed when ``test_mode`` is 1. Three
+assertions in ``lsa`` check the release. ``region_release`` requires all
+regions to enter and leave reset on the same edge, ``crossing_behind`` requires
+the crossing ends not to leave reset ahead of the regions, and
+``crossing_release`` requires them to leave it with the regions once
+``hresetn`` is released.
 
 Every crossing end is reset by both resets and released on its own clock, so
 a reset of either domain restarts both ends of every handshake together, and
@@ -750,30 +819,75 @@ or in a BIST run. The effect of each reset is given in the table below.
 =====================  ========================================================
 Reset                  Effect
 =====================  ========================================================
-``rst_core_n`` alone   Every ``clk_core`` register and both crossing ends are
-                       reset. The clear runs again, and the ring, the FIFO and
-                       the status counters restart from zero. CTRL keeps its
-                       value on the ``hclk`` side and is sent again when the
-                       core reports ready. A BIST that was pending or running
-                       reads as aborted and is not run after the reset.
+``rst_core_n`` alone   Every ``clk_core`` flop with a reset and both crossing
+                       ends are reset. The clear runs again, and the ring, the
+                       FIFO and the status counters restart from zero. CTRL
+                       keeps its value on the ``hclk`` side and is sent again
+                       when the core reports ready. A BIST that was pending or
+                       running reads as aborted and is not run after the
+                       reset. The pass-through loses beats as the next table
+                       gives.
 ``hresetn`` alone      The register file (``CTRL.ENABLE`` = 0) and both
                        crossing ends are reset. The core keeps its frame state
                        and its correlograms. It receives CTRL again, with
                        ENABLE = 0, once the ``hclk`` end is released, and
                        closes its input ports at the next frame boundary.
-                       Commands pending before the reset are lost.
+                       Commands pending before the reset are lost. The
+                       pass-through is not touched.
 both                   Everything is reset, and the core runs the clear.
 =====================  ========================================================
+
+A core reset in mid-traffic acts on the raw stream as the table below gives.
+Edges are ``clk_core`` rising edges counted from the rise of ``rst_core_n``,
+and a beat is named by the edge at which the first stage samples it.
+
+============================  =================================================
+Time                          Raw stream
+============================  =================================================
+assertion                     Both valid flops are cleared at once, so
+                              ``raw_out_valid`` falls within the cycle. The
+                              beats in the two stages, at most two, are lost.
+reset low                     No beat passes, and ``raw_out_valid`` stays low.
+edges 1 to 3                  Beats are lost, because the valid flops leave
+                              reset only after edge 3.
+edge 4                        The beat passes if the synchroniser resolved at
+                              edge 1, and it is lost if the release came one
+                              edge later.
+edge 5 and later              Each beat passes, two edges later.
+throughout                    The data flops have no reset, so
+                              ``raw_out_data`` follows ``raw_in_data`` two
+                              edges behind, also while ``raw_out_valid`` is low.
+============================  =================================================
+
+These losses are derived from the RTL. The resets run of the testbench checks
+part of them. It offers a beat in every cycle across two core resets at the
+minimum length and requires ``raw_out_valid`` to stay low from the assertion to
+the fourth edge, which covers the beats in the stages and the beats of edges 1
+and 2. From the seventh edge on it compares ``raw_out_valid`` and
+``raw_out_data`` in every cycle with the input two edges before, which covers
+the beats from edge 5 on. The beats of edges 3 and 4 are not checked, and
+neither is ``raw_out_data`` in reset.
 
 7.5 Minimum reset length
 ------------------------
 
 Each reset, alone or together with the other, must stay low for at least two
-``hclk`` cycles and **[N from the RTL]** ``clk_core`` cycles, with both clocks
-running. At the nominal clocks the longer of 40 ns and N x 8.547 ns applies.
-This lets every two-stage reset synchroniser on either clock, and the release
-registers behind ``u_rst_core``, load the asserted level before release, and it
-is the length at which the testbench applies each reset.
+``hclk`` cycles and four ``clk_core`` cycles, with both clocks running. At the
+nominal clocks this is 40 ns, because four ``clk_core`` cycles take 34.2 ns.
+The length is unchanged by the release registers. All flops with a reset, the
+synchroniser stages and the release registers included, are cleared
+asynchronously when their reset is asserted, so no stage needs a clock edge in
+reset, and flops behind a closed gate are cleared as well. The testbench
+applies each reset at this length.
+
+After ``rst_core_n`` rises, ``rst_core_sync_n`` rises at the second
+``clk_core`` edge, and all regions and the core ends of the crossings leave
+reset at the third. If the rise falls close to an edge, the first synchroniser
+stage can resolve one edge later, and all of them then leave reset together at
+the fourth edge. After ``hresetn`` alone the core ends leave reset at the third
+``clk_core`` edge after ``hresetn`` rises, or the fourth. The ``hclk`` ends
+leave reset at the second ``hclk`` edge after both resets are high, or the
+third.
 
 =======
 8 Modes
@@ -804,47 +918,166 @@ timed for setup and hold at both corners.
 9 Clock gating
 ==============
 
+9.1 Gate levels
+---------------
+
 At least 90% of the flops outside ``lsa_raw`` are behind clock gates, with gates
 at unit level and at stage level. Every gate is an ``sg13g2_slgcp_1`` behind
-``lsa_clkgate``, with its test enable on ``scan_en``. The levels are given in
-the table below.
+``lsa_clkgate``, with its test enable on ``scan_en``, which is constant in the
+functional and BIST modes. The levels are given in the table below.
 
 ===========  ==================================================================
 Level        Gates
 ===========  ==================================================================
-unit         near the root of ``clk_core``: lanes with weighting and the pixel
-             pipeline, drain with FIFO, bank slices, BIST, displacement unit
+unit         near the root of ``clk_core``: pixel pipeline with weighting and
+             lanes, displacement unit, drain with FIFO, bank slices, BIST
 stage        below the unit gates: each pipeline register by its valid, each
              FIFO entry by its write, each bank read register by its capture
-shallow      the pixel input and skid registers and the displacement word
-             register, each behind its own stage gate on a branch near the root
-             that no unit gate switches
+shallow      the pixel input register, the port's beat counter and the
+             displacement word register, each behind its own stage gate fed
+             from ``clk_core`` directly and below no unit gate
+macro        each macro's clock, by its access (section 6.1)
 ``hclk``     the register file, by its write strobes
-ungated      frame control, synchronisers, the enable registers of the root
-             gates, ``lsa_raw``
+ungated      the flops of section 9.4, and ``lsa_raw``
 ===========  ==================================================================
 
-The unit-level enables are registered one cycle ahead in frame control,
-because the root gates see the clock early. A unit gate opens on the arrival
-of work for its unit (a beat in the pixel input register, a displacement word
-in its holding register, a position to drain, a command), never on a port
-merely being ready. Every unit gate is open while its unit is in reset, so
-that every flop takes its reset value. The pixel input register and the
-displacement word register are on the shallow branch, so they can take a beat
-or a word while every unit gate is closed. The first beat after an idle spell
-waits in the input register for at most one cycle, until the pipeline's gate
-is open, and the beat behind it waits in the skid register, so the port stays
-open for the rest of the frame.
+9.2 Unit enables
+----------------
 
-The pipeline's gate can close once the lanes have retired and no beat waits in
-the input register. A first beat that arrives while the gate is still open
-goes on at once, so back-to-back frames keep the gates open and the sustained
-frame time is unchanged. In idle and in an empty frame slot the whole tree
-below the unit gates is still.
+Each unit gate takes its enable from a register in ``lsa_disp`` that is loaded
+one cycle ahead, because the unit gates sit near the root and see the clock
+early. The enable registers are ordinary flops at the leaves of the tree. A
+unit gate opens on work that has arrived for its unit, never on a port merely
+being ready. The registers and what sets them are given in the table below.
 
-The ungated flops outside ``lsa_raw`` are about 100 of the about 3,400 flops
-(the plan's estimate), so about 97% of the roughly 3,140 flops outside the
-pass-through are gated.
+================  ================================  ===========================
+Register          Gate and what it clocks           Set for
+================  ================================  ===========================
+``pipe_enable``   ``u_pipe_gate``: frame state,     a beat accepted at the port
+                  marker check and beat register    in this cycle, a beat in
+                  of the pixel input, weighting,    the input register, a frame
+                  both lanes                        in progress, a beat in c1,
+                                                    a lane not retired
+``disp_enable``   ``u_disp_gate``: frame position,  the terms of
+                  drain limit, counters             ``pipe_enable``, a counter
+                                                    clear or a flush pending
+``drain_enable``  ``u_drain_gate``: drain and       the drain not idle, the
+                  output FIFO                       FIFO not empty, the terms
+                                                    of ``pipe_enable`` in the
+                                                    new scan state
+``bank_enable``   ``u_bank_gate``: request select   the terms of the pipeline,
+                  and read registers of the 16      drain and BIST enables
+                  bank slices
+``bist_enable``   ``u_unit_gate`` of ``lsa_mbist``  the clear after reset, a
+                                                    BIST pending, running or
+                                                    busy
+================  ================================  ===========================
+
+The accepted beat (``pix_valid & pix_ready``) is the only port term. It ends at
+the D inputs of the pipeline, displacement, drain and bank enable registers,
+and its path from the west pins has 8.547 - 3.4 - 0.256 = 4.89 ns. The
+pipeline's gate therefore passes the edge after the one that takes a beat, at
+which the beat leaves the input register, and no beat waits for the gate.
+Back-to-back frames keep the gates open, and the sustained frame time is
+unchanged. The pipeline's gate closes once the frame has ended, the lanes have
+retired and the input register is empty. Reset sets all five enable registers, so
+the unit gates are open in reset.
+
+9.3 Ports and gate enables
+--------------------------
+
+No input port reaches the functional enable of a clock gate on ``clk_core``.
+A gate's enable latch samples its enable at the gate's own clock pin, which the
+tree reaches ahead of the registers behind the gate, by 1.04 ns at the slow
+corner for the FIFO head gate on the tree of the last pass. The sign-off clock
+check holds the registers on a port path within 0.5 ns of the mean clock
+arrival at the port registers, and such a latch would miss that bar. Each gate
+next to a port is therefore enabled by a register, and its registers take a
+bubble or keep their value when nothing arrives, as the table below gives.
+
+========================  ==============  =====================================
+Gate                      Enable          Registers, a cycle with no arrival
+========================  ==============  =====================================
+``u_pixin.u_input_gate``  ``pix_ready``   input register, 22 flops. A cycle
+                                          without a beat loads a bubble, and
+                                          ``input_valid`` stays 0.
+                                          ``pix_ready`` is low while a beat
+                                          must be kept.
+``u_pixin.u_port_gate``   ``pix_ready``   beat counter ``port_left``, 8 flops.
+                                          It changes only on a transfer and
+                                          keeps its count otherwise.
+``u_disp.u_word_gate``    ``disp_ready``  displacement word, 32 flops. A cycle
+                                          without a word loads the bus, and
+                                          ``held`` stays 0. ``disp_ready`` is
+                                          low while a word is held.
+``u_fifo.u_head_gate``    a bypass or a   head register, 65 flops. A hold
+                          stored entry    multiplexer keeps its word until the
+                                          estimator takes it.
+========================  ==============  =====================================
+
+The handshake state is on ``clk_core`` without a gate: ``pix_ready``,
+``input_valid``, ``open_between`` and ``sof_wait`` in ``lsa_pixin``, and
+``disp_ready`` and ``held`` in ``lsa_disp``. The marker check, with the frame
+state and the row and beat counters, runs on the pipeline's clock. That clock
+runs in every cycle with a beat in the input register (assertion
+``head_clocked``), so each beat is checked. ``cgm_ready`` reaches only flops
+of the FIFO and the drain's credit counter, on the drain's clock, which runs
+while the FIFO holds a word. An input port may reach the D input of a flop,
+because the flops are placed at the leaves of the tree.
+
+On ``hclk`` one gate does not follow the rule. ``u_ahb.u_read_gate``, which
+clocks ``ahb_hrdata``, takes its enable from the address phase at the ports
+(``ahb_hsel``, ``ahb_hready``, ``ahb_htrans`` and ``ahb_hwrite``). It has the
+9 ns input budget of a 20 ns period, and sign-off timing judges it.
+
+9.4 Ungated flops and idle
+--------------------------
+
+The flops on ``clk_core`` outside ``lsa_raw`` that no gate switches are given
+in the table below, 63 in all.
+
+=====================  =============================================  =====
+Group                  Flops                                          Count
+=====================  =============================================  =====
+reset synchronisers    ``u_rst_core`` and ``u_rst_xcore``, two        4
+                       stages each
+release registers      the 25 regions of section 7.3 and              26
+                       ``u_rst_crossing``
+crossing ends          ``u_cfg_cdc`` destination: request             8
+                       synchroniser (2), ``dst_request_seen``,
+                       ``dst_valid``. ``u_sts_cdc`` source:
+                       ``src_live``, ``src_request``, acknowledge
+                       synchroniser (2).
+pixel port             ``pix_ready``, ``input_valid``,                4
+                       ``open_between``, ``sof_wait``
+frame control          ``ready``, ``clear_seen``, ``held``,           16
+                       ``disp_ready``, ``enable_config``,
+                       ``enable_applied``, ``flush_pending``,
+                       ``flush_busy``, ``new_scan``, ``framed``,
+                       ``bist_pending``, ``bist_running``,
+                       ``bist_start``, ``bist_seq``, ``bist_done``,
+                       ``clear_pending``
+unit enable registers  ``pipe_enable``, ``disp_enable``,              5
+                       ``drain_enable``, ``bank_enable``,
+                       ``bist_enable``
+total                                                                 63
+=====================  =============================================  =====
+
+On ``hclk`` the two write strobes, ``u_rst_xhclk`` and the ``hclk`` ends of
+both crossings, 12 flops, are ungated. These 75 flops are under 2% of the
+about 4,000 flops outside ``lsa_raw`` (4,003 in run ``route_third``), so about
+98% are gated.
+
+In idle, with no word held, ``disp_ready`` is high and ``u_disp.u_word_gate``
+passes each edge, so the 32 word flops are clocked throughout idle. In an
+empty slot of the partial run the next frame's word is normally held.
+``pix_ready`` is then high, because a frame can start, and
+``u_pixin.u_input_gate`` and ``u_pixin.u_port_gate`` pass each edge, which
+clocks 30 flops. Both follow from section 9.3, because a beat or a word can
+arrive in any of those cycles and the gates may not look at the valid inputs.
+All unit gates are closed in idle. In an empty slot the pipeline and
+displacement gates are closed, and the drain and bank gates are open only while
+the drain still sends the positions that the frame before completed.
 
 =======
 10 Scan
@@ -874,9 +1107,10 @@ section 3.
 
 The output FIFO depth, FIFO_DEPTH, is the size parameter. The range of 8 to 24
 entries is accepted, and the value is the one that comes nearest the planned
-30,000 cells. Every value in the range covers the drain's read loop of section
-5.10. The first synthesis was made at the planned 16 entries, and the counts of
-the later syntheses at 24 entries are given with it in the table below.
+30,000 cells. Every value in the range covers the drain's credit loop of
+section 5.10. The first synthesis was made at the planned 16 entries, and the
+counts of the later syntheses at 24 entries are given with it in the table
+below.
 
 =================================================  ============  ============
 Synthesis                                          Cells         Without
@@ -1091,7 +1325,8 @@ stalls        estimator stalls of several lengths, with no word lost and the
 step2         a step of two rows per frame, which reaches the ring throttle
 resets        each reset alone in mid-traffic and both together, at the minimum
               length, from a random start state, with an access in the first
-              cycle after each reset
+              cycle after each reset, and a pass-through beat in every cycle
+              across two core resets
 resetsweep    each reset alone and both together in each cycle of a crossing
               transfer
 registers     AHB access to every register, byte lanes, unmapped addresses,
@@ -1099,8 +1334,10 @@ registers     AHB access to every register, byte lanes, unmapped addresses,
 bist          BIST requested in mid-frame, waiting for quiet, a held word kept
 flush         flush and restart, flush against a frame in flight, a held word
               kept, FLUSH and BIST_START in one write
-wrap          a scan that starts at D = 0xFFFFF0 and crosses the wrap, and
-              larger steps across it
+wrap          a scan that starts at D = 0xFFFFF0 and crosses the wrap, larger
+              steps across it, and an idle spell of 600 cycles before frame
+              12, after which the first beat must be taken when offered and
+              the next two frames must take 256 cycles each
 malformed     cut rows, early ``pix_sof``, stray beats and step errors
 ============  ================================================================
 
@@ -1134,12 +1371,11 @@ not cleared, that positions leave in order and once, that the FIFO never
 overflows, and that the pixel input is never held off with nothing left to
 drain, which is the deadlock that the hold-off could cause.
 
-Both models leave out BIST, the resets, stray beats, the wait of an early
-``pix_sof`` in the input register and the wait of a first beat for the
-pipeline's clock gate. The pipeline model counts the parts added to each word
-modulo 4 and leaves out pixel values, rounding, saturation, malformed frames
-and the register crossings. The crossbar model carries no word contents and
-leaves out the flush, but it includes cut frames.
+Both models leave out BIST, the resets, stray beats, the clock gates and the
+wait of an early ``pix_sof`` in the input register. The pipeline model counts
+the parts added to each word modulo 4 and leaves out pixel values, rounding,
+saturation, malformed frames and the register crossings. The crossbar model
+carries no word contents and leaves out the flush, but it includes cut frames.
 
 Each model was seen to fail on a copy with one rule broken, with the check
 given in the table below.
@@ -1168,11 +1404,17 @@ model in three points. It advances ``dp`` when the last clear of a position is
 sent, one cycle before that clear is written, where the model waits for the
 write, and section 4.4 gives why this is safe at full size. It also keeps at
 most one clear pending, where the model lets clears fall further behind the
-reads. Finally, a drain read passes through the drain's return register before
-the FIFO takes it (section 4.3), a cycle that the model does not have, and the
-FIFO credit counts that register. The second point only removes behaviour from
-what the model checked, but the first and the third are not covered by the
-models.
+reads. The second point only removes behaviour from what the model checked,
+but the first is not covered by the models.
+
+The third point is that the pipeline model does not have the drain's extra
+stage. In the RTL a drain read is loaded into ``u_fifo.return_word`` at the
+end of c4 and into the FIFO at the end of c5 (section 3.2). The model puts it
+into the FIFO at the end of c4, so it checks a credit loop one cycle shorter
+than the RTL's. The model has not been changed or run again since the stage
+was added. The credit loop of section 5.10 and the FIFO bound with that stage
+therefore rest on the RTL assertions ``credit_bound`` and ``no_overflow``,
+which are checked in all testbench runs, and on the stalls run.
 
 14.3 Power runs
 ---------------
