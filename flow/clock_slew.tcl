@@ -71,6 +71,18 @@ proc lsa_repair_clock_slew {limit} {
     if {[llength $loads] == 0} {
       continue
     }
+    # Leaf nets only: a buffer on a branch above them moved whole subtrees and broke the tree's balance (358
+    # buffers on every level took setup after the tree from +0.02 to -4.09 ns).
+    set branch 0
+    foreach pin $loads {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set branch 1
+        break
+      }
+    }
+    if {$branch} {
+      continue
+    }
     set worst 0.0
     foreach pin $loads {
       set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
