@@ -47,6 +47,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include scripts/handoff_bist.mk
+include scripts/handoff_power.mk
 
 # ----------------------------------------------------------------------------
 # CI and sign-off
@@ -56,7 +57,8 @@ ci:
 	bash .ci/run
 
 # The whole sign-off: every level from the RTL to GDS, then the command, the project's own checks, the
-# memory BIST on the final netlist and the hand-off views side by side. All run to the end, and the target
+# memory BIST on the final netlist, the hand-off views and the power and IR reports of the three runs side
+# by side. All run to the end, and the target
 # fails if any does.
 signoff: final
 	mkdir -p $(BUILD)/signoff
@@ -64,15 +66,18 @@ signoff: final
 	$(MAKE) --no-print-directory -k checks > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory bist-netlist > $(BUILD)/signoff/bist.log 2>&1 & bist=$$!; \
 	$(MAKE) --no-print-directory views > $(BUILD)/signoff/views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory power-ir > $(BUILD)/signoff/power_ir.log 2>&1 & power=$$!; \
 	status=0; \
 	wait $$command || status=1; \
 	wait $$checks || status=1; \
 	wait $$bist || status=1; \
 	wait $$views || status=1; \
+	wait $$power || status=1; \
 	tail -n 1 $(BUILD)/signoff/lsa.log; \
 	grep -h "PASS\|FAIL" $(BUILD)/signoff/checks.log; \
 	tail -n 1 $(BUILD)/signoff/bist.log; \
 	tail -n 1 $(BUILD)/signoff/views.log; \
+	tail -n 1 $(BUILD)/signoff/power_ir.log; \
 	exit $$status
 
 clean:

@@ -30,7 +30,13 @@ if {$parasitics eq "placement"} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } elseif {$parasitics eq "extract"} {
+  # The extracted values stay in the database and do not reach the timer until they are read back: without
+  # this the wires had no capacitance (idle 26.3% and partial 70.0% on the first pass, 20.9% and 67.0% with
+  # its parasitics).
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set spef [file join [file dirname $vcd] [file rootname [file tail $vcd]].spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   read_spef $parasitics
 }
