@@ -41,11 +41,15 @@ clock_tree_synthesis -clk_nets {macro_clock test_clock} {*}$::env(CTS_ARGS)
 # ----------------------------------------------------------------------------
 
 # The placed SDC carries the planned macro offset as latency on the macro pins and their gates. It goes before
-# the constraints are read again, since a pin latency would hide the built branch.
+# the constraints are read again, since a pin latency would hide the built branch. The gates are found by name:
+# found as the drivers of the macro clock nets they were missed once a buffer stood between, and the branch
+# was then timed as ideal.
 set macros     [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
 set macro_pins [get_pins -of_objects $macros -filter "lib_pin_name =~ *CLK"]
-set gate_pins  [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $macro_pins] \
-                  -filter "direction == output"]] -filter "lib_pin_name == CLK"]
+set gate_pins  [get_pins -of_objects [get_cells *.u_macro_gate.u_cell] -filter "lib_pin_name == CLK"]
+if {[llength $gate_pins] != 16} {
+  error "cts_branch.tcl: found [llength $gate_pins] macro clock gates, expected 16"
+}
 unset_clock_latency -clock [get_clocks clk_core] [concat $macro_pins $gate_pins]
 
 set ::clock_tree_built 1

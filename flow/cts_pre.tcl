@@ -92,14 +92,5 @@ if {[llength $mux_pins] != 1} {
 [lindex $mux_pins 0] connect $test_branch
 puts "lsa figure test_clock_mux_inputs    1"
 
-# ----------------------------------------------------------------------------
-# Clock gate outputs
-# ----------------------------------------------------------------------------
-
-# A buffer beside each clock gate and the test mux, before the tree is built, so that the tree builder balances
-# the branches with it (clock_slew.tcl).
-source [file join [file dirname [file normalize [info script]]] clock_slew.tcl]
-lsa_buffer_gate_outputs 30.0
-
 # The tree builder's buffers that stand inside a fence join it before legalisation.
 source [file join [file dirname [file normalize [info script]]] fences.tcl]
