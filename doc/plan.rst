@@ -1160,7 +1160,8 @@ The flow sizes the outline from the synthesised netlist by the same rule. The
 outlines measured with the first synthesis at FIFO_DEPTH 16 and with the
 current RTL at FIFO_DEPTH 24 (spine return combiners kept as modules, section
 13.2) are given in the table below. The coordinates elsewhere in this section
-and in the LSA integration notes use the derived outline above.
+use the derived outline above, and the LSA integration notes use the outline
+frozen at RTL freeze (section 15).
 
 =================================  ========================  ========================
 Item                               FIFO_DEPTH 16             FIFO_DEPTH 24, current
