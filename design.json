@@ -38,7 +38,7 @@
       "+test=registers",
       "+test=bist",
       "+test=flush",
-      "+test=wrap",
+      "+test=wrap +spell_frame=12 +spell_cycles=600",
       "+test=malformed"
     ]
   },

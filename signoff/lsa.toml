@@ -29,6 +29,29 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 extra_rules = false
 
 # ----------------------------------------------------------------------------
+# Probe bench
+# ----------------------------------------------------------------------------
+
+# The main bench stays at the ports, so that it also runs on the netlists. This one wraps it and watches the
+# regions' reset release, the unit gate enables and the macros' enables from inside the design, over the same
+# runs.
+[[extra_bench]]
+top      = "lsa_probe_tb"
+files    = ["tb/lsa_tb.sv", "tb/lsa_probe_tb.sv"]
+plusargs = ["+test=workload",
+            "+test=idle",
+            "+test=partial",
+            "+test=stalls",
+            "+test=step2",
+            "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=resetsweep +hclk_phase_ns=7.77 +verilator+rand+reset+2 +verilator+seed+9",
+            "+test=registers",
+            "+test=bist",
+            "+test=flush",
+            "+test=wrap +spell_frame=12 +spell_cycles=600",
+            "+test=malformed"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -18,6 +18,8 @@ module lsa_tb;
   // step2       step 2 until the ring throttle paces the frames
   // resets      each reset alone and both in mid-traffic, rst_core_n during
   //             BIST, hresetn after a BIST run and during a flush, then the
+  //             release of the pass-through after rst_core_n alone, hresetn
+  //             alone behind a BIST start in functional mode and the
   //             test-mode segment
   // resetsweep  each reset across every cycle of a configuration transfer
   // registers   every register, byte lanes, unmapped addresses, CMD
@@ -28,13 +30,30 @@ module lsa_tb;
   // flush       flush with a frame in flight, restart, flush with no frame,
   //             frames repeated at step 0 at an even and an odd D, drain
   //             against the lanes at 100 and 101 with gaps after first beats
-  // wrap        frames and steps across 2^24
+  // wrap        frames and steps across 2^24, with an idle spell before
+  //             frame 12 (+spell_frame, +spell_cycles)
   // malformed   cut rows, early pix_sof, stray beats, step errors, a word
-  //             rejected between 100 and 101, a cut after group 1 of row 0
+  //             rejected between 100 and 101, a cut after group 1 of row 0,
+  //             then a pix_sof beat with pix_sol low
   //
   // Every run checks the words against the model, the pass-through delay,
   // the handshakes, the closed ports in reset and in the clear, and the
   // first AHB write and read after hresetn.
+  //
+  // A frame after an idle spell may start a cycle late inside, but the port
+  // must take its first beat when offered and all 256 beats back to back.
+  // The partial run checks every frame after an empty slot, and the wrap
+  // spell also needs the two frames behind it at 256 cycles each.
+  //
+  // The valid flops of the pass-through leave reset after the third or the
+  // fourth edge after rst_core_n rises, so beats taken up to the third edge
+  // must not come out and beats from the fifth edge on must. The resets run
+  // drives a beat in every cycle across two releases to check this.
+  //
+  // Region resets, unit gate enables and macro pins are watched by
+  // lsa_probe_tb, which wraps this bench, since this one must also run on
+  // netlists. block_quiet marks cycles with no frame, drain word, BIST or
+  // clear in flight.
   //
   // The registers run writes CLEAR_COUNTS 20 times at varied phases, with
   // the core ready and no other command pending. CMD must read the bit as
@@ -97,6 +116,13 @@ module lsa_tb;
   localparam int          REACH_MAX     = 9;
   localparam int          TEST_REACH    = 40;
   localparam int          TEST_PULSE    = 6;
+  localparam int          FRAME_BEATS   = 256;
+  localparam int          QUIET_EDGES   = 16;
+  localparam int          CLEAR_SLACK   = 64;
+  localparam int          RAW_SHUT_EDGE = 3;
+  localparam int          RAW_OPEN_EDGE = 5;
+  localparam int          OPEN_LIMIT    = 2000;
+  localparam int          HCLK_REACH    = 400;
 
   localparam logic [11:0] ADDR_ID       = 12'h000;
   localparam logic [11:0] ADDR_CTRL     = 12'h004;
@@ -236,6 +262,8 @@ module lsa_tb;
   int           reset_records;
   int           resets_done;
   int           bist_after_reset;
+  int           due_ptr;
+  bit           directed;
 
   // Inputs change one nanosecond after the clock edge and outputs are sampled
   // at the edge. Verilator applies a nonblocking write from a suspended thread
@@ -263,7 +291,12 @@ module lsa_tb;
       $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
+  // A bench that wraps this one reports on the rise of closing.
+  bit           closing;
+
   task automatic finish_run();
+    closing = 1'b1;
+    #1;
     foreach (fail_count[check])
       if (fail_count[check] > 6)
         $display("ERROR %0d more of: %s", fail_count[check] - 6, check);
@@ -416,6 +449,7 @@ module lsa_tb;
     if (rst_core_n && disp_valid && disp_ready) begin
       disp_accepts++;
       seg_disp_accepts++;
+      disp_last_cycle = cycle;
       check_port_open("disp");
       if (disp_queue.size() > 0)
         void'(disp_queue.pop_front());
@@ -433,8 +467,10 @@ module lsa_tb;
   // Pass-through source
   // ==========================================================================
   logic [127:0] raw_lfsr;
+  bit           raw_direct;
 
-  assign raw_in_valid = pix_valid & pix_ready;
+  // A beat with every pixel beat, or one in every cycle across a reset
+  assign raw_in_valid = raw_direct | (pix_valid & pix_ready);
 
   always @(posedge clk_core) begin
     logic carried;
@@ -475,8 +511,13 @@ module lsa_tb;
   logic [128:0] raw_history [2];
   int           raw_checked;
   bit           idle_window;
+  bit           frames_window;
   bit           idle_snapshot_taken;
   logic [255:0] idle_snapshot;
+  longint       pix_last_cycle;
+  longint       disp_last_cycle;
+  int           quiet_edges;
+  bit           block_quiet;
 
   function automatic void check_port_open(string port);
     if (cycle < closed_until)
@@ -534,6 +575,7 @@ module lsa_tb;
            "pix_ready low inside a frame");
     if (core_high_edges > 0 && pix_valid && pix_ready) begin
       pix_accepts++;
+      pix_last_cycle = cycle;
       check_port_open("pix");
       if (pix_sof) begin
         sof_cycles.push_back(cycle);
@@ -599,7 +641,12 @@ module lsa_tb;
     core_reset_seen = 1'b0;
 
     // Pass-through, two stages
-    if (core_high_edges > 4) begin
+    // The edge count is the edge of the comparison, two after the beat was
+    // taken. The edge between the shut and the open edge is left free.
+    if (settled && !test_mode && raw_out_valid && (!rst_core_n || core_high_edges <= RAW_SHUT_EDGE + 2))
+      fail($sformatf("raw_out_valid high %0d edges after rst_core_n rose, for a beat taken in reset",
+                     core_high_edges), "pass-through in reset");
+    if (core_high_edges > RAW_OPEN_EDGE + 1) begin
       if ({raw_out_valid, raw_out_data} != raw_history[1]) begin
         fail($sformatf("raw_out %0d %h differs from raw_in two cycles before, %0d %h",
                        raw_out_valid, raw_out_data, raw_history[1][128], raw_history[1][127:0]),
@@ -619,6 +666,16 @@ module lsa_tb;
       if (raw_out_valid && $isunknown(raw_out_data))
         fail("raw_out_data unknown while raw_out_valid");
     end
+
+    // Quiet block
+    if (settled && rst_core_n && !test_mode && !directed && !reset_req && !abort_request
+        && core_high_edges > CLEAR_CYCLES + CLEAR_SLACK
+        && !(pix_valid && pix_ready) && !cgm_valid && exp_ptr == due_ptr
+        && !bist_expected && cycle > bist_quiet_until)
+      quiet_edges++;
+    else
+      quiet_edges = 0;
+    block_quiet = quiet_edges >= QUIET_EDGES;
 
     // Nothing moves in the idle window
     if (idle_window) begin
@@ -820,6 +877,7 @@ module lsa_tb;
     fig_req = 1'b0;
     status_req = 1'b0;
     exp_ptr = segment_end(current_seg);
+    due_ptr = exp_ptr;
   endtask
 
   // hresetn leaves reset just after an hclk edge, as the chip releases it,
@@ -831,6 +889,8 @@ module lsa_tb;
     hresetn = 1'b1;
     if (with_core)
       rst_core_n = 1'b1;
+    if (bist_start)
+      bist_expected = 1'b1;
     ahb_address(1'b1, bist_start ? ADDR_CMD : ADDR_CTRL, 3'd2);
     @(posedge bus_clk);
     #(HCLK_DRIVE);
@@ -949,6 +1009,14 @@ module lsa_tb;
   // Sequencer
   // ==========================================================================
   int           seq_beats;
+  int           sof_driven;
+  int           sof_waits [$];
+  longint       sof_taken [$];
+  int           spell_frame;
+  int           spell_cycles;
+  bit           spell_window;
+  longint       spell_last_beat;
+  int           spell_index;
 
   task automatic pix_pause();
     if (!holding_beat)
@@ -987,6 +1055,23 @@ module lsa_tb;
         fatal($sformatf("pixel beat %0d of segment %0d not taken", seq_beats, current_seg));
     end
     seq_beats++;
+    if (r[29]) begin
+      sof_waits.push_back(waited);
+      sof_taken.push_back(cycle);
+    end
+  endtask
+
+  task automatic idle_spell();
+    pix_pause();
+    spell_last_beat = pix_last_cycle;
+    spell_index = sof_taken.size();
+    spell_window = 1'b1;
+    repeat (spell_cycles) begin
+      if (abort_request)
+        break;
+      core_slot();
+    end
+    spell_window = 1'b0;
   endtask
 
   task automatic wait_flag(ref bit flag);
@@ -1015,6 +1100,8 @@ module lsa_tb;
     mark_cycle[number] = cycle;
     mark_ns[number] = $realtime;
     case (number)
+      1: frames_window = 1'b1;
+      2: frames_window = 1'b0;
       3: idle_window = 1'b1;
       4: idle_window = 1'b0;
       8: begin
@@ -1040,11 +1127,19 @@ module lsa_tb;
                            r[23:8], seg_first[r[23:8]] - exp_ptr));
           current_seg = r[23:8];
           exp_ptr = seg_first[current_seg];
+          due_ptr = exp_ptr;
           seg_disp_accepts = 0;
           abort_request = 1'b0;
         end
         K_DISP:   disp_queue.push_back(r[39:8]);
-        K_BEAT:   drive_beat(r);
+        K_WORD:   due_ptr++;
+        K_BEAT: begin
+          if (r[29] && sof_driven == spell_frame && spell_cycles > 0)
+            idle_spell();
+          drive_beat(r);
+          if (r[29])
+            sof_driven++;
+        end
         K_IDLE: begin
           pix_pause();
           repeat (r[39:8]) begin
@@ -1400,6 +1495,151 @@ module lsa_tb;
   endtask
 
   // ==========================================================================
+  // Directed resets
+  // ==========================================================================
+  // rst_core_n alone at the minimum length, asserted phase_ns after an edge,
+  // with a pass-through beat in every cycle. With with_frame, a word and the
+  // first beat of a frame wait at the ports from the first cycle after the
+  // release. The frame completes no position, and the next core reset drops
+  // it, so no word may come out.
+  task automatic core_release(real phase_ns, bit with_frame, string what);
+    longint      release_cycle;
+    logic [95:0] beats [FRAME_BEATS];
+    logic [31:0] data;
+
+    for (int index = 0; index < FRAME_BEATS; index++) begin
+      data = xorshift(32'h5A5A_0000 + index);
+      beats[index] = '0;
+      beats[index][29] = index == 0;
+      beats[index][28] = index % 8 == 0;
+      beats[index][27:8] = data[19:0];
+    end
+
+    @(posedge clk_core);
+    #(CORE_DRIVE);
+    raw_direct = 1'b1;
+    repeat (8) @(posedge clk_core);
+    #(phase_ns);
+    rst_core_n = 1'b0;
+    if (with_frame) begin
+      disp_queue.push_back(32'h0000_7140);
+      offer_beat(beats[0]);
+    end
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+    expect_read(ADDR_STATUS, 32'h1, 32'h0, {what, ": READY in the clear"});
+
+    if (with_frame) begin
+      foreach (beats[index])
+        drive_beat(beats[index]);
+      pix_valid = 1'b0;
+      if (disp_queue.size() != 0)
+        fail({what, ": displacement word not taken with its frame"});
+      if (sof_taken[$] - release_cycle < CLEAR_CYCLES || sof_taken[$] - release_cycle > OPEN_LIMIT)
+        fail($sformatf("%s: first beat taken %0d cycles after the release", what, sof_taken[$] - release_cycle));
+    end else begin
+      wait_disp_ready(1'b1, OPEN_LIMIT, {what, ", ports open after the clear"});
+    end
+    repeat (8) @(posedge clk_core);
+    #(CORE_DRIVE);
+    raw_direct = 1'b0;
+  endtask
+
+  // hresetn alone in functional mode, with a BIST start as the last word
+  // sent. The caller varies the words sent before it, so that either toggle
+  // state of the crossing precedes the reset.
+  task automatic hresetn_after_bist(int extra_writes, string what);
+    int          polls;
+    logic [31:0] status;
+    for (int index = 0; index < extra_writes; index++) begin
+      ahb_write(ADDR_CTRL, {31'd0, ctrl_shadow});
+      wait_core_cycles(100);
+    end
+    bist_to_pass(what);
+
+    #(3.7);
+    hresetn = 1'b0;
+    ahb_bus_idle();
+    #(RESET_NS - 0.5);
+    ctrl_shadow = 1'b0;
+    release_hclk(1'b0);
+
+    expect_read(ADDR_CTRL, 32'h1, 32'h0, {what, ": CTRL"});
+    expect_read(ADDR_FAIL, 32'hFFFF, 32'h0, {what, ": BIST_FAIL"});
+    wait_status_ready(1'b1, 200, what, polls);
+    expect_read(ADDR_STATUS, 32'h1F, 32'h1, {what, ": STATUS"});
+    wait_disp_ready(1'b0, HCLK_REACH, {what, ", ENABLE sent again as 0"});
+    repeat (40) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[4])
+        fail($sformatf("%s: STATUS.BIST_BUSY with no BIST started since hresetn", what), "BIST after hresetn");
+    end
+    expect_read(ADDR_BIST, 32'h7, 32'h0, {what, ": BIST"});
+    ahb_write(ADDR_CTRL, 32'h1);
+    ctrl_shadow = 1'b1;
+    wait_disp_ready(1'b1, HCLK_REACH, {what, ", CTRL written 1"});
+  endtask
+
+  task automatic directed_resets();
+    directed = 1'b1;
+    abort_request = 1'b0;
+    core_release(7.0, 1'b1, "rst_core_n alone, release mid-cycle");
+    core_release(3.0, 1'b0, "rst_core_n alone, release just after an edge");
+    hresetn_after_bist(0, "hresetn after BIST, first");
+    hresetn_after_bist(0, "hresetn after BIST, second");
+    hresetn_after_bist(1, "hresetn after BIST, third");
+  endtask
+
+  // A pix_sof beat with pix_sol low starts a frame attempt that consumes its
+  // word, counts in FRAMES and MALFORMED at once and drops every beat behind
+  // it. Whether the attempt leaves the new scan state is not given, so no
+  // flush follows and no word may come out.
+  task automatic sof_without_sol();
+    logic [95:0] beat;
+    logic [31:0] data;
+    logic [31:0] frames_before;
+    logic [31:0] broken_before;
+    logic [31:0] frames;
+    logic [31:0] broken;
+    logic [31:0] position;
+    longint      start;
+
+    directed = 1'b1;
+    abort_request = 1'b0;
+    wait_core_cycles(100);
+    ahb_read(ADDR_FRAMES, frames_before);
+    ahb_read(ADDR_BROKEN, broken_before);
+
+    disp_queue.push_back(32'h0005_0080);
+    for (int index = 0; index < FRAME_BEATS; index++) begin
+      data = xorshift(32'h3C3C_0000 + index);
+      beat = '0;
+      beat[29] = index == 0;
+      beat[28] = index % 8 == 0 && index != 0;
+      beat[27:8] = data[19:0] | 20'h00401;
+      drive_beat(beat);
+    end
+    pix_valid = 1'b0;
+    if (disp_queue.size() != 0)
+      fail("pix_sof without pix_sol: its displacement word was not consumed");
+
+    start = cycle;
+    do begin
+      wait_core_cycles(50);
+      ahb_read(ADDR_FRAMES, frames);
+      ahb_read(ADDR_BROKEN, broken);
+      ahb_read(ADDR_POSITION, position);
+    end while ((frames[15:0] != 16'(frames_before[15:0] + 1) || broken[15:0] != 16'(broken_before[15:0] + 1)
+                || position[23:0] != 24'h000500) && cycle - start < 600);
+    if (frames[15:0] != 16'(frames_before[15:0] + 1) || broken[15:0] != 16'(broken_before[15:0] + 1)
+        || position[23:0] != 24'h000500)
+      fail($sformatf({"pix_sof without pix_sol: FRAMES %0d, MALFORMED %0d, POSITION %h,",
+                      " expected %0d, %0d and 000500"}, frames[15:0], broken[15:0], position[23:0],
+                     16'(frames_before[15:0] + 1), 16'(broken_before[15:0] + 1)));
+  endtask
+
+  // ==========================================================================
   // Test mode
   // ==========================================================================
   task automatic wait_disp_ready(logic level, int limit, string what);
@@ -1422,7 +1662,7 @@ module lsa_tb;
       fail($sformatf("%s: STATUS.READY not %0d after %0d reads", what, level, polls));
   endtask
 
-  task automatic test_mode_bist(string what);
+  task automatic bist_to_pass(string what);
     logic [31:0] state;
     bit          running;
     int          polls;
@@ -1450,7 +1690,7 @@ module lsa_tb;
     int polls;
     for (int index = 0; index < extra_writes; index++)
       ctrl_reach(1'b1, cycles);
-    test_mode_bist(what);
+    bist_to_pass(what);
 
     @(posedge clk_core);
     #0.5;
@@ -1513,12 +1753,12 @@ module lsa_tb;
       fail($sformatf("test mode: READY back %0d cycles after rst_core_n, before the clear ends", clear_polls * 3));
     expect_read(ADDR_CTRL, 32'h1, 32'h1, "test mode: CTRL after rst_core_n");
     wait_disp_ready(1'b1, TEST_REACH, "test mode, CTRL sent again after rst_core_n");
-    test_mode_bist("test mode, BIST after rst_core_n");
+    bist_to_pass("test mode, BIST after rst_core_n");
 
     // back-to-back BIST runs at six phases of the status crossing
     for (int delay = 0; delay < 6; delay++) begin
       repeat (delay) @(posedge clk_core);
-      test_mode_bist($sformatf("test mode, BIST %0d cycles after the last one", delay));
+      bist_to_pass($sformatf("test mode, BIST %0d cycles after the last one", delay));
     end
     $display("test mode: READY back after %0d bus reads of STATUS", clear_polls);
   endtask
@@ -1558,9 +1798,16 @@ module lsa_tb;
 
   task automatic partial_figures();
     longint periods [$];
+    int     late;
     sof_periods(mark_cycle[1], mark_cycle[2], periods);
     if (periods.size() < 30)
       fail($sformatf("only %0d frame periods in the partial run", periods.size()));
+    late = 0;
+    foreach (sof_taken[index])
+      if (sof_taken[index] >= mark_cycle[1] && sof_taken[index] <= mark_cycle[2] && sof_waits[index] != 0)
+        late++;
+    if (late != 0)
+      fail($sformatf("%0d first beats after an empty slot waited at an open port", late));
     $display("FIGURE sustained_from_ns %0d", longint'(mark_ns[1]));
     $display("FIGURE sustained_to_ns %0d", longint'(mark_ns[2]));
   endtask
@@ -1652,6 +1899,29 @@ module lsa_tb;
       fail($sformatf("throttled step 2 frames take %0d cycles on average", total / 8));
   endtask
 
+  task automatic spell_figures();
+    longint start;
+    longint periods [2];
+    if (sof_taken.size() < spell_index + 3) begin
+      fail($sformatf("only %0d frames, the spell needs frame %0d and two behind it", sof_taken.size(), spell_index));
+      return;
+    end
+    start = sof_taken[spell_index];
+    if (start - spell_last_beat <= spell_cycles)
+      fail($sformatf("idle spell of %0d cycles, below %0d", start - spell_last_beat, spell_cycles));
+    if (sof_waits[spell_index] != 0)
+      fail($sformatf("first beat after the idle spell waited %0d cycles", sof_waits[spell_index]));
+    for (int index = 0; index < 2; index++) begin
+      periods[index] = sof_taken[spell_index + index + 1] - sof_taken[spell_index + index];
+      if (periods[index] != FRAME_BEATS)
+        fail($sformatf("frame %0d after the idle spell takes %0d cycles, back to back must take %0d",
+                       index, periods[index], FRAME_BEATS));
+    end
+    $display("spell: frame %0d taken %0d cycles after the last beat, then frames of %0d and %0d cycles, %0d %0d %0d cycles of wait at the first beats",
+             spell_index, start - spell_last_beat, periods[0], periods[1], sof_waits[spell_index],
+             sof_waits[spell_index + 1], sof_waits[spell_index + 2]);
+  endtask
+
   task automatic idle_figures();
     expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID at idle");
     expect_read(ADDR_CTRL, 32'h1, 32'h1, "CTRL at idle");
@@ -1671,6 +1941,7 @@ module lsa_tb;
   // fill the bench's own variables.
   task automatic initialize();
     errors = 0;
+    closing = 1'b0;
     cycle = 0;
     seed = 1;
     record_count = 0;
@@ -1707,6 +1978,7 @@ module lsa_tb;
     raw_history[1] = '0;
     raw_checked = 0;
     idle_window = 1'b0;
+    frames_window = 1'b0;
     idle_snapshot_taken = 1'b0;
     idle_snapshot = '0;
     ctrl_shadow = 1'b0;
@@ -1731,6 +2003,19 @@ module lsa_tb;
     seq_done = 1'b0;
     seq_beats = 0;
     hold_end_cycle = 0;
+    due_ptr = 0;
+    directed = 1'b0;
+    raw_direct = 1'b0;
+    pix_last_cycle = 0;
+    disp_last_cycle = 0;
+    quiet_edges = 0;
+    block_quiet = 1'b0;
+    sof_driven = 0;
+    spell_frame = 0;
+    spell_cycles = 0;
+    spell_window = 1'b0;
+    spell_last_beat = 0;
+    spell_index = 0;
   endtask
 
   initial begin
@@ -1740,6 +2025,8 @@ module lsa_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("spell_frame=%d", spell_frame));
+    void'($value$plusargs("spell_cycles=%d", spell_cycles));
     case_path = {"tests/cases/", test_name, ".hex"};
     void'($value$plusargs("case=%s", case_path));
 
@@ -1811,7 +2098,11 @@ module lsa_tb;
       "stalls":   stall_figures();
       "step2":    step2_figures();
       "idle":     idle_figures();
-      "resets":   test_mode_checks();
+      "resets": begin
+        directed_resets();
+        test_mode_checks();
+      end
+      "malformed": sof_without_sol();
       "bist": begin
         if (bist_gaps_checked != 4)
           fail($sformatf("%0d of 4 port closures after a BIST request seen", bist_gaps_checked));
@@ -1820,6 +2111,8 @@ module lsa_tb;
       end
       default: ;
     endcase
+    if (spell_cycles > 0)
+      spell_figures();
     $display("%s: %0d words, %0d beats, %0d displacement words, %0d resets, %0d pass-through cycles",
              test_name, exp_ptr, pix_accepts, disp_accepts, resets_done, raw_checked);
     finish_run();
