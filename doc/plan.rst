@@ -860,13 +860,10 @@ throughout                    The data flops have no reset, so
 ============================  =================================================
 
 These losses are derived from the RTL. The resets run of the testbench checks
-part of them. It offers a beat in every cycle across two core resets at the
-minimum length and requires ``raw_out_valid`` to stay low from the assertion to
-the fourth edge, which covers the beats in the stages and the beats of edges 1
-and 2. From the seventh edge on it compares ``raw_out_valid`` and
-``raw_out_data`` in every cycle with the input two edges before, which covers
-the beats from edge 5 on. The beats of edges 3 and 4 are not checked, and
-neither is ``raw_out_data`` in reset.
+them with a beat offered in every cycle across two core resets at the minimum
+length. Beats taken up to edge 3 must not come out, beats from edge 5 on must
+come out two edges later, and ``raw_out_valid`` must stay low in reset. The
+beat of edge 4 is left free, and ``raw_out_data`` is not checked in reset.
 
 7.5 Minimum reset length
 ------------------------
