@@ -17,3 +17,13 @@ grt_fence,fc9dc90,global route with the FIFO fence before repair (trial of 3b509
 place_third,fc9dc90,global placement (make signoff; clean checkout c435fc0; 8 threads),24,36117,20721,533675,52.55,-0.003,-0.016,0.289,0.086,,,third_pass.rst
 grt_third_pass,fc9dc90,global route with repair and antennas (125a1f0; 8 threads),24,,,,,-1.698,,-0.629,-0.866,236,,third_pass.rst
 route_third,fc9dc90,detailed route (six iterations; 86f6278) GDS and whole signoff,24,42704,26388,676871,55.11,-3.468,-1244,-0.613,-0.508,236,2327,third_pass.rst
+cts_trial_port_branch,fc9dc90,clock tree on the third pass's placement with the pass-through branch and test clock (trial of 38b5d41; 4 threads),24,,,,,0.031,0.000,0.069,0.060,,,fourth_pass.rst
+eco_third,fc9dc90,ECO stage on the third pass's routed layout (trial of b2c78fc; 4 threads): detailed route 39249 to 0 before antenna repair,24,,,,,-3.468,-1282.553,-0.746,-0.558,,0,fourth_pass.rst
+place_fourth_a,913a80b,global placement (make signoff; clean checkout 38b5d41; 8 threads),24,36406,20988,546679,52.78,-0.012,-0.012,0.289,0.089,,,fourth_pass.rst
+cts_fourth_a,913a80b,clock tree (f98f5ac; 8 threads),24,,,,,0.020,0.000,0.091,0.060,,,fourth_pass.rst
+grt_fourth_a,913a80b,global route and setup repair (f98f5ac; 8 threads; stopped in cycling hold repair),24,,,,,-0.256,-312.8,-2.143,-1.730,42,,fourth_pass.rst
+place_fourth,ff3de03,global placement (make signoff; clean checkout 2a51210; 8 threads),24,36489,21069,546200,52.77,-0.050,-0.124,0.287,0.088,,,fourth_pass.rst
+cts_fourth_b,ff3de03,clock tree with slew repair on every level (3b90d67; 8 threads; stopped),24,,,,,-4.094,-3815.395,0.060,-0.414,,,fourth_pass.rst
+cts_fourth_c,ff3de03,clock tree with gate buffers before the tree (06f9fc0; 8 threads; stopped),24,,,,,-1.255,-283.188,0.065,0.055,,,fourth_pass.rst
+cts_fourth_d,ff3de03,clock tree with gate buffers after the tree (e858757; 8 threads),24,,,,,0.018,0.000,0.077,0.060,,,fourth_pass.rst
+grt_fourth_d,ff3de03,global route with repair (e858757; 8 threads; stopped in cycling hold repair),24,,,,,0.050,,-0.424,,63,,fourth_pass.rst
