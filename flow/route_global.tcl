@@ -146,6 +146,26 @@ if { [llength $chained] > 0 } {
 set deep [llength [find_timing_paths -path_delay min -slack_max -0.3 -group_path_count 100000 -endpoint_path_count 1]]
 puts "lsa figure hold_deep_endpoints     $deep"
 
+# Scan inputs that miss hold by more than 0.2 ns get delay cells on their own nets first. Such an input is fed
+# by its neighbour in the chain, which the stitch picks by place and which may hang from another gated branch,
+# and hold repair cycled on these inputs on the fourth pass (-0.424 ns after 770 iterations). A delay cell
+# gives at least 0.2 ns at the fast corner.
+set scan_delays 0
+foreach path_end [find_timing_paths -path_delay min -slack_max -0.2 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ne "SCD"} {
+    continue
+  }
+  set cells [expr {int(ceil((0.1 - [sta::time_sta_ui [$path_end slack]]) / 0.2))}]
+  for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name scan_hold_$scan_delays \
+      -net_name scan_hold_net_$scan_delays
+    incr scan_delays
+  }
+}
+puts "lsa figure scan_hold_delay_cells   $scan_delays"
+
 # Neither -max_passes nor -max_iterations bounds hold repair in this OpenROAD (a probe on the tree database
 # ran 5,060 iterations with either set low); the buffer count does, and stops it with RSZ-0060.
 proc repair_hold {mode} {
