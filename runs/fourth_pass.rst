@@ -34,7 +34,10 @@ c           06f9fc0    tree: setup -1.255 (TNS -283) at the macro     buffers be
                        inputs                                         23 delay buffers behind the drain gate (drain
                                                                       registers 1.3 ns after the mean), and the
                                                                       macro gates kept the placed -1.0 ns latency
-d           e858757    tree: setup +0.018, hold +0.077 / +0.060       see below
+d           e858757    tree: setup +0.018, hold +0.077 / +0.060       hold repair cycled at -0.424 ns on scan inputs
+                                                                      of bank slice flops (see below)
+e           f5479fd    global route of d with delay cells on scan     ended at global route; detailed routing not
+                       inputs first (see below)                       started (245 overflows)
 ==========  =========  =============================================  ===============================================
 
 Attempt a: hold at global route
@@ -133,11 +136,49 @@ of bank slice flops::
     770 | ... |  -0.424 |   -9.070 | g_bank[7].u_bank.read_owner[0]$_DFF_PN0_/SCD
 
 The run was stopped there, in the hold repair of the mission modes, with the
-repair of the shift mode and the antennas still to come. A scan input of a
+repair of the shift mode and the antennas still to come (attempt e below). A scan input of a
 bank slice flop is fed by its neighbour in the chain, which the stitch picks by
 place and which may hang from another gated branch. The next attempt should
 stitch neighbours on the same branch where it can, or fix these inputs with
 delay cells on their own nets, rather than bound the repair.
+
+Attempt e: delay cells on scan inputs
+-------------------------------------
+
+Attempt e kept the tree of attempt d (the stamps kept every stage before the
+global route) and put 285 delay cells (sg13g2_dlygate4sd3_1) on the nets of
+scan inputs that missed hold by over 0.2 ns, before hold repair. Hold repair
+then ended by itself in both modes:
+
+=============================================  ==================================
+Figure                                         Value
+=============================================  ==================================
+hold repair, mission modes                     760 endpoints, -0.427 to -0.196 ns, TNS -86.8 to -0.505 ns
+hold repair, shift                             22 endpoints, -0.517 to -0.196 ns, TNS -3.13 to -0.395 ns
+after repair: setup WNS / TNS, slow (ns)       -0.554 / -2.116
+after repair: hold WNS, slow / fast (ns)       +0.125 / -0.196
+after repair: slew / capacitance pins          32 / 5
+after repair: overflow                         245 (Metal4 162, Metal5 28, Metal3 21)
+antennas before / after repair                 991 / 0 nets
+after antennas: setup WNS, slow (ns)           -0.350
+after antennas: hold WNS, slow / fast (ns)     +0.125 / -0.194
+after antennas: slew pins                      82
+=============================================  ==================================
+
+The corridor map after the antennas is runs/lsa_congestion_fourth.png (made by
+flow/route_congestion.py from the routed database of this stage). On its own
+grid of 7.2 um the corridors between the macro rows use 54% to 79% of their
+vertical tracks, the most at the west corridor's mouth under spine N (79.4%
+at y = 1310 um); its overflow count (7,202, nearly all Metal4) is read on that
+grid and is not the global router's figure.
+
+The last hold misses are scan inputs of bank slice flops again
+(g_bank[2].u_bank.read_owner[2] SCD), which the repair could not mend. The
+repair's buffers took the overflow from 63 to 245, most of it on Metal4 in
+the corridors, and setup from +0.050 to -0.554 ns. With overflow left, the
+route stage does not start, and it was not forced: the next pass has to give
+the corridors their room back (fewer and shorter hold buffers, the repeaters
+of the broadcast nets) before detailed routing.
 
 The ECO stage on the third pass's layout
 ----------------------------------------
@@ -160,9 +201,8 @@ The stock antenna repair then found 484 nets, and the detailed route after it
 stopped with ``[ERROR DRT-0352] Input route guides are congested``. Antennas
 are now repaired in the ECO stage with congestion allowed, and the route
 stage's own repair is left out. On the second trial the repair with congestion allowed went on
-without that error, and its detailed route had come from 63,784 to 3,140
-violations in eight iterations when it was stopped at the end of the
-session.
+without that error, and its detailed route had come from 63,784 to 2,586
+violations in ten iterations when it was stopped at the end of the session.
 
 Tree trials on the third pass's placement
 -----------------------------------------

@@ -27,3 +27,4 @@ cts_fourth_b,ff3de03,clock tree with slew repair on every level (3b90d67; 8 thre
 cts_fourth_c,ff3de03,clock tree with gate buffers before the tree (06f9fc0; 8 threads; stopped),24,,,,,-1.255,-283.188,0.065,0.055,,,fourth_pass.rst
 cts_fourth_d,ff3de03,clock tree with gate buffers after the tree (e858757; 8 threads),24,,,,,0.018,0.000,0.077,0.060,,,fourth_pass.rst
 grt_fourth_d,ff3de03,global route with repair (e858757; 8 threads; stopped in cycling hold repair),24,,,,,0.050,,-0.424,,63,,fourth_pass.rst
+grt_fourth_e,ff3de03,global route with repair and scan-input delay cells (f5479fd; 8 threads),24,,,,,-0.554,-2.116,0.125,-0.196,245,,fourth_pass.rst

@@ -34,7 +34,7 @@ an ECO stage repairs the routed layout with the parasitics that `signoff` extrac
 antennas. The hand-off targets exist and were tried on the third pass's database: `make views`,
 `make bist-netlist` and `make power-ir`.
 
-The fourth pass (runs/fourth_pass.rst) builds that RTL and flow from a clean checkout. Four attempts were
+The fourth pass (runs/fourth_pass.rst) builds that RTL and flow from a clean checkout. Five attempts were
 judged at the tree or at global route; none reached detailed routing within the session, so no figure of a
 routed layout of the new RTL exists yet.
 
@@ -49,9 +49,9 @@ The table gives each target against its measured figure and the run that measure
 | Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 26,388 (28,847 with them) | run `route_third`, signoff size |
 | Utilisation at the floorplan | 50% | 49.96% | run `route_third`, `make check-utilisation` |
 | Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um, core 2592.48 x 2154.60 um (frozen) | LSA correlogram assembler specification, section 15 |
-| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -3.468 ns routed (open); fourth pass: +0.018 ns at the tree, +0.050 ns after repair at global route | runs `route_third`, `grt_fourth_d` |
-| Hold, every mode and corner | met | -0.508 ns func fast, -1.713 ns shift slow routed (open); fourth pass -0.424 ns at global route, where hold repair cycled and was stopped | runs `route_third`, `grt_fourth_d` |
-| Global route overflow | none | 236 after repair (third pass); 63 before repair (fourth pass) | runs `route_third`, `grt_fourth_d` |
+| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -3.468 ns routed (open); fourth pass: +0.018 ns at the tree, -0.554 ns after repair at global route | runs `route_third`, `cts_fourth_d`, `grt_fourth_e` |
+| Hold, every mode and corner | met | -0.508 ns func fast, -1.713 ns shift slow routed (open); fourth pass -0.196 ns fast after repair at global route | runs `route_third`, `grt_fourth_e` |
+| Global route overflow | none | 236 after repair (third pass); 63 before and 245 after repair (fourth pass) | runs `route_third`, `grt_fourth_e` |
 | Detailed route | no violation | 2,327 after six iterations (bounded, open); the ECO stage took that layout to none before its antenna repair | runs `route_third`, `eco_third` |
 | Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 98.88% of 4,003 flops | `make check-gating`, run `route_third` |
 | Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns (slow); the macros' input hold (fast) | slow 1.477 ns (open), fast 0.468 ns against 0.421 ns; fourth pass tree: slow 0.879 ns | `make check-clock-offset`, runs `route_third`, `cts_fourth_d` |
@@ -78,10 +78,10 @@ extracts each corner's own parasitics.
 - Everything that `signoff` judges on a layout waits for a routed pass of the new RTL: setup, hold,
   recovery and removal, port skew and clock slew, electrical, antennas, routing, DRC and LVS. The third
   pass's figures stand in `signoff/pending`.
-- The fourth pass at global route (attempt d): setup closed after repair, but hold repair cycled at -0.424 ns
-  on scan inputs of bank slice flops, whose chain neighbours may hang from another gated branch, and the
-  route overflowed in 63 places before repair. The run was stopped there, so detailed routing was not
-  started.
+- The fourth pass at global route (attempt e): with delay cells on the scan inputs that miss hold, hold
+  repair ended by itself in both modes (-0.196 ns left at scan inputs of bank slice flops), but its buffers
+  took the overflow from 63 to 245, mostly Metal4 in the corridors, and setup to -0.554 ns. Detailed
+  routing was not started on that overflow.
 - Idle power: on the third pass it is nearly all clock branches that toggle in every cycle, which no gate
   enable can stop (the pass-through branch took 4.49 of 9.51 mW, runs/idle_power_tree.rst). The new tree
   gives the pass-through a branch of its own but has not been measured for power. Partial load also needs
