@@ -43,17 +43,32 @@ def load(direction):
     for layer in layers[direction]:
         for i in range(len(xs)):
             for j in range(len(ys)):
+                used = grid.getUsage(layer, i, j)
+                if used >= CEILING:
+                    continue
                 capacity[i][j] += grid.getCapacity(layer, i, j)
-                usage[i][j] += grid.getUsage(layer, i, j)
+                usage[i][j] += used
     return capacity, usage
 
+# The grid keeps usage in a byte. On attempt e of the fourth pass, 30 Metal4 cells of the database written
+# after antenna repair read 255 against a capacity of 15, which no route can use in a 7.2 um cell; read as a
+# count that went below zero when the repair ripped wires up. Such a cell is unreadable: it is counted apart,
+# left out of the map and the corridor load, and no overflow figure is given while any is left.
+CEILING = 255
+unreadable = {}
 overflow = {}
 for layer in layers["VERTICAL"] + layers["HORIZONTAL"]:
     total = 0
+    bad = 0
     for i in range(len(xs)):
         for j in range(len(ys)):
-            total += max(0, grid.getUsage(layer, i, j) - grid.getCapacity(layer, i, j))
+            used = grid.getUsage(layer, i, j)
+            if used >= CEILING:
+                bad += 1
+                continue
+            total += max(0, used - grid.getCapacity(layer, i, j))
     overflow[layer.getName()] = total
+    unreadable[layer.getName()] = bad
 
 vertical = load("VERTICAL")
 horizontal = load("HORIZONTAL")
@@ -170,8 +185,12 @@ write_png(png_file, image)
 with open(report_file, "w") as handle:
     handle.write(f"grid {len(xs)} x {len(ys)} cells of {(xs[1] - xs[0]) / dbu:.1f} um\n")
     for name, total in overflow.items():
-        handle.write(f"overflow {name:10s} {total:8.0f}\n")
-    handle.write(f"lsa figure grt_overflow {sum(overflow.values()):.0f}\n")
+        handle.write(f"overflow {name:10s} {total:8.0f}   unreadable cells {unreadable[name]}\n")
+    handle.write(f"lsa figure grt_unreadable_cells {sum(unreadable.values())}\n")
+    if sum(unreadable.values()) > 0:
+        handle.write("lsa figure grt_overflow unreadable\n")
+    else:
+        handle.write(f"lsa figure grt_overflow {sum(overflow.values()):.0f}\n")
     for line in lines:
         handle.write(line + "\n")
 print(open(report_file).read())
