@@ -115,12 +115,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env
 # Antennas are repaired here rather than after the route stage's detailed route. The diodes' incremental global
 # route marks the guides congested unless it allows congestion, and the detailed route after it then stops with
 # DRT-0352 (seen on the first pass's layout, after the ECO's route had reached no violation).
+#
+# The route after the diodes ends at its 24th iteration. On the fourth pass (attempt e) it went from 37,360
+# violations to 13 by its 21st iteration and then stayed between 9 and 16 up to the 44th, where one iteration
+# took 16 to 18 minutes; the run was stopped there. The violations it leaves are written to the report and
+# judged by sign-off as routing, DRC and LVS faults, not hidden.
 set antennas [check_antennas]
 set round 0
-while {$antennas > 0 && $round < 3} {
+while {$antennas > 0 && $round < 2} {
   puts "lsa eco antenna round $round: $antennas nets"
   repair_antennas -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 24 -verbose 1
   set antennas [check_antennas]
   incr round
 }
