@@ -112,23 +112,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1
 
-# Antennas are repaired here rather than after the route stage's detailed route. The diodes' incremental global
-# route marks the guides congested unless it allows congestion, and the detailed route after it then stops with
-# DRT-0352 (seen on the first pass's layout, after the ECO's route had reached no violation).
-#
-# The route after the diodes ends at its 24th iteration. On the fourth pass (attempt e) it went from 37,360
-# violations to 13 by its 21st iteration and then stayed between 9 and 16 up to the 44th, where one iteration
-# took 16 to 18 minutes; the run was stopped there. The violations it leaves are written to the report and
-# judged by sign-off as routing, DRC and LVS faults, not hidden.
-set antennas [check_antennas]
-set round 0
-while {$antennas > 0 && $round < 2} {
-  puts "lsa eco antenna round $round: $antennas nets"
-  repair_antennas -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 24 -verbose 1
-  set antennas [check_antennas]
-  incr round
-}
+# No antenna repair runs here. Each round of diodes reroutes most of the layout, and on the fourth pass
+# (attempt e) the detailed route after them stalled twice: at 9 to 16 violations from its 21st to its 44th
+# iteration (16 to 18 minutes each), and at 44 to 107 from its 16th, where one iteration ran on a single
+# thread for over a quarter of an hour. The antenna nets stand open for sign-off's antenna check.
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "lsa figure eco_antenna_nets        $antennas"
 
