@@ -8,6 +8,18 @@ source [file join [file dirname [file normalize [info script]]] fences.tcl]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
+# The repair is left out for now, and the routed layout goes to the final stage as it is. On the release run
+# it took setup from -2.683 to -6.702 ns at the slow corner: with the parasitics read from a file, the nets
+# that the repair made had no wires in its timing, so it drove them with the smallest buffers
+# (fanout12953, sg13g2_buf_1, into 0.595 pF once routed).
+set repair 0
+if {!$repair} {
+  puts "lsa figure eco_repair 0"
+  orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
