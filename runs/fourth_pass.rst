@@ -36,8 +36,11 @@ c           06f9fc0    tree: setup -1.255 (TNS -283) at the macro     buffers be
                                                                       macro gates kept the placed -1.0 ns latency
 d           e858757    tree: setup +0.018, hold +0.077 / +0.060       hold repair cycled at -0.424 ns on scan inputs
                                                                       of bank slice flops (see below)
-e           f5479fd    global route of d with delay cells on scan     ended at global route; detailed routing not
-                       inputs first (see below)                       started (245 overflows)
+e           f5479fd    global route of d with delay cells on scan     ended at global route with 245 overflows;
+                       inputs first (see below)                       routed in detail in the release run
+g           scratch    global route of d with 40% electrical margin,  the fresh route moved the clock arrivals
+            (from      a second repair round and a fresh route        (hold -1.869 ns); stopped before detailed
+            f5479fd)                                                  routing
 ==========  =========  =============================================  ===============================================
 
 Attempt a: hold at global route
@@ -216,9 +219,59 @@ Slews read again in the same session after ``insert_buffer`` kept their old
 values, so a second round of slew repair stacked buffers on nets that a fresh
 session found within the limit; the repair now makes one pass.
 
+Attempt g: electrical margin and a second repair round
+-------------------------------------------------------
+
+Attempt e was routed in detail in the release run (runs/release_1_0.rst).
+Extracted there, the nets from the spine return selects to the FIFO and the
+lanes carried 1.15 to 1.8 times the capacitance that the global route's
+estimate had given them, and 452 pins broke the slew limit against 32 at
+global route:
+
+=============================  =====================  =====================
+Driver                         Global route (pF)      Extracted (pF)
+=============================  =====================  =====================
+u_xbar.u_spine_south/_0975_/Y  0.262                  0.405
+u_xbar.u_spine_north/_0707_/Y  0.235                  0.379
+u_xbar.u_spine_north/_1227_/Y  0.192                  0.328
+u_xbar.u_spine_south/_0907_/Y  0.176                  0.311
+=============================  =====================  =====================
+
+Attempt g started again from the tree of attempt d, in a scratch checkout at
+7 threads with the stage's script run directly, and changed only the global
+route stage: electrical repair with a margin of 40% on slew and capacitance,
+then after hold repair a second round of electrical, setup and hold repair,
+and at the end a fresh global route of the repaired netlist with 100 rounds
+against overflow. (Attempt f, the second round without the margin, was
+stopped in its first hold repair when the extracted figures came in.)
+
+=============================================  ==================================
+Figure                                         Value
+=============================================  ==================================
+electrical repair with margin                  about 900 buffers (331 on attempt e)
+after setup repair: setup WNS, slow (ns)       -0.083 (TNS -0.111)
+after hold repair: setup WNS, slow (ns)        -0.721 (TNS -21.7)
+after hold repair: hold WNS, fast (ns)         -0.170
+after hold repair: overflow                    234
+after the second round: setup WNS, slow (ns)   +0.019
+after the second round: hold WNS, slow / fast  +0.099 / -0.168 (u_lane0.return_word[62] SCD)
+after the second round: slew / cap pins        6 / 0
+after the second round: overflow               292
+fresh global route: overflow                   20 (46 minutes)
+fresh global route: setup WNS, slow (ns)       -2.474
+fresh global route: hold WNS, slow / fast      -1.531 / -1.869
+=============================================  ==================================
+
+The second round closed setup at global route for the first time after hold
+repair, and a fresh route took the overflow from 292 to 20. But the fresh
+route also routed the clock nets again, and their new wires moved arrivals by
+up to about 1.8 ns, so hold and setup broke. The next attempt should keep the
+second round and the margin, and take the overflow down with the clock nets'
+guides held (rerouting only signal nets), or route the clock nets first. The
+attempt was stopped before detailed routing.
+
 What was not run
 ----------------
 
-No attempt of this pass was routed in detail, so there is no GDS, sign-off
-run or own-check result of this pass. The figures of the last whole sign-off
-run remain those of the third pass.
+Attempts a to d and g were not routed in detail. Attempt e was, in the
+release run, and its figures are in runs/release_1_0.rst.

@@ -28,3 +28,6 @@ cts_fourth_c,ff3de03,clock tree with gate buffers before the tree (06f9fc0; 8 th
 cts_fourth_d,ff3de03,clock tree with gate buffers after the tree (e858757; 8 threads),24,,,,,0.018,0.000,0.077,0.060,,,fourth_pass.rst
 grt_fourth_d,ff3de03,global route with repair (e858757; 8 threads; stopped in cycling hold repair),24,,,,,0.050,,-0.424,,63,,fourth_pass.rst
 grt_fourth_e,ff3de03,global route with repair and scan-input delay cells (f5479fd; 8 threads),24,,,,,-0.554,-2.116,0.125,-0.196,245,,fourth_pass.rst
+grt_fourth_g,ff3de03,global route with 40% electrical margin and a second repair round then a fresh route (scratch from f5479fd; 7 threads; stopped),24,,,,,-2.474,-152.852,-1.531,-1.869,20,,fourth_pass.rst
+route_fourth_e,ff3de03,detailed route of attempt e extracted by sign-off (f5479fd; 8 threads; ROUTE_WITH_OVERFLOW=1),24,,,,,-2.683,-210.846,0.009,-0.189,,2,release_1_0.rst
+release_1_0,ff3de03,final layout and whole sign-off (f5479fd to the route; bb66627 from the ECO stage; 8 threads; ROUTE_WITH_OVERFLOW=1),24,41867,,688755,55.33,-2.683,-210.9,,-0.189,,4,release_1_0.rst
