@@ -112,8 +112,8 @@ $(FLOW_BUILD)/route/lsa_congestion.png: $(FLOW_BUILD)/route/lsa_global.odb flow/
 	taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/route_congestion.py $< $@ \
 	  $(FLOW_BUILD)/route/congestion.rpt > $(FLOW_BUILD)/route/congestion.log 2>&1
 
-# Detailed routing starts only from a global route without overflow; ROUTE_WITH_OVERFLOW=1 overrides that for
-# a trial.
+# Detailed routing starts only from a global route without overflow, and an overflow figure that the map could
+# not read stops it too; ROUTE_WITH_OVERFLOW=1 overrides that for a trial.
 route: grt
 	@$(BACKEND_DUMP) | $(STAMP) route $(FLOW_STAMPS)/grt --output $(FLOW_BUILD)/route/lsa_routed.odb || { \
 	  { grep -q "^lsa figure grt_overflow 0$$" $(FLOW_BUILD)/route/congestion.rpt || [ "$(ROUTE_WITH_OVERFLOW)" = 1 ] || \
@@ -125,7 +125,8 @@ route: grt
 	@grep -h "Total wire length =\|Total number of violations" $(FLOW_BUILD)/route/drt.log | tail -2
 
 # Repair on the routed layout with the parasitics that sign-off extracts from it, one file a corner. The
-# routed database of the stage before is the input, so that a rerun never repairs a repaired layout.
+# routed database of the stage before is the input, so that a rerun never repairs a repaired layout. The repair
+# itself is left out for now (flow/eco.tcl), and the stage passes the routed layout on.
 eco: route
 	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/fences.tcl \
 	    --output $(FLOW_BUILD)/eco/lsa_eco.odb || { \

@@ -8,92 +8,86 @@ positions held in 16 single-port 512x64 SRAM macros. Complete positions are read
 envelope and phase estimator. An AHB-Lite slave on `hclk` holds control, status, counters and memory BIST, and
 a 128-bit raw-frame pass-through of the chip crosses the outline in two register stages.
 
-![Layout of the third pass](runs/lsa_layout.png)
+![Layout of release 1.0](runs/lsa_layout.png)
 
-The picture is the third pass's layout (run `route_third` of `runs/runs.csv`, `make signoff` on a clean
-checkout of commit `86f6278`), drawn by `flow/final_picture.py`: macros as filled outlines, standard cells by
-region (spine N blue, spine C green, spine S orange, corridors magenta) and signal wiring on Metal2 to Metal5.
-That layout is not a candidate: its detailed route was bounded and ends with violations.
+The picture is the layout of release 1.0 (run `release_1_0` of `runs/runs.csv`), drawn from its GDS by
+`flow/final_picture.py`: macros as filled outlines, standard cells by region (spine N blue, spine C green,
+spine S orange, corridors magenta) and signal wiring on Metal2 to Metal5.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The last whole `signoff` run is the third pass's (runs/third_pass.rst,
-commit `86f6278`): **SIGNOFF OPEN**, 21 checks passed, and slack, clocks, electrical, antenna, routing, lvs
-and drc stand in `signoff/pending` with its figures, as do the project's own power and clock offset checks.
+Release 1.0 is the layout of run `release_1_0` (runs/release_1_0.rst). `make signoff ROUTE_WITH_OVERFLOW=1
+NUM_CORES=8 BACKEND_CPUS=7-14` built it on a clean checkout of commit `f5479fd` (RTL `ff3de03`), fast-forwarded
+at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route stage was started although the
+global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
+`bb66627` change records and documents only.
 
-Since then the RTL was changed at the causes that the third pass showed, each change through the bench,
-coverage and mutants: the unit clock gates open only on work (a beat accepted at the port, a held word, a
-position to drain, a command), no input port reaches a clock gate's enable, the drain's read return ends in
-a register at the FIFO, and the core reset is released by region at equal depth (25 release registers). The
-design review of that change (round 3, D1 to D7 in `doc/design_review.rst`) found the faults that the
-specification and the RTL then fixed. The clock tree got a branch of its own for the pass-through, the test
-clock of the `hclk` domain delayed to the register mean in shift, buffers beside the clock gates and slew
-repair on leaf nets; hold repair sets no endpoint aside and runs in both modes; the detailed route runs to its
-end;
-an ECO stage repairs the routed layout with the parasitics that `signoff` extracts from it, and repairs
-antennas. The hand-off targets exist and were tried on the third pass's database: `make views`,
-`make bist-netlist` and `make power-ir`.
+The design is **not signed off**. The whole `signoff` run on this layout ends **SIGNOFF OPEN**: slack, clocks,
+electrical, antenna, routing, LVS and DRC are open and stand in `signoff/pending` with their figures and
+causes, as do the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
+--release`) fails on those open items. Release 1.0 goes out from this best routed database with its misses
+listed below, as the hand-off allows after the closure attempts (third pass, fourth pass attempts a to g).
 
-The fourth pass (runs/fourth_pass.rst) builds that RTL and flow from a clean checkout. Five attempts were
-judged at the tree or at global route; none reached detailed routing within the session, so no figure of a
-routed layout of the new RTL exists yet.
-
-The table gives each target against its measured figure and the run that measured it.
+The table gives each target against the figure of run `release_1_0`, unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Frame time, sustained (step 1, estimator every other cycle) | at most 260 cycles | 256 cycles | bench `test=workload`, FIGURE frame_cycles, commit `0548dde` |
-| Bench runs | all pass | 12 of 12, and the probe bench over the same runs | `signoff run --only lock,design,bench`, commit `0548dde` |
+| Frame time, sustained (step 1, estimator every other cycle) | at most 260 cycles | 256 cycles | bench `test=workload`, FIGURE frame_cycles |
+| Bench runs, gate-level runs, equivalence | all pass | 16 of 16 bench items, 24 of 24 gate-level items, 6 of 6 equivalence items | signoff bench, gatesim, equiv |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 29 of 30 / 20 of 20 | `signoff run --only mutants`, commit `0548dde` |
 | Coverage, lines / branches | 90% / 90% | 99.40% / 97.64% | `signoff run --only coverage`, commit `0548dde` |
-| Size (synthesised cells, buffers and ties aside) | about 30,000 (estimate) | 26,388 (28,847 with them) | run `route_third`, signoff size |
-| Utilisation at the floorplan | 50% | 49.96% | run `route_third`, `make check-utilisation` |
-| Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um, core 2592.48 x 2154.60 um (frozen) | LSA correlogram assembler specification, section 15 |
-| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -3.468 ns routed (open); fourth pass: +0.018 ns at the tree, -0.554 ns after repair at global route | runs `route_third`, `cts_fourth_d`, `grt_fourth_e` |
-| Hold, every mode and corner | met | -0.508 ns func fast, -1.713 ns shift slow routed (open); fourth pass -0.196 ns fast after repair at global route | runs `route_third`, `grt_fourth_e` |
-| Global route overflow | none | 236 after repair (third pass); 63 before and 245 after repair (fourth pass) | runs `route_third`, `grt_fourth_e` |
-| Detailed route | no violation | 2,327 after six iterations (bounded, open); the ECO stage took that layout to none before its antenna repair | runs `route_third`, `eco_third` |
-| Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 98.88% of 4,003 flops | `make check-gating`, run `route_third` |
-| Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns (slow); the macros' input hold (fast) | slow 1.477 ns (open), fast 0.468 ns against 0.421 ns; fourth pass tree: slow 0.879 ns | `make check-clock-offset`, runs `route_third`, `cts_fourth_d` |
-| Port skew and clock slew | 0.5 ns (func), 1.2 ns (shift), 150 ps | 1.100 ns, 1.987 ns, 955 ps routed (open); fourth pass tree: 0.55 ns at one hclk gate, 0.59 ns, 236 ps at 3 pins | runs `route_third`, `cts_fourth_d` |
-| Scan chains | eight, balanced to one flop | 8 chains of 552 and 553 (fourth pass); shift simulation passes on the third pass | `make check-scan-shift`, run `route_third` |
-| Four-state reset | no control output unknown | 0 of 5,972 samples | `make check-xcheck`, run `route_third` |
-| Static IR drop per rail | 1.6% at the sustained run's power | 0.61% | run `route_third`, signoff ir |
-| Static IR at 1.25 x each run's power, five taps a rail | 2% | 0.77% (VSS, sustained), 0.21% idle, 0.53% partial | `make power-ir`, run `route_third` |
-| Power, sustained run | figure only | 47.4 mW, 22.1 mW in the clock | run `route_third`, signoff power |
-| Idle / partial standard-cell power | 15% / 60% of full load | 20.9% / 67.0% (open) | `make power-ir` and the corrected `make check-power`, run `route_third` |
-| Memory enable check, three runs | no idle enable | 0 | `make check-enables`, run `route_third` |
-| Memory BIST on the final netlist | every macro passes; a planted fault fails its macro alone | 16 of 16 pass; bank 5 alone fails with a stuck cell | `make bist-netlist`, run `route_third` |
-| Hand-off views | read back, models within 50 ps of flat timing | all read back; worst +44 ps (scan_out[7], slow) | `make views`, run `route_third` |
-| DRC, LVS, antennas | clean | 235 DRC markers (main rules), 36 LVS shorts, 308 antenna nets (open) | run `route_third`, signoff |
-
-The figures of run `route_third` come from the layout that `make signoff` built from commit `86f6278` (RTL
-`fc9dc90`) at 8 threads, the whole `signoff` run on it and `make -k checks`; the RTL has changed since. The
-power figures of that run were read again with its parasitics in place, since the power check had read the
-wires without capacitance (26.3% and 70.0%). The clock offset was read again by the corrected check, which
-extracts each corner's own parasitics.
+| Size (synthesised cells) | about 30,000 (estimate) | 28,847 with buffers and ties | signoff size |
+| Utilisation at the floorplan | 50% | 50.14% | `make check-utilisation` |
+| Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um (frozen) | LSA correlogram assembler specification, section 15 |
+| clk_core setup, slow corner, 5% OCV | met (117 MHz) | -2.683 ns, 475 endpoints (open) | signoff slack |
+| Hold, every mode and corner | met | -0.189 ns (func and shift, fast), 49 endpoints (open) | signoff slack |
+| Recovery and removal | met | recovery met; removal -0.968 ns (shift, slow, `rst_core_n`) (open) | signoff slack |
+| Global route overflow | none | 245 after repair, unreadable in the written database (open) | run `grt_fourth_e` |
+| Detailed route | no violation | 2 Metal5 shorts and 4 TopMetal1 spacing markers (open) | signoff routing |
+| LVS | clean | 1 short (VSS with two nets at the Metal5 shorts) (open) | signoff lvs |
+| DRC, main rules | clean | 4 markers, all TM1.b (TopMetal1 space) at the router's spacing markers (open) | signoff drc |
+| Antennas | none | 258 nets (open) | signoff antenna |
+| Slew and capacitance | within the limits | 452 slew and 181 capacitance pins, slow (open) | signoff electrical |
+| Port skew and clock slew | 0.5 ns (func), 1.2 ns (shift), 150 ps | 0.993 ns (func, slow), shift met, 529 ps at 9 pins (open) | signoff clocks |
+| Macro clock offset ahead of the registers | about 1.0 ns, never below 0.8 ns (slow); the macros' input hold (fast) | slow mean 1.265 ns (over 1.25, open), fast least 0.555 ns against 0.415 ns | `make check-clock-offset` |
+| Clock gating, flops outside the pass-through | at least 90%, unit and stage gates | 98.20% of 4,159 flops | `make check-gating` |
+| Scan chains | eight, balanced to one flop | 8 chains of 552 and 553; shift simulation passes | `make check-scan-shift` |
+| Four-state reset | no control output unknown | 0 of 5,972 samples | `make check-xcheck` |
+| Static IR drop per rail | 1.6% at the sustained run's power | 0.64% on VSS (7.6 mV), 0.48% on VDD | signoff ir |
+| Power, sustained run | figure only | 47.9 mW (46.1 mW cells, 22.5 mW in the clock, 1.8 mW macros) | `make power-ir` |
+| Idle / partial standard-cell power | 15% / 60% of full load | 21.4% / 61.4% (open) | `make power-ir`, `make check-power` |
+| Memory enable check, three runs | no idle enable | 0 | `make check-enables` |
+| Memory BIST on the final netlist | every macro passes; a planted fault fails its macro alone | 16 of 16 pass; macro 5 alone fails with a stuck cell | `make bist-netlist` |
+| Hand-off views | read back, models within tolerance of flat timing | all read back; every mode and corner within tolerance, a spoiled model fails | `make views` |
 
 ## What is open
 
-- Everything that `signoff` judges on a layout waits for a routed pass of the new RTL: setup, hold,
-  recovery and removal, port skew and clock slew, electrical, antennas, routing, DRC and LVS. The third
-  pass's figures stand in `signoff/pending`.
-- The fourth pass at global route (attempt e): with delay cells on the scan inputs that miss hold, hold
-  repair ended by itself in both modes (-0.196 ns left at scan inputs of bank slice flops), but its buffers
-  took the overflow from 63 to 245, mostly Metal4 in the corridors, and setup to -0.554 ns. Detailed
-  routing was not started on that overflow.
-- Idle power: on the third pass it is nearly all clock branches that toggle in every cycle, which no gate
-  enable can stop (the pass-through branch took 4.49 of 9.51 mW, runs/idle_power_tree.rst). The new tree
-  gives the pass-through a branch of its own but has not been measured for power. Partial load also needs
-  the new gate enables on a layout (estimate 62.7% with the old enables).
-- The macro clock offset at the slow corner read 1.477 ns routed on the third pass, over its 1.25 ns bound;
-  the fourth pass's tree aims lower (0.879 ns at the tree).
-- `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports; it sat 0.55 ns before the hclk mean
-  on the fourth pass's tree, within the 0.6 ns bar for hclk.
-- The Murphi pipeline model does not have the drain's extra stage.
-- The kit's extra DRC rules (latch-up among them) have not been run since the first pass.
-- The views' slow and fast parasitics are the project's own construction from the kit's extraction rules,
-  not sign-off's files; the Liberty models carry no input-slew axis on their checks.
+Each miss, with its best figure and cause:
+
+- Setup (-2.683 ns) and electrical (452 slew pins): the nets from the spine return selects to the FIFO and the
+  lanes carry 1.15 to 1.8 times their global-route capacitance once routed, so the repair at global route left
+  them unbuffered. The ECO stage that should mend them on the routed layout timed its own new nets without
+  wires and made setup worse (-6.702 ns), so its repair is left out. Attempt g of the fourth pass (40%
+  electrical margin and a second repair round) closed setup at global route (+0.019 ns) but was not routed.
+- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser): no repair ran after
+  detailed routing.
+- Port skew (0.993 ns at the bank reset release registers, 56 registers at the slow corner) and clock slew
+  (529 ps at 9 pins): the release registers hang on late branches of the tree.
+- Routing, LVS, DRC: two Metal5 shorts to VSS under the R2/R3 macro pair that the router could not clear, and
+  four TopMetal1 spacing markers.
+- Antennas (258 nets): repaired at global route only; the routes after antenna diodes stalled in the ECO stage.
+- Global route overflow: never brought to zero after repair (245 on attempt e); a fresh route of the repaired
+  netlist reached 20 but moved the clock arrivals by up to 1.8 ns.
+- Idle power (21.4%) and partial power (61.4%): idle is the clock distribution that toggles in every cycle
+  (trunk to the unit gates 2.6 mW, branch to the 63 ungated registers 2.6 mW, pass-through branch and
+  registers 3.4 mW, of 9.9 mW), which no unit gate enable can stop; partial improved from 67.0% with the gate
+  enables that open on work.
+- Macro clock offset at the slow corner (1.265 ns, bound 1.25 ns).
+- `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports.
+- The Murphi pipeline model does not have the drain's extra stage, and the kit's extra DRC rules (latch-up
+  among them) were not run on this layout.
+- The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
+  sign-off's files; the Liberty models carry no input-slew axis on their checks.
 
 ## Tools
 
@@ -112,8 +106,8 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement |
 | `make grt` | scan stitching, clock tree and global route with repair and antenna repair |
-| `make eco` | the routed layout repaired on sign-off's parasitics, rerouted, antennas repaired |
-| `make signoff` | every stage to GDS with the ECO stage, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
+| `make eco` | the ECO stage: extracts the routed layout with `signoff`; its repair is left out for now (runs/release_1_0.rst), so the routed layout passes through |
+| `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
 | `make power-ir` | power by part and static IR with drop maps for the sustained, idle and partial runs |
