@@ -22,7 +22,8 @@ at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents only.
 
-The design is **not signed off**. The whole `signoff` run on this layout ends **SIGNOFF OPEN**: slack, clocks,
+The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
+`runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
 electrical, antenna, routing, LVS and DRC are open and stand in `signoff/pending` with their figures and
 causes, as do the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
 --release`) fails on those open items. Release 1.0 goes out from this best routed database with its misses
@@ -36,7 +37,7 @@ The table gives each target against the figure of run `release_1_0`, unless anot
 | Bench runs, gate-level runs, equivalence | all pass | 16 of 16 bench items, 24 of 24 gate-level items, 6 of 6 equivalence items | signoff bench, gatesim, equiv |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 29 of 30 / 20 of 20 | `signoff run --only mutants`, commit `0548dde` |
 | Coverage, lines / branches | 90% / 90% | 99.40% / 97.64% | `signoff run --only coverage`, commit `0548dde` |
-| Size (synthesised cells) | about 30,000 (estimate) | 28,847 with buffers and ties | signoff size |
+| Size (synthesised cells) | about 30,000 (estimate) | 29,176 with buffers and ties | signoff size |
 | Utilisation at the floorplan | 50% | 50.14% | `make check-utilisation` |
 | Outline | east-west 1.2 x north-south | die 2612.64 x 2177.28 um (frozen) | LSA correlogram assembler specification, section 15 |
 | clk_core setup, slow corner, 5% OCV | met (117 MHz) | -2.683 ns, 475 endpoints (open) | signoff slack |
