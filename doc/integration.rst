@@ -45,17 +45,24 @@ the block on TopMetal2 only.
 1.2 Source of the figures
 -------------------------
 
-Every measured figure in these notes comes from the routed database of the
-third pass, run ``route_third`` of runs/runs.csv. That layout was built from
-commit ``86f6278`` and carries the RTL of commit ``fc9dc90``. Each table names
-the tool run that read its figures from that database. The RTL has changed
-since. Commits ``913a80b``, ``76310c5`` and ``ff3de03`` changed the clock-gate
-enables, ended the drain's read return in a register at the FIFO and released
-the core reset by region. No layout with these changes has been routed, so the
-netlist, views and reports described here still carry the RTL of ``fc9dc90``.
-The port list is the same in both. Where the specification of the current RTL
-differs from that netlist, both are given. The block is not signed off
-(section 9).
+Every measured figure in these notes comes from run ``release_1_0``, the build
+of release 1.0. It was made by ``make signoff ROUTE_WITH_OVERFLOW=1`` at eight
+threads and carries the RTL of commit ``ff3de03``, which is the current RTL.
+The stages up to the detailed route are those of attempt e of the fourth pass
+(commit ``f5479fd``, record "Fourth pass: clock tree branches and the ECO
+stage, judged at global route"). The global route's overflow could not be
+read, because 30 Metal4 cells of its database held a usage that the congestion
+map cannot count, and the detailed route was started on it regardless, which
+is what ``ROUTE_WITH_OVERFLOW=1`` allows. The checkout was then brought to
+commit ``bb66627``, at which the ECO stage passes the routed layout on
+unchanged, without repair and without antenna diodes, because its repair had
+made the layout worse (record "Release 1.0: the routed layout of attempt e").
+The final database is therefore the detailed route of attempt e as it came
+from the router. Each table names the tool run that read its figures from it.
+
+The block is not signed off (section 9). Release 1.0 is delivered from this
+routed database, which is the best one routed so far, and every miss is listed
+in section 9.
 
 ========
 2 Clocks
@@ -85,7 +92,7 @@ The port budgets count from the mean clock arrival at the block's port
 registers (section 5.2), so the chip must clock its flops on each interface to
 match that mean. The mean arrival after the clock pin and the spread of the
 port registers about it are given in the table below, from sign-off's clock
-check on run ``route_third``. The corners are slow (1.08 V, 125 C), typical
+check on run ``release_1_0``. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C). In shift every scan flop counts as a
 port register.
 
@@ -93,31 +100,35 @@ port register.
 Clock         Mode            Mean arrival (ns)       Port skew (ns)          Bar
                               slow / typ / fast       slow / typ / fast       (ns)
 ============  ==============  ======================  ======================  ======
-``clk_core``  func, mbist     3.619 / 2.325 / 1.594   1.100 / 0.872 / 0.720   0.5
-``clk_core``  shift           3.697 / 2.373 / 1.627   1.987 / 1.221 / 0.849   1.2
-``hclk``      func, mbist     1.158 / 0.735 / 0.489   0.443 / 0.285 / 0.190   0.6
+``clk_core``  func, mbist     3.525 / 2.314 / 1.617   0.993 / 0.703 / 0.549   0.5
+``clk_core``  shift           3.514 / 2.302 / 1.605   1.004 / 0.773 / 0.635   1.2
+``hclk``      func, mbist     1.220 / 0.779 / 0.523   0.066 / 0.043 / 0.030   0.6
 ============  ==============  ======================  ======================  ======
 
-The ``clk_core`` skew misses its bar at all three corners, and 66 of the 425
-port registers lie more than 0.5 ns from the mean at the slow corner
-(section 9). The insertion delay falls to 0.44 of its slow figure at the fast
-corner. A chip tree whose delay scales differently cannot match it at all
+The ``clk_core`` skew in func and mbist misses its bar at all three corners
+(section 9). At the slow corner 56 of the 423 port registers lie more than
+0.5 ns from the mean, and at the typical and fast corners only the worst one
+does, the release register of bank slice 11 (``g_bank_reset[11].u_rst_bank``),
+0.993 ns after the mean at the slow corner. The shift and ``hclk`` figures are
+within their bars. The insertion delay falls to 0.46 of its slow figure at the
+fast corner. A chip tree whose delay scales differently cannot match it at all
 corners, and the timing models (section 5.3) judge each corner with the
 block's arrival at that corner.
 
 The models also carry the spread of the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, given in the table below (rise
-values, ``make views`` on run ``route_third``). A chip tree that balances the
-block on ``max_clock_tree_path`` aims at the latest sink, which is 0.68 ns
+values, ``make views`` on run ``release_1_0``). A chip tree that balances the
+block on ``max_clock_tree_path`` aims at the latest sink, which is 0.67 ns
 after the mean of the port registers at the slow corner, and not at the mean.
+The shift models carry no ``hclk`` arc, because ``hclk`` is not used in shift.
 
 ============  ==============  ======================  ======================
 Clock         Models          Min path (ns)           Max path (ns)
                               slow / typ / fast       slow / typ / fast
 ============  ==============  ======================  ======================
-``clk_core``  func, mbist     1.627 / 1.083 / 0.757   4.301 / 2.936 / 2.100
-``clk_core``  shift           1.627 / 1.083 / 0.757   5.178 / 3.333 / 2.328
-``hclk``      func, mbist     0.630 / 0.402 / 0.272   1.179 / 0.756 / 0.511
+``clk_core``  func, mbist,    1.894 / 1.236 / 0.847   4.196 / 2.883 / 2.043
+              shift
+``hclk``      func, mbist     1.082 / 0.696 / 0.471   1.188 / 0.762 / 0.525
 ============  ==============  ======================  ======================
 
 2.3 Macro branch
@@ -126,26 +137,26 @@ Clock         Models          Min path (ns)           Max path (ns)
 The 16 macros are clocked from an early branch of ``clk_core`` inside the
 block. This gives the long macro read part of the next cycle and removes most
 hold buffers at the macro inputs (LSA correlogram assembler specification,
-section 6.2). The branch starts at the ``clk_core`` pin and needs nothing from
-the chip. Its offset is the mean late arrival at the ``clk_core`` registers
-less the late arrival at a macro clock pin. The bars and the figures of the
-project's clock offset check on run ``route_third``, with the extracted
-parasitics of each corner, are given in the table below.
+section 6.2). The branch starts at a root buffer beside the ``clk_core`` pin
+and needs nothing from the chip. Its offset is the mean late arrival at the
+``clk_core`` registers less the late arrival at a macro clock pin. The bars and
+the figures of the project's clock offset check on run ``release_1_0``, with
+parasitics that the check extracts for each corner, are given in the table
+below. The final stage and ``make checks`` read the same figures.
 
 =======================  =========================================  ===========
 Figure                   Bar                                        Measured
 =======================  =========================================  ===========
-slow, mean offset        1.0 ns +- 0.25 ns                          1.477 ns
-slow, least offset       at least 0.8 ns                            1.243 ns
-fast, least offset       at least the macros' input hold at the     0.468 ns
-                         measured clock slew, 0.421 ns
+slow, mean offset        1.0 ns +- 0.25 ns                          1.265 ns
+slow, least offset       at least 0.8 ns                            1.172 ns
+fast, least offset       at least the macros' input hold at the     0.555 ns
+                         measured clock slew, 0.415 ns
 =======================  =========================================  ===========
 
-The slow mean lies over its upper bound (section 9). The record "Third pass:
-make signoff from a clean checkout" gives a slow mean of 1.078 ns and a fast
-mean of 0.471 ns for the same layout. Those were read by the check before its
-correction in commit ``c8fe613``, which timed the clocks without wire
-parasitics.
+The slow mean lies 0.015 ns over its upper bound, so the check fails
+(section 9). The least offset is at bank 15 at both corners. The macro clock
+pins arrive within 0.188 ns of each other at the slow corner, with at most
+43 ps of slew.
 
 ========
 3 Resets
@@ -191,8 +202,8 @@ figure in parentheses applies.
 Event                                   Edge
 ======================================  =======================================
 ``rst_core_sync_n`` rises               ``clk_core`` edge 2 (3)
-all 25 core regions and the core ends   ``clk_core`` edge 3 (4), all on the
-of both crossings leave reset           same edge
+25 core regions, core crossing ends     ``clk_core`` edge 3 (4), all on the
+                                        same edge
 clear of the 16 macros                  512 ``clk_core`` cycles and a few
                                         cycles of overhead after that.
                                         ``STATUS.READY`` then rises, and
@@ -201,8 +212,8 @@ clear of the 16 macros                  512 ``clk_core`` cycles and a few
 register file leaves reset              at the release of ``hresetn``. An AHB
                                         transfer in the first ``hclk`` cycle
                                         after it is served.
-core ends of the crossings after        ``clk_core`` edge 3 (4) after
-``hresetn`` alone                       ``hresetn`` rises
+core crossing ends, ``hresetn`` alone   ``clk_core`` edge 3 (4) after
+                                        ``hresetn`` rises
 ``hclk`` ends of the crossings          ``hclk`` edge 2 (3) after both resets
                                         are high
 ======================================  =======================================
@@ -218,12 +229,14 @@ frame boundary, while the core keeps its correlograms and the drain carries on.
 The outcome at each port is given in the LSA interface specification,
 section 5.
 
-The netlist of run ``route_third`` predates the release registers. There the
-regions and the pass-through valid flops are reset directly by
-``rst_core_sync_n`` and leave reset one edge earlier than the table gives, at
-edge 2 (3). On that layout sign-off reads recovery at -1.813 ns (func, slow,
-``u_rst_core`` to the FIFO head register) and ``hresetn`` removal at
--1.554 ns (shift, slow, to ``u_ahb``), as listed in section 9.
+On run ``release_1_0`` sign-off times the release registers and the crossing
+ends within their bars in func and mbist at every corner. The worst recovery
+is +1.199 ns (slow, ``u_rst_drain`` to the drain) and the worst removal
++0.192 ns (fast, ``u_rst_crossing`` to ``u_cfg_cdc``). In shift, where the
+synchronisers and release registers are bypassed, the removal check from
+``rst_core_n`` to ``u_rst_core`` fails at every corner, by -0.968 ns at the
+slow corner (section 9). Both resets are held high during scan shift, as
+section 3.1 requires.
 
 ==============
 4 Pass-through
@@ -246,8 +259,9 @@ second  spine S, at the east     129    drives ``raw_out_valid`` and
 The stages have no ready and no clock gate. They do not depend on
 ``CTRL.ENABLE``, the clear or a BIST run, and ``hresetn`` does not reach them.
 Only the two valid flops have a reset, each through a release register at its
-edge of the outline. The data flops load in every cycle, so ``raw_out_data`` follows
-``raw_in_data`` two edges behind, also while ``raw_out_valid`` is low. Both
+edge of the outline. The data flops load in every cycle, so ``raw_out_data``
+follows ``raw_in_data`` two edges behind, also while ``raw_out_valid`` is low.
+Both
 stages are in the scan chains, so ``raw_out_*`` toggles during scan shift.
 
 A core reset in mid-traffic acts on the raw stream as the table below gives,
@@ -268,20 +282,20 @@ edge 4            The beat passes if the synchroniser resolved at edge 1, and is
 edge 5 and later  Every beat passes, two edges later.
 ================  ==============================================================
 
-The testbench checks the beats in the stages at assertion, the beats of edges 1
-and 2 and every beat from edge 5 on, across two core resets of the minimum
-length. The beats of edges 3 and 4 are not checked. On the netlist of run
-``route_third`` the valid flops leave reset one edge earlier (section 3.2), so
-there the beat of edge 3 passes if the synchroniser resolved at edge 1, and
-every beat from edge 4 on passes. This is derived from that RTL and was not
-simulated.
+The resets run of the testbench checks this across two core resets of the
+minimum length, with a beat offered in every cycle. ``raw_out_valid`` must stay
+low in reset, no beat taken up to edge 3 may come out, and every beat from
+edge 5 on must come out two edges later. The beat of edge 4 is left free, and
+``raw_out_data`` is not checked in reset. Sign-off's gate-level simulation ran
+this run, without delays, on the final netlist of run ``release_1_0`` from
+four start states, and it passed.
 
-On run ``route_third`` the pass-through has a clock branch of its own, 212
-cells for its 258 flops, which takes 4.49 mW in each of the three testbench
-runs, idle included (record "Idle and partial power by clock-tree part").
-Sign-off reads the block's worst input hold at ``raw_in_data[16]`` into the
-first stage, and the worst clock-pin slew at the first stage, 955 ps at the
-typical corner against a bar of 150 ps (sections 5.4 and 9).
+On run ``release_1_0`` the 258 pass-through flops hang from a clock branch of
+their own, rooted at a buffer in the middle of spine S. ``make power-ir``
+counts 87 cells in that branch, which take 2.06 mW in each of the three
+testbench runs, idle included, because the stages are never gated
+(section 6.3). The worst output setup of the block is on this path, +0.174 ns
+at ``raw_out_data[108]`` at the slow corner (section 5.4).
 
 ================
 5 Pins and edges
@@ -294,7 +308,7 @@ The pins are placed by interface on the edges that the data flow gives, as
 summarised in the table below. The full list is the pin order file that
 ``make views`` writes, build/lsa/views/lsa_pins.txt, with the edge, order,
 layer, centre, size and direction of every pin and tap. The positions are those
-of ``make views`` on run ``route_third``. The order counts from 1 along each
+of ``make views`` on run ``release_1_0``. The order counts from 1 along each
 edge, west to east on the north and south edges and south to north on the west
 and east edges, by the pin's lower-left corner, and the supply taps take part
 in the count. Positions are pin centres, x on the north and south edges and y
@@ -341,9 +355,9 @@ The north pins lie in the north corridor between the two macros of row R1, and
 the test pins in the south corridor. The pixel and correlogram pins face spine
 C, and the two pass-through buses face spine S at the same heights on the west
 and east edges. The clock and reset pins lie on Metal2 at the TopMetal1 tap pair
-at 1/2 of the north edge. The pin and tap scripts have not changed since
-commit ``86f6278``, so a new layout on the frozen outline is expected to keep
-these positions. The pin order file of each layout remains the reference.
+at 1/2 of the north edge. The pin order file and the abstract of run
+``release_1_0`` are identical to those of the third pass, so no pin or tap
+has moved since then.
 
 5.2 Port budgets
 ----------------
@@ -378,7 +392,7 @@ Each holds the setup and hold arcs of the inputs and the clock-to-output arcs
 of the outputs against ``clk_core`` and ``hclk``, with the block's 5% OCV in
 its checks. Each model is compared with flat timing of the routed layout in the
 same mode and corner, with every port delay at 0. The result on run
-``route_third`` is given in the table below as model slack less flat slack, so
+``release_1_0`` is given in the table below as model slack less flat slack, so
 a positive difference means that the model is optimistic (lsa_views.rpt).
 
 =====================  ======  ======  ======  =========  =========
@@ -386,23 +400,24 @@ Models                 Port    Setup   Hold    Clock to   Clock to
                        checks  (ps)    (ps)    output,    output,
                                                max (ps)   min (ps)
 =====================  ======  ======  ======  =========  =========
-func and mbist, slow   901     -21     -24     +44        -41
-func and mbist, typ    901     -19     -20     +42        -38
-func and mbist, fast   901     -12     -12     +38        -35
-shift, slow            902     -21     -24     +44        -41
-shift, typ             902     -19     -20     +42        -38
-shift, fast            902     +13     -12     +38        -35
+func and mbist, slow   901     -22     -24     +36        -34
+func and mbist, typ    901     -14     -15     +36        -33
+func and mbist, fast   901     -10     -11     +34        -31
+shift, slow            902     -22     -24     +36        -34
+shift, typ             902     +17     -15     +36        -33
+shift, fast            902     +17     -11     +34        -31
 =====================  ======  ======  ======  =========  =========
 
 All checks agree within the tolerance of 50 ps, which is the hold
-uncertainty. The worst is the clock-to-output arc of ``scan_out[7]``, +44 ps
-at the slow corner. The comparison fails, as it must, on a copy of the func
-slow model with the setup arc of ``pix_valid`` moved by 0.2 ns. Three checks of
-each func and mbist model are set aside from it. The block bounds
-``rst_core_n`` (to both clocks) and ``hresetn`` (to ``clk_core``) with
-``set_max_delay -ignore_clock_latency``, where the model has a setup arc
-against the clock pin instead. The chip-top constraints below bound these pins
-in the same way.
+uncertainty. The worst is the clock-to-output arc of ``scan_out[6]``, +36 ps
+at the slow and typical corners. The comparison fails, as it must, on a copy of
+the func slow model with the setup arc of ``pix_valid`` moved by 0.2 ns
+(-215 ps). Three checks of each func and mbist model are set aside from it.
+The block bounds ``rst_core_n`` (to both clocks) and ``hresetn`` (to
+``clk_core``) with ``set_max_delay -ignore_clock_latency``, where the model has
+a setup arc against the clock pin instead. The chip-top constraints below bound
+these pins in the same way. All nine models, the netlists, the SPEF files, the
+abstract and the chip-top constraints were read back without error.
 
 ``make views`` also writes the chip-top constraints ``lsa_top_func.sdc``,
 ``lsa_top_shift.sdc`` and ``lsa_top_mbist.sdc``. Each finds every instance of
@@ -430,26 +445,27 @@ resets         in func and mbist, ``rst_core_n`` bounded by one ``clk_core``
 5.4 Port timing of the routed layout
 ------------------------------------
 
-The models come from the layout of run ``route_third`` and carry its port
-timing, which does not meet the budgets everywhere. The worst port figures of
-sign-off timing on that layout, at the budgets, are given in the table below.
+The models come from the layout of run ``release_1_0`` and carry its port
+timing. The port figures of sign-off timing on that layout, at the budgets,
+are given in the table below.
 
 ====================  ==============  ==========  ====================================
 Check                 Mode, corner    Slack (ns)  Worst path
 ====================  ==============  ==========  ====================================
-input hold            func, slow      -0.613      ``raw_in_data[16]`` to the first
-                                                  pass-through stage
-input hold            func, fast      -0.508      ``raw_in_data[16]``, the same path
-input hold            shift, slow     -1.713      ``ahb_hwdata[0]`` to ``u_ahb``
-``hresetn`` removal   shift, slow     -1.554      ``hresetn`` to ``u_ahb``
-output setup          func, slow      +0.652      ``raw_out_data[73]``
-output hold           func, fast      +0.098      ``cgm_data[60]``
+output setup          func, slow      +0.174      ``raw_out_data[108]``
+output hold           func, fast      +0.006      ``cgm_data[26]``
+output hold           shift, typ      -0.008      ``ahb_hrdata[14]``, 4 of 232 outputs
+output hold           shift, fast     -0.115      ``ahb_hrdata[14]``, 27 of 232
+                                                  outputs
+removal               shift, slow     -0.968      ``rst_core_n`` to ``u_rst_core``
 ====================  ==============  ==========  ====================================
 
-The input hold misses lie at port registers that the tree reaches late, in line
-with the port skew of section 2.2, and 45 endpoints were set aside during hold
-repair on that layout. The worst setup path of the slow corner (-3.468 ns) is
-inside the block (section 9).
+Sign-off names only the worst path of each check. The worst hold path of
+every mode and corner lies inside the block (section 9), so the worst input
+hold at the ports of run ``release_1_0`` was not read. The worst setup path of
+the slow corner (-2.683 ns) is also inside the block. The output hold misses
+in shift are at the ``ahb_hrdata`` registers, which shift on the test clock of
+the ``hclk`` domain.
 
 =======
 6 Power
@@ -463,7 +479,7 @@ Each rail enters through five TopMetal1 taps, three on the north edge at 1/6,
 a 10 um square at the die edge. At each place the VSS tap lies to the west, the
 VDD tap 4 um east of it, and the pair is centred on its fraction of the
 2612.64 um width to within 0.1 um. The positions are given in the table below,
-from the abstract and the pin order file of run ``route_third``. The north taps
+from the abstract and the pin order file of run ``release_1_0``. The north taps
 span y = 2167.28 um to 2177.28 um and the south taps y = 0 um to 10 um.
 
 =====  ========  ===========  ===================  ===================
@@ -484,7 +500,7 @@ assumes that all of them are supplied.
 -------------
 
 TopMetal2 belongs to the chip. The block draws no TopMetal2 or TopVia2 shape,
-which the project's TopMetal2 check confirmed on run ``route_third``, and the
+which the project's TopMetal2 check confirmed on run ``release_1_0``, and the
 abstract leaves TopMetal2 free over the whole outline. The chip's straps and
 rings over the block are therefore subject only to the kit's rules, and the
 chip must check them in its layout. The rule to watch is TM2.bR. TopMetal2
@@ -503,7 +519,7 @@ south 3/4.
 6.3 Power and static drop
 -------------------------
 
-``make power-ir`` on the database of run ``route_third`` gives the power and
+``make power-ir`` on the database of run ``release_1_0`` gives the power and
 static drop of the three testbench runs, as the table below shows. Power is
 read at the typical corner with the routed parasitics and the activity of each
 run. The drop is analysed at 1.25 times each run's power with ideal sources at
@@ -514,23 +530,27 @@ included.
 Run        Total      Cells     Clock    Macros   VDD drop at  VSS drop at
            (mW)       (mW)      (mW)     (mW)     1.25 x       1.25 x
 =========  =========  ========  =======  =======  ===========  ===========
-sustained  47.246     45.413    22.067   1.833    0.59%        0.77%
-idle       9.512      9.506     7.851    0.006    0.18%        0.21%
-partial    30.997     30.427    17.461   0.570    0.39%        0.53%
+sustained  47.911     46.078    22.493   1.833    0.60%        0.80%
+idle       9.864      9.858     7.894    0.006    0.15%        0.34%
+partial    28.838     28.269    15.355   0.570    0.37%        0.57%
 =========  =========  ========  =======  =======  ===========  ===========
 
-The worst drop is 9.20 mV on VSS in the sustained run, against the block's
+The worst drop is 9.54 mV on VSS in the sustained run, against the block's
 limit of 2% of 1.2 V at 1.25 times full-load power. The drop check of sign-off
-read 0.61% (7.4 mV) on the same layout. Each rail carries about 39 mA at the
-sustained run's power and about 49 mA at 1.25 times. The chip's drop up to the
+read 0.64% (7.64 mV) on the same layout. Each rail carries about 40 mA at the
+sustained run's power and about 50 mA at 1.25 times. The chip's drop up to the
 taps adds to the block's, so the chip's drop budget must be shared between the
 two levels.
 
-Idle and partial standard-cell power are 20.9% and 67.0% of the sustained run,
-over their budgets of 15% and 60% (section 9). In idle the clock branches that
-toggle in every cycle take nearly all of the 9.5 mW, and the pass-through
-branch alone 4.49 mW of it (record "Idle and partial power by clock-tree
-part").
+Idle and partial standard-cell power are 21.4% and 61.4% of the sustained run,
+over their budgets of 15% and 60% (section 9). The unit gates are closed
+throughout idle and open for about half of the partial run, as intended. In
+idle the parts that are clocked in every cycle take nearly all of the 9.86 mW:
+the trunk to the unit gates (2.56 mW), the pass-through branch and its
+registers (2.06 mW and 1.30 mW) and the branch that the report counts as
+feeding the ungated registers (2.63 mW). The report's split by part finds no
+cell on the macro branch of this tree, so the macro branch is probably counted
+in that last figure. The split was not checked further.
 
 ============
 7 Test modes
@@ -557,10 +577,10 @@ mbist   0           0                   March C- on all 16 macros at 117 MHz,
 --------
 
 In test mode the ``hclk`` domain runs on ``clk_core`` through ``u_hclk_mux``,
-and both resets are held high (section 3.1). On run ``route_third`` the eight
-chains hold 4,261 flops in chains of 532 and 533, none ending on a
+and both resets are held high (section 3.1). On run ``release_1_0`` the eight
+chains hold 4,417 flops in chains of 552 and 553, none ending on a
 synchroniser's first stage, and the project's scan shift simulation passes
-through every chain. One load takes 533 cycles, 21.3 us at 25 MHz. The tester
+through every chain. One load takes 553 cycles, 22.1 us at 25 MHz. The tester
 drives ``scan_en`` and ``scan_in`` and samples ``scan_out`` within the 10 ns
 budget of section 5.2.
 
@@ -597,19 +617,23 @@ and is cleared only by ``hresetn``. The mbist timing mode covers the run at
 117 MHz.
 
 ``make bist-netlist`` ran this sequence on the final netlist of run
-``route_third`` in Icarus, with the kit's cell models and 0.1 ns on the flop
+``release_1_0`` in Icarus, with the kit's cell models and 0.1 ns on the flop
 outputs, so it checks the function and not the timing. Its results are given in
-the table below.
+the table below. In both runs every macro was cleared with 512 writes and then
+given March C- with 2,560 writes and 2,560 reads in 5,120 cycles, and the
+status reached its final state 5,187 ``clk_core`` cycles after the start write.
 
 =======  ==================================  ==================================
 Run      Fault                               Result
 =======  ==================================  ==================================
-clean    none                                all 16 macros pass, with 5,120
-                                             cycles of March C- after the
-                                             512-cycle clear. STATE 3 (PASS),
-                                             BIST_FAIL 0x0000.
-faulted  bank 5, address 300, bit 41 stuck   bank 5 alone fails. STATE 4
-         at 0                                (FAIL), BIST_FAIL 0x0020.
+clean    none                                all 16 macros pass. STATE 3
+                                             (PASS), BIST_FAIL 0x0000, and no
+                                             read differs from the testbench's
+                                             copy of the contents.
+faulted  bank 5, address 300, bit 41 stuck   bank 5 alone fails, with two reads
+         at 0                                that differ (March elements 3 and
+                                             5). STATE 4 (FAIL), BIST_FAIL
+                                             0x0020.
 =======  ==================================  ==================================
 
 Bank b is the macro ``g_bank[b].u_bank.u_sram.u_macro``. The banks are placed
@@ -636,9 +660,10 @@ database, and ``make signoff`` builds them all after the sign-off run. The
 views, their targets and their files are given in the table below. ``make
 views`` writes into build/lsa/views/, ``make power-ir`` into
 build/lsa/handoff/ and ``make bist-netlist`` into build/checks/bist/. For run
-``route_third`` all views were built and read back without error, but that
-layout is not signed off (section 9). Its views serve floorplanning and trial
-timing of the chip, not a release.
+``release_1_0`` all three targets ended without error, and every view was
+built and read back. These are the views of release 1.0. The layout is not
+signed off (section 9), so the chip must take them with the misses listed
+there.
 
 ============  =======================  ===========================  ==================================
 View          Target                   File                         Content
@@ -669,48 +694,67 @@ memory BIST   ``make bist-netlist``    clean.log and one log for    March C- on 
 9 Known limits and open items
 =============================
 
-The block is **not signed off**. The whole ``signoff`` run on run
-``route_third`` gave SIGNOFF OPEN. Each failed check stands with its figure in
-the pending list, signoff/pending, as do two checks of the project. The
-open classes are given in the table below, with what has changed since that
-run.
+The block is **not signed off**. The whole ``signoff`` run inside ``make
+signoff`` on run ``release_1_0`` ended with SIGNOFF FAIL, only because its
+record check compared 22 figures with those recorded for the third pass. A
+second whole run with ``--record`` wrote the block's record from this layout
+and ended with SIGNOFF OPEN: 21 checks passed and seven are open, with their
+misses in the pending list (signoff/pending). Two of the project's own checks
+failed as well. The release run of sign-off (``signoff run --release``), which
+allows nothing open, ended with SIGNOFF FAIL: 22 checks passed, and routing,
+antenna, DRC, LVS, slack, clocks and electrical failed. The failed checks and
+their worst figures are given in the table below, where "own" marks a check of
+the project.
 
-=====================  ================================================  ================================
-Class                  Figure on run ``route_third``                     Since that run
-=====================  ================================================  ================================
-slack                  Setup -3.468 ns (func, slow), from the spine S    The drain return ends in a
-                       return into the FIFO head register across the     register and the core reset is
-                       R4/R5 pair. Hold -0.613 ns (func, slow),          released by region. Not routed.
-                       -0.508 ns (func, fast) and -1.713 ns (shift,
-                       slow). Recovery -1.813 ns and removal -1.554 ns.
-clocks                 Port skew 1.100 ns (func, slow) against 0.5 ns    The tree was rebuilt (commit
-                       and 1.987 ns (shift, slow) against 1.2 ns.        ``e858757``) and judged at its
-                       Clock-pin slew 955 ps against 150 ps (typical).   estimate only. Not routed.
-electrical             495 slew and 213 capacitance pins at the slow     Not routed.
-                       corner, worst slew 6.1 ns at the spine S return
-                       select.
-antenna                308 nets over the ratio, repaired at global       Antennas are repaired in the ECO
-                       route only.                                       stage. Not on a new pass.
-routing                2,244 rule markers and 1,060 shorts after a       The detailed route runs to its
-                       detailed route bounded to five iterations.        end. Not on a new pass.
-lvs                    36 shorts, at router violations.                  Not routed.
-drc                    235 markers of the main rules at router           Not routed.
-                       violations. The kit's extra rules, latch-up
-                       among them, were not run.
-power (own check)      Idle 20.9% and partial 67.0% of the sustained     The unit gates open on work
-                       run, against 15% and 60%.                         only. Not measured on a layout.
-clock offset (own      Slow mean 1.477 ns, over 1.0 ns +- 0.25 ns.       The rebuilt tree reads 0.879 ns
-check)                                                                   at its estimate. Not routed.
-=====================  ================================================  ================================
+=====================  ==============================================================
+Check                  Worst figure on run ``release_1_0``
+=====================  ==============================================================
+slack                  Setup -2.683 ns (func and mbist, slow) from
+                       ``g_bank[4].u_bank.return_owner`` to ``u_fifo.return_word``,
+                       475 endpoints. Hold -0.189 ns (fast, every mode) at
+                       ``u_disp.bank_enable``, 49 endpoints, and -0.050 ns
+                       (typical) at a scan input of ``u_pixin.pix_ready``.
+                       Removal -0.968 ns (shift, slow) from ``rst_core_n`` to
+                       ``u_rst_core``. Output hold -0.115 ns (shift, fast) at
+                       ``ahb_hrdata[14]``.
+clocks                 Port skew 0.993 ns (func and mbist, slow) against 0.5 ns,
+                       over also at the typical (0.703 ns) and fast (0.549 ns)
+                       corners. Clock-pin slew 529 ps at
+                       ``u_lane1.stage5_valid`` against 150 ps at the typical
+                       corner, 9 of 4,417 pins.
+electrical             452 slew pins at the slow corner, worst 5.48 ns against
+                       2.507 ns at the spine S return select. 181
+                       capacitance pins, worst 1,133 fF against 600 fF. One slew
+                       pin at the fast corner (a macro's ``A_BIST_ADDR[6]``,
+                       0.499 ns against 0.38 ns). Four scan inputs
+                       (``scan_in[2]`` to ``scan_in[5]``) reach logic with no
+                       buffer.
+antenna                258 nets over the ratio, up to 876.9 against 200 on
+                       Metal3. The ECO stage repaired no antenna.
+routing                2 Metal5 shorts to VSS at y = 1257.48 um (x = 1276.32 um
+                       and 1404.00 um) and 4 TopMetal1 spacing markers.
+lvs                    1 short, VSS with two signal nets, at the two Metal5
+                       shorts of the route.
+drc                    4 TopMetal1 spacing markers (TM1.b, 1.64 um). The kit's
+                       extra rules, latch-up among them, and density were not
+                       checked.
+power (own)            Idle 21.4% and partial 61.4% of the sustained run's
+                       standard-cell power, against 15% and 60%.
+clock offset (own)     Slow mean 1.265 ns, over 1.0 ns +- 0.25 ns. The fast
+                       corner passes.
+=====================  ==============================================================
+
+The other project checks passed on the same layout: scan shift, the four-state
+check, the macro enable check (no enable outside an access over the three
+runs), clock gating (98.20% of 4,159 flops outside the pass-through),
+utilisation at the floorplan (50.14%) and the TopMetal2 check. The memory BIST
+run and the views passed as sections 7.3 and 8 give.
 
 The figures in these notes have further limits, which the list below gives.
 
-- The netlist, views and reports carry the RTL of ``fc9dc90``. The current RTL
-  changes the gate enables, the drain return and the reset release, so the next
-  layout will bring a new netlist, new timing models and new power figures. The
-  port list is unchanged.
-- The detailed route of run ``route_third`` was bounded and ended with
-  violations, so its GDS is not a candidate for the chip.
+- The detailed route started from a global route whose overflow could not be
+  read, and the routed layout was not repaired after routing, so the electrical
+  and setup misses above are those of the router's own result.
 - The slow and fast parasitics of the views are extracted with the kit's
   nominal rules scaled by the spread of its maximum and minimum rules. They are
   the project's own and not the files that sign-off extracts.
@@ -719,7 +763,8 @@ The figures in these notes have further limits, which the list below gives.
 - The memory BIST simulation on the netlist checks the function only.
 - Power was read at the typical corner only, and without glitches, because the
   netlist simulations have no delays.
+- The split of power by clock-tree part finds no cell on the macro branch of
+  this tree (section 6.3).
 - The static drop uses ideal sources at the taps, and the chip's share of the
   drop budget has not been set.
-- The pass-through restart on the netlist of run ``route_third`` is derived
-  from its RTL and was not simulated (section 4).
+- The worst input hold at the ports was not read (section 5.4).

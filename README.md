@@ -26,7 +26,7 @@ The design is **not signed off**. The whole `signoff` run on this layout, with `
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
 electrical, antenna, routing, LVS and DRC are open and stand in `signoff/pending` with their figures and
 causes, as do the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
---release`) fails on those open items. Release 1.0 goes out from this best routed database with its misses
+--release`) ends SIGNOFF FAIL on those items (22 checks passed). Release 1.0 goes out from this best routed database with its misses
 listed below, as the hand-off allows after the closure attempts (third pass, fourth pass attempts a to g).
 
 The table gives each target against the figure of run `release_1_0`, unless another run is named.
