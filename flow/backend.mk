@@ -124,24 +124,31 @@ route: grt
 	  $(STAMP) --commit route; }
 	@grep -h "Total wire length =\|Total number of violations" $(FLOW_BUILD)/route/drt.log | tail -2
 
-# Repair on the routed layout with the parasitics that sign-off extracts from it, one file a corner. The
-# routed database of the stage before is the input, so that a rerun never repairs a repaired layout. The repair
-# itself is left out for now (flow/eco.tcl), and the stage passes the routed layout on.
+# Repair on the routed layout with the parasitics that sign-off extracts from it, one file a corner: the mission
+# modes in one session, shift with its own constraints and a fresh global route in a second, antennas and the
+# detailed route in a third. The routed database of the stage before is the input, so that a rerun never
+# repairs a repaired layout.
+ECO_SPEF = LSA_ECO_SPEF_SLOW=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/slow_1p08V_125C.spef \
+           LSA_ECO_SPEF_FAST=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/fast_1p32V_m40C.spef
 eco: route
-	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/fences.tcl \
+	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl \
+	    flow/eco_common.tcl \
+	    flow/fences.tcl flow/route_layers.tcl constraints/*.sdc \
 	    --output $(FLOW_BUILD)/eco/lsa_eco.odb || { \
 	  mkdir -p $(FLOW_BUILD)/eco && \
 	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
 	    -D odb=$(FLOW_BUILD)/route/lsa_routed.odb --out $(FLOW_BUILD)/eco/parasitics \
 	    > $(FLOW_BUILD)/eco/parasitics.log 2>&1 && \
 	  cp $(FLOW_BUILD)/route/lsa_routed.odb $(BACKEND_RESULTS)/5_3_eco_input.odb && \
-	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    LSA_ECO_SPEF_SLOW=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/slow_1p08V_125C.spef \
-	    LSA_ECO_SPEF_FAST=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/fast_1p32V_m40C.spef \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SPEF) \
 	    run > $(FLOW_BUILD)/eco/eco.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift $(ECO_SPEF) \
+	    run > $(FLOW_BUILD)/eco/eco_shift.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route \
+	    run > $(FLOW_BUILD)/eco/eco_route.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/5_route.odb $(FLOW_BUILD)/eco/lsa_eco.odb && \
 	  $(STAMP) --commit eco; }
-	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco.log
+	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco.log $(FLOW_BUILD)/eco/eco_shift.log $(FLOW_BUILD)/eco/eco_route.log
 
 final: eco
 	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_picture.py \

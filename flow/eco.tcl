@@ -1,94 +1,175 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : timing and electrical repair on the routed layout
+# eco.tcl : timing, electrical and clock repair on the routed layout
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_input.odb 5_route.sdc
-source [file join [file dirname [file normalize [info script]]] fences.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/fences.tcl
+source $flow_dir/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
-
-# The repair is left out for now, and the routed layout goes to the final stage as it is. On the release run
-# it took setup from -2.683 to -6.702 ns at the slow corner: with the parasitics read from a file, the nets
-# that the repair made had no wires in its timing, so it drove them with the smallest buffers
-# (fanout12953, sg13g2_buf_1, into 0.595 pF once routed).
-set repair 0
-if {!$repair} {
-  puts "lsa figure eco_repair 0"
-  orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
 # Each corner reads the parasitics that sign-off extracted from this layout, so that the repair sees the
-# figures that sign-off judges.
+# figures that sign-off judges. Placement estimates are made first and then overwritten by the files: the
+# resizer keeps placement as its source for the nets that it makes or changes. Without that, the release run's
+# repair saw no wire on its new nets and drove them with the smallest buffers (setup -2.683 to -6.702 ns).
 set_propagated_clock [all_clocks]
-foreach {corner file} [list slow $::env(LSA_ECO_SPEF_SLOW) fast $::env(LSA_ECO_SPEF_FAST)] {
-  read_spef -corner $corner $file
-}
-
-proc report_figures {stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "lsa figure setup_wns_%s_%s_ns  %8.3f" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    puts [format "lsa figure setup_tns_%s_%s_ns  %8.3f" $stage $corner \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
-    puts [format "lsa figure hold_wns_%s_%s_ns   %8.3f" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  puts [format "lsa figure slew_violations_%s    %d" $stage [sta::max_slew_violation_count]]
-  puts [format "lsa figure cap_violations_%s     %d" $stage [sta::max_capacitance_violation_count]]
-}
+estimate_parasitics -placement
+read_extracted
 report_figures routed
 
 # ----------------------------------------------------------------------------
-# Connections before repair
+# Clock power
 # ----------------------------------------------------------------------------
 
-# A net keeps its wires only if its pins and their cells are as before: same cell, same master, same place.
-proc net_signature {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    lappend pins "[$inst getName]/[[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+# The tree builder drives every clock net with sg13g2_buf_16, the 127 buffers of its latency balancing on
+# clk_core among them, although most drive one or two pins. Ahead of the gates these toggle in every cycle, and
+# on the release run they took 7.2 of the 9.9 mW of idle power. Each of them drops to sg13g2_buf_8 where that
+# keeps its output slew within 0.10 ns at the slow corner. At these loads sg13g2_buf_8 is within a few ps of
+# sg13g2_buf_16, so the arrivals move little (0.02 ns at the gates, 0.10 to 0.12 ns at the registers ahead of
+# them, read on the release layout), and its clock pins take half the internal power.
+proc always_on_buffers {} {
+  set block [ord::get_db_block]
+  set nets  [list [$block findNet clk_core]]
+  set cells {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      set inst   [$pin getInst]
+      set master [$inst getMaster]
+      if {[[$pin getMTerm] getIoType] ne "INPUT" || [$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {![string match sg13g2_buf_* [$master getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend cells [$inst getName]
+      lappend nets [$output getNet]
+    }
   }
-  return [lsort $pins]
+  return $cells
 }
 
-set before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+set clock_buffers [always_on_buffers]
+set downsized 0
+foreach name [lreverse $clock_buffers] {
+  set cell [get_cells $name]
+  if {[get_property $cell ref_name] ne "sg13g2_buf_16"} {
     continue
   }
-  dict set before [$net getName] [net_signature $net]
+  replace_cell $cell sg13g2_buf_8
+  if {[get_property [get_pins $name/X] slew_max] > 0.10} {
+    replace_cell $cell sg13g2_buf_16
+  } else {
+    incr downsized
+  }
 }
+puts "lsa figure eco_clock_buffers       [llength $clock_buffers]"
+puts "lsa figure eco_clock_downsized     $downsized"
+report_figures clock_power
+
+# Clock slew
+# Routed, a few clock nets came out with wires long enough that their far pins broke the 150 ps limit at the
+# typical corner (529 ps at u_lane1.stage5_valid on the release run, behind a sg13g2_buf_16 already). Those far
+# pins get a buffer of their own beside them. The bar is 0.15 ns at the slow corner, since the typical corner's
+# clock slews read about 0.9 times the slow corner's.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets  [list [$block findNet clk_core] [$block findNet hclk]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        set outputs [list [$inst findITerm GCLK]]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        continue
+      } else {
+        set outputs [lsearch -all -inline -not -exact [lmap term [$inst getITerms] {
+          expr {[[$term getMTerm] getIoType] eq "OUTPUT" ? $term : ""}}] ""]
+      }
+      foreach output $outputs {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set slew_buffers 0
+foreach net [clock_nets] {
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins [$term getName]]
+    if {[get_property $pin slew_max] <= 0.15} {
+      continue
+    }
+    lappend far $pin
+    lassign [[$term getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  add_buffer sg13g2_buf_8 clock_far_$slew_buffers clock_far_net_$slew_buffers $far \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  incr slew_buffers
+}
+puts "lsa figure eco_clock_slew_buffers  $slew_buffers"
+report_figures clock_slew
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# The buffers above were made in the database, so the estimates are made again and the files read over them.
+estimate_parasitics -placement
+read_extracted
 remove_fillers
-global_route -start_incremental
 
-repair_design_helper
-repair_timing_helper -setup
+# The spine return nets carried 1.15 to 1.8 times their global-route capacitance once routed, so the nets that
+# this repair makes, which it can only estimate from placement, keep the same margin of 40% as at global route.
+repair_design -slew_margin 40 -cap_margin 40 -verbose
+report_figures electrical
 
-# Hold in the mission modes, then in shift with the test nets released as in the earlier stages. The buffer
-# count bounds each, as at global route.
-proc repair_hold {mode} {
-  if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
-    puts "lsa eco hold repair in $mode stopped: $message"
-  }
-}
+# The electrical repair estimates every net from placement, which read 2.1 ns better than the extracted
+# figure on the release run. The files are read again, so that the nets it left alone carry their extracted
+# wires. The nets that it cut keep their old wires in the files until they are routed again, which errs on
+# the late side.
+read_extracted
+report_figures extracted
+repair_timing_helper -setup -skip_gate_cloning
+report_figures setup
+
+# Hold in the mission modes here, and in shift in a session of its own with the shift constraints: with only the
+# case analysis released, the release run's repair missed the removal of the reset synchronisers (-0.968 ns) and
+# the output hold of ahb_hrdata (-0.115 ns), which only the tester's budgets at every port show.
 repair_hold func
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold shift
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_figures hold
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -96,49 +177,6 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Reroute
-# ----------------------------------------------------------------------------
-
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "lsa figure eco_nets_rerouted       $touched"
-
-# Without -allow_congestion the incremental route went on for over 40 minutes on a layout whose global route
-# had overflowed.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1
-
-# No antenna repair runs here. Each round of diodes reroutes most of the layout, and on the fourth pass
-# (attempt e) the detailed route after them stalled twice: at 9 to 16 violations from its 21st to its 44th
-# iteration (16 to 18 minutes each), and at 44 to 107 from its 16th, where one iteration ran on a single
-# thread for over a quarter of an hour. The antenna nets stand open for sign-off's antenna check.
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-puts "lsa figure eco_antenna_nets        $antennas"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Figures from the flow's own extraction at both corners; sign-off extracts the new layout again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_figures repaired
-
-orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db  $::env(RESULTS_DIR)/5_4_eco_func.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force constraints/lsa_shift.sdc $::env(RESULTS_DIR)/5_4_eco_shift.sdc
