@@ -1343,16 +1343,18 @@ malformed     cut rows, early ``pix_sof``, stray beats and step errors
 -------------------
 
 The crossbar messages and the lane and drain pipeline are checked in two
-Murphi models. ``make model`` runs both with
-rumur, outside CI, with four threads and a time-out of five minutes each. The
-results are given in the table below.
+Murphi models. ``make model`` runs both with rumur, outside CI, with a time-out
+of five minutes each and four threads unless ``MODEL_THREADS`` is set. The
+results in the table below are from a run on one thread (``MODEL_THREADS=1``).
+The search takes a quarter to a third of each time, and rumur's liveness pass
+the rest.
 
 ============  =========================================  =========  =====  ========
 Model         Content                                    States     Time   Result
 ============  =========================================  =========  =====  ========
-``lsa_xbar``  requests, bank service and read returns    445,901    57 s   no error
+``lsa_xbar``  requests, bank service and read returns    596,673    59 s   no error
               of the lanes and the drain, cut frames
-``lsa_pipe``  the lanes and the drain cycle by cycle,    1,308,186  133 s  no error
+``lsa_pipe``  the lanes and the drain cycle by cycle,    1,698,738  181 s  no error
               with the forwarding, the FIFO and the
               frame control
 ============  =========================================  =========  =====  ========
@@ -1360,20 +1362,47 @@ Model         Content                                    States     Time   Resul
 Both models are reduced to the smallest size at which requests collide: four
 slots, two rows and two groups, so eight banks of two words, eight-beat frames
 and four-word positions. The step limit and the hold-off are scaled to 1,
-positions wrap at 8, and the FIFO holds two words. Within a frame
-``pix_valid`` drops at most once in any 7 cycles. The models check that no bank
-receives two requests in one cycle, that every read returns to its own
-destination and no bus carries two returns, that no word is read or drained
-while a write to it is in flight, that no lane touches a slot that the drain has
-not cleared, that positions leave in order and once, that the FIFO never
-overflows, and that the pixel input is never held off with nothing left to
-drain, which is the deadlock that the hold-off could cause.
+positions wrap at 8, and the FIFO holds two words, its head register included.
+Within a frame ``pix_valid`` drops at most once in any 7 cycles.
+
+The drain in both models follows sections 3.2 and 4.4 and ``lsa_drain`` and
+``lsa_fifo`` cycle by cycle. A read is in the request register in c2, on the
+macro output in c3, in the bank read register and on the drain's return bus in
+c4, and in the drain's return register in c5, at the end of which the FIFO
+takes it. The word goes straight to the head register only when the FIFO is
+empty. The drain starts with FIFO_DEPTH credits, a read takes one, and the
+credit comes back in the cycle in which the estimator takes a word. At most one
+clear is pending, and ``dp`` advances in the cycle in which the last clear of
+its position is sent. The drain counts as idle, which ends a flush and allows a
+new scan, only once that clear has been written and no read is left in c2 to
+c5.
+
+Between them, the models check the following:
+
+* no bank receives two requests in one cycle,
+* every read returns to its own destination, and no bus carries two returns,
+* no word is read or drained while a write to it is in flight,
+* no lane touches a slot that the drain has not cleared,
+* positions leave in order and once, and every drained word holds all of its
+  pixel parts,
+* the credits plus the reads in c2 to c5 plus the FIFO contents always equal
+  the FIFO depth, and the FIFO never overflows,
+* a new scan starts only with the drain idle,
+* the pixel input is never held off with nothing left to drain, which is the
+  deadlock that the hold-off could cause,
+* from every state the drain can empty and a frame can be accumulated
+  (liveness), and no state is stuck (rumur's deadlock check).
 
 Both models leave out BIST, the resets, stray beats, the clock gates and the
 wait of an early ``pix_sof`` in the input register. The pipeline model counts
 the parts added to each word modulo 4 and leaves out pixel values, rounding,
 saturation, malformed frames and the register crossings. The crossbar model
 carries no word contents and leaves out the flush, but it includes cut frames.
+Because the clock gates are left out, the models' drain can send its first read
+in the cycle after ``limit`` moves away from ``dp``. In the RTL,
+``drain_enable`` is registered, so after an idle spell the drain's gate opens
+one cycle later and the first read follows one cycle later. That delay is not
+covered by the models.
 
 Each model was seen to fail on a copy with one rule broken, with the check
 given in the table below.
@@ -1385,6 +1414,8 @@ Model         Broken rule                                   Failed check
                                                             in one cycle
 ``lsa_xbar``  no wait for the lanes to retire after a cut   drain read ahead of a
               frame                                         write to the word
+``lsa_xbar``  the drain's return register in c5 loses its   credits cover the reads
+              valid                                         in flight and the FIFO
 ``lsa_pipe``  the drain ignores the lanes' next requests    two requests to one bank
                                                             in one cycle
 ``lsa_pipe``  no ring hold-off                              pixel part for a drained
@@ -1392,27 +1423,20 @@ Model         Broken rule                                   Failed check
 ``lsa_pipe``  the hold-off is applied to a rejected word    pixel input held off
                                                             with nothing left to
                                                             drain
+``lsa_pipe``  the drain's return register in c5 loses its   credits cover the reads
+              valid                                         in flight and the FIFO
+``lsa_pipe``  the same, without the credit check            deadlock
+``lsa_pipe``  one credit more than the FIFO has entries     output FIFO overflow
 ============  ============================================  ========================
 
 The rules that the models settled are part of sections 4.4, 5.1 and 5.6. They
 are the comparison with the lanes' next requests, the order of clear and read,
 the end of a position, the FIFO credit, the read return, the loading of
-``limit`` and the cases without hold-off. The RTL differs from the pipeline
-model in three points. It advances ``dp`` when the last clear of a position is
-sent, one cycle before that clear is written, where the model waits for the
-write, and section 4.4 gives why this is safe at full size. It also keeps at
-most one clear pending, where the model lets clears fall further behind the
-reads. The second point only removes behaviour from what the model checked,
-but the first is not covered by the models.
-
-The third point is that the pipeline model does not have the drain's extra
-stage. In the RTL a drain read is loaded into ``u_fifo.return_word`` at the
-end of c4 and into the FIFO at the end of c5 (section 3.2). The model puts it
-into the FIFO at the end of c4, so it checks a credit loop one cycle shorter
-than the RTL's. The model has not been changed or run again since the stage
-was added. The credit loop of section 5.10 and the FIFO bound with that stage
-therefore rest on the RTL assertions ``credit_bound`` and ``no_overflow``,
-which are checked in all testbench runs, and on the stalls run.
+``limit`` and the cases without hold-off. With the return register in c5, the
+early advance of ``dp`` and the single pending clear, no counterexample was
+found. The credit accounting of section 5.10, with the return register, is
+therefore checked in the models at a depth of two words, and at full size by
+the RTL assertions ``credit_bound`` and ``no_overflow`` in all testbench runs.
 
 14.3 Power runs
 ---------------

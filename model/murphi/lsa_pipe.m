@@ -4,10 +4,11 @@
 -- Reduced to a ring of 4 slots with 2 rows and 2 groups, so a frame is 8
 -- beats and a position 4 words. The step limit and the hold-off scale with
 -- the ring (both 1 here), positions wrap at 8, and the output FIFO holds 2
--- words. A sum is the count of parts added to it, modulo 4. Within a frame
--- pix_valid drops at most once in any 7 cycles. Left out: pixel values,
--- rounding and saturation, malformed frames and stray beats, the register
--- crossings, resets in mid-traffic, the clear after reset and BIST.
+-- words with its head register. A sum is the count of parts added to it,
+-- modulo 4. Within a frame pix_valid drops at most once in any 7 cycles.
+-- Left out: pixel values, rounding and saturation, malformed frames and stray
+-- beats, the register crossings, resets in mid-traffic, the clear after
+-- reset, BIST and the unit clock gates.
 
 const
   ROWS     : 2;
@@ -35,7 +36,8 @@ type
   lane_t     : 0..1;
   stage_t    : 0..LAST;
   count_t    : 0..COUNT-1;
-  fill_t     : 0..DEPTH;
+  credit_t   : 0..DEPTH;
+  entry_t    : 0..DEPTH-1;
 
   value_t : record
     low  : count_t;
@@ -92,11 +94,16 @@ var
   dp             : position_t;
   read_index     : index_t;
   clear_index    : index_t;
-  drain_read     : access_t;
+  credits        : credit_t;
+  drain_read     : access_t;  -- c2, request register
   drain_clear    : access_t;
-  drain_capture  : access_t;
-  drain_return   : access_t;
-  fifo_fill      : fill_t;
+  drain_capture  : access_t;  -- c3, macro output
+  drain_return   : access_t;  -- c4, bank read register on the return bus
+  drain_push     : access_t;  -- c5, return register at the FIFO
+
+  -- output FIFO
+  head_valid     : boolean;
+  stored         : entry_t;
 
   -- ring contents and checks
   memory         : ring_t;
@@ -138,6 +145,25 @@ begin
     end;
   end;
   return true;
+end;
+
+function in_flight() : 0..4;
+var
+  count : 0..4;
+begin
+  count := 0;
+  if drain_read.valid then count := count + 1; end;
+  if drain_capture.valid then count := count + 1; end;
+  if drain_return.valid then count := count + 1; end;
+  if drain_push.valid then count := count + 1; end;
+  return count;
+end;
+
+-- The drain is idle only once the last clear has been written and every read
+-- has reached the FIFO.
+function drain_idle() : boolean;
+begin
+  return dp = limit & clear_index = read_index & !drain_clear.valid & in_flight() = 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -200,6 +226,7 @@ begin
     turn(drain_clear.pos);
     turn(drain_capture.pos);
     turn(drain_return.pos);
+    turn(drain_push.pos);
     turn(out_pos);
     turn(jump_pos);
   end;
@@ -209,9 +236,11 @@ end;
 -- Clock cycle
 -- ----------------------------------------------------------------------------
 
+-- A beat that pix_ready refuses, and a ready with no word at the head, give
+-- the same cycle as their absence, so they are not offered.
 ruleset beat_in : boolean; ready : boolean do
 rule "cycle"
-  beat_in | !frame_active | quiet_cycles = LAST
+  (beat_in | !frame_active | quiet_cycles = LAST) & (pix_ready | !beat_in) & (head_valid | !ready)
 ==>
 var
   use          : array [bank_t] of 0..6;
@@ -221,10 +250,14 @@ var
   new_beat     : lane_beat_t;
   q            : position_t;
   b            : bank_t;
-  fill         : 0..DEPTH+1;
-  inflight     : 0..3;
   clear_go     : boolean;
   read_go      : boolean;
+  advance      : boolean;
+  pop          : boolean;
+  head_free    : boolean;
+  bypass       : boolean;
+  store        : boolean;
+  unload       : boolean;
   accepted     : boolean;
   start        : boolean;
   take         : boolean;
@@ -235,6 +268,7 @@ var
   active_now   : boolean;
   dp_now       : position_t;
   empty_now    : boolean;
+  idle_now     : boolean;
 begin
   held_now     := held;
   flush_now    := flush_pending;
@@ -243,6 +277,7 @@ begin
   active_now   := frame_active;
   dp_now       := dp;
   empty_now    := lanes_empty();
+  idle_now     := drain_idle();
 
   -- bank requests of this cycle
   for k : bank_t do
@@ -345,39 +380,33 @@ begin
       lane_next[bank(lane_pos(stage[5].pos, l), stage[5].row, stage[5].group)] := true;
     end;
   end;
-  inflight := 0;
-  if drain_read.valid then inflight := inflight + 1; end;
-  if drain_capture.valid then inflight := inflight + 1; end;
-  if drain_return.valid then inflight := inflight + 1; end;
 
-  -- Clears go ahead of reads because dp only moves on once the last clear of
-  -- its position has been written.
+  -- One clear at most is pending, and a read waits until it has been sent.
+  -- Consecutive words differ in bank, so a read and a clear sent together
+  -- never meet.
   clear_go := false;
   if clear_index < read_index then
     clear_go := !lane_next[word_bank(dp, clear_index)];
   end;
   read_go := false;
-  if dp != limit & read_index < WORDS & fifo_fill + inflight < DEPTH then
+  if dp != limit & read_index < WORDS & credits > 0 & (clear_index = read_index | clear_go) then
     read_go := !lane_next[word_bank(dp, read_index)];
-    if clear_go then
-      if word_bank(dp, clear_index) = word_bank(dp, read_index) then
-        read_go := false;
-      end;
-    end;
   end;
+  advance := clear_go & clear_index = WORDS - 1;
 
   -- output FIFO and order
-  fill := fifo_fill;
-  if ready & fill > 0 then
-    fill := fill - 1;
-  end;
-  if drain_return.valid then
+  pop       := ready & head_valid;
+  head_free := !head_valid | ready;
+  bypass    := drain_push.valid & stored = 0 & !head_valid;
+  store     := drain_push.valid & !bypass;
+  unload    := head_free & stored > 0;
+  if drain_push.valid then
     if jump_pending & out_word = 0 then
       out_pos := jump_pos;
       jump_pending := false;
       undefine jump_pos;
     end;
-    assert drain_return.pos = out_pos & drain_return.word = out_word
+    assert drain_push.pos = out_pos & drain_push.word = out_word
       "position drained out of order or twice";
     if out_word = WORDS - 1 then
       out_word := 0;
@@ -385,20 +414,27 @@ begin
     else
       out_word := out_word + 1;
     end;
-    fill := fill + 1;
   end;
-  assert fill <= DEPTH "output FIFO overflow";
-  fifo_fill := fill;
+  if store & !unload then
+    assert stored < DEPTH - 1 "output FIFO overflow";
+    stored := stored + 1;
+  elsif unload & !store then
+    stored := stored - 1;
+  end;
+  head_valid := bypass | unload | (head_valid & !pop);
+
+  -- credits, taken by a read and returned by the estimator
+  if read_go & !pop then
+    credits := credits - 1;
+  elsif pop & !read_go then
+    assert credits < DEPTH "credit returned twice";
+    credits := credits + 1;
+  end;
 
   -- drain registers
+  drain_push := drain_return;
   drain_return := drain_capture;
   drain_capture := drain_read;
-  if drain_clear.valid & drain_clear.word = WORDS - 1 then
-    assert !read_go & !clear_go "drain request while its position closes";
-    dp := (dp + 1) % SPAN;
-    read_index := 0;
-    clear_index := 0;
-  end;
   undefine drain_clear;
   drain_clear.valid := false;
   if clear_go then
@@ -416,6 +452,14 @@ begin
     read_index := read_index + 1;
   end;
 
+  -- dp moves on as the last clear is sent, a cycle before the macro writes it
+  if advance then
+    assert !read_go "drain read while its position closes";
+    dp := (dp + 1) % SPAN;
+    read_index := 0;
+    clear_index := 0;
+  end;
+
   -- pixel input and frame control
   accepted := beat_in & pix_ready;
   start := accepted & !frame_active;
@@ -429,7 +473,7 @@ begin
         take := distance(held_d, d_old) <= STEP_MAX;
       end;
       if new_scan then
-        assert dp = limit & !drain_clear.valid "new scan while the drain is busy";
+        assert idle_now "new scan while the drain is busy";
         dp := held_d;
         limit := held_d;
         new_scan := false;
@@ -505,7 +549,7 @@ begin
       flushing := true;
       limit := (d_old + ROWS + 1) % SPAN;
     end;
-  elsif flushing_now & dp_now = limit then
+  elsif flushing_now & idle_now then
     flushing := false;
     new_scan := true;
     undefine d_old;
@@ -605,7 +649,11 @@ begin
   drain_capture.valid := false;
   undefine drain_return;
   drain_return.valid := false;
-  fifo_fill := 0;
+  undefine drain_push;
+  drain_push.valid := false;
+  credits := DEPTH;
+  head_valid := false;
+  stored := 0;
 
   for s : slot_t do
     for r : row_t do
@@ -629,9 +677,12 @@ end;
 invariant "drain stays behind the limit"
   distance(limit, dp) <= SLOTS;
 
+invariant "credits cover the reads in flight and the FIFO"
+  credits + in_flight() + stored + (head_valid ? 1 : 0) = DEPTH;
+
 liveness "everything drains"
-  !frame_active & !flush_pending & !flushing & dp = limit & lanes_empty()
-  & !drain_read.valid & !drain_capture.valid & !drain_return.valid & fifo_fill = 0;
+  !frame_active & !flush_pending & !flushing & drain_idle() & lanes_empty()
+  & !head_valid & stored = 0;
 
 liveness "frames keep being accumulated"
   frame_active & !frame_rejected;

@@ -4,10 +4,11 @@
 -- Reduced to a ring of 4 slots with 2 rows and 2 groups, so there are 8 banks
 -- of 2 words, a frame is 8 beats and a position 4 words. The step limit and
 -- the hold-off scale with the ring (both 1 here), positions wrap at 8 and the
--- output FIFO holds 2 words. Within a frame pix_valid drops at most once in
--- any 7 cycles. Word contents are not carried: a lost update is a read or a
--- drain of a word while a write to it is still in flight. Left out: flush,
--- stray beats, the skid register of an early pix_sof, BIST and resets.
+-- output FIFO holds 2 words with its head register. Within a frame pix_valid
+-- drops at most once in any 7 cycles. Word contents are not carried: a lost
+-- update is a read or a drain of a word while a write to it is still in
+-- flight. Left out: flush, stray beats, the skid register of an early
+-- pix_sof, BIST, resets and the clock gates.
 
 const
   ROWS     : 2;
@@ -34,7 +35,8 @@ type
   address_t     : 0..SLOTS/2-1;
   lane_t        : 0..1;
   stage_t       : 0..LAST;
-  fill_t        : 0..DEPTH;
+  credit_t      : 0..DEPTH;
+  entry_t       : 0..DEPTH-1;
   destination_t : enum { LANE0, LANE1, DRAIN };
   kind_t        : enum { READ, WRITE, ERASE };
 
@@ -96,11 +98,16 @@ var
   dp             : position_t;
   read_index     : index_t;
   clear_index    : index_t;
-  drain_read     : access_t;
+  credits        : credit_t;
+  drain_read     : access_t;  -- c2, request register
   drain_clear    : access_t;
-  drain_capture  : access_t;
-  drain_return   : access_t;
-  fifo_fill      : fill_t;
+  drain_capture  : access_t;  -- c3, macro output
+  drain_return   : access_t;  -- c4, bank read register on the return bus
+  drain_push     : boolean;   -- c5, return register at the FIFO
+
+  -- output FIFO
+  head_valid     : boolean;
+  stored         : entry_t;
 
   -- bank slices and return buses
   macro_out      : array [bank_t] of read_t;
@@ -149,6 +156,23 @@ begin
     end;
   end;
   return true;
+end;
+
+function in_flight() : 0..4;
+var
+  count : 0..4;
+begin
+  count := 0;
+  if drain_read.valid then count := count + 1; end;
+  if drain_capture.valid then count := count + 1; end;
+  if drain_return.valid then count := count + 1; end;
+  if drain_push then count := count + 1; end;
+  return count;
+end;
+
+function drain_idle() : boolean;
+begin
+  return dp = limit & clear_index = read_index & !drain_clear.valid & in_flight() = 0;
 end;
 
 -- A second beat at stage k that will write word (p, r, g) in either lane
@@ -216,9 +240,12 @@ end;
 -- Clock cycle
 -- ----------------------------------------------------------------------------
 
+-- A beat that pix_ready refuses, and a ready with no word at the head, give
+-- the same cycle as their absence, so they are not offered.
 ruleset input : enum { IDLE, BEAT, CUT }; ready : boolean do
 rule "cycle"
   (input != CUT | frame_active) & (input != IDLE | !frame_active | quiet_cycles = LAST)
+  & (input != BEAT | pix_ready) & (head_valid | !ready)
 ==>
 var
   request      : array [0..5] of request_t;
@@ -228,10 +255,14 @@ var
   lane_next    : array [bank_t] of boolean;
   new_beat     : lane_beat_t;
   q            : position_t;
-  fill         : 0..DEPTH+1;
-  inflight     : 0..3;
   clear_go     : boolean;
   read_go      : boolean;
+  advance      : boolean;
+  pop          : boolean;
+  head_free    : boolean;
+  bypass       : boolean;
+  store        : boolean;
+  unload       : boolean;
   accepted     : boolean;
   start        : boolean;
   take         : boolean;
@@ -380,45 +411,44 @@ begin
       lane_next[bank(lane_pos(stage[5].pos, l), stage[5].row, stage[5].group)] := true;
     end;
   end;
-  inflight := 0;
-  if drain_read.valid then inflight := inflight + 1; end;
-  if drain_capture.valid then inflight := inflight + 1; end;
-  if drain_return.valid then inflight := inflight + 1; end;
 
+  -- One clear at most is pending, and a read waits until it has been sent.
   clear_go := false;
   if clear_index < read_index then
     clear_go := !lane_next[bank(dp, clear_index / GROUPS, clear_index % GROUPS)];
   end;
   read_go := false;
-  if dp != limit & read_index < WORDS & fifo_fill + inflight < DEPTH then
+  if dp != limit & read_index < WORDS & credits > 0 & (clear_index = read_index | clear_go) then
     read_go := !lane_next[bank(dp, read_index / GROUPS, read_index % GROUPS)];
-    if clear_go then
-      if clear_index % GROUPS = read_index % GROUPS
-        & (clear_index / GROUPS) % 2 = (read_index / GROUPS) % 2 then
-        read_go := false;
-      end;
-    end;
   end;
+  advance := clear_go & clear_index = WORDS - 1;
 
-  -- output FIFO
-  fill := fifo_fill;
-  if ready & fill > 0 then
-    fill := fill - 1;
+  -- output FIFO, loaded from the drain's return register
+  pop       := ready & head_valid;
+  head_free := !head_valid | ready;
+  bypass    := drain_push & stored = 0 & !head_valid;
+  store     := drain_push & !bypass;
+  unload    := head_free & stored > 0;
+  if store & !unload then
+    assert stored < DEPTH - 1 "output FIFO overflow";
+    stored := stored + 1;
+  elsif unload & !store then
+    stored := stored - 1;
   end;
-  if drain_return.valid then
-    fill := fill + 1;
+  head_valid := bypass | unload | (head_valid & !pop);
+
+  -- credits
+  if read_go & !pop then
+    credits := credits - 1;
+  elsif pop & !read_go then
+    assert credits < DEPTH "credit returned twice";
+    credits := credits + 1;
   end;
-  assert fill <= DEPTH "output FIFO overflow";
-  fifo_fill := fill;
 
   -- drain registers
+  drain_push := drain_return.valid;
   drain_return := drain_capture;
   drain_capture := drain_read;
-  if drain_clear.valid & drain_clear.word = WORDS - 1 then
-    dp := (dp + 1) % SPAN;
-    read_index := 0;
-    clear_index := 0;
-  end;
   undefine drain_clear;
   drain_clear.valid := false;
   if clear_go then
@@ -434,6 +464,14 @@ begin
     drain_read.pos := dp_now;
     drain_read.word := read_index;
     read_index := read_index + 1;
+  end;
+
+  -- dp moves on as the last clear is sent
+  if advance then
+    assert !read_go "drain read while its position closes";
+    dp := (dp + 1) % SPAN;
+    read_index := 0;
+    clear_index := 0;
   end;
 
   -- pixel input and frame control
@@ -589,7 +627,10 @@ begin
   drain_capture.valid := false;
   undefine drain_return;
   drain_return.valid := false;
-  fifo_fill := 0;
+  drain_push := false;
+  credits := DEPTH;
+  head_valid := false;
+  stored := 0;
 
   for b : bank_t do
     undefine macro_out[b];
@@ -611,9 +652,11 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+invariant "credits cover the reads in flight and the FIFO"
+  credits + in_flight() + stored + (head_valid ? 1 : 0) = DEPTH;
+
 liveness "everything drains"
-  !frame_active & dp = limit & lanes_empty()
-  & !drain_read.valid & !drain_capture.valid & !drain_return.valid & fifo_fill = 0;
+  !frame_active & drain_idle() & lanes_empty() & !head_valid & stored = 0;
 
 liveness "frames keep being accumulated"
   frame_active & !frame_rejected;
