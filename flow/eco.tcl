@@ -77,9 +77,11 @@ report_figures clock_power
 
 # Clock slew
 # Routed, a few clock nets came out with wires long enough that their far pins broke the 150 ps limit at the
-# typical corner (529 ps at u_lane1.stage5_valid on the release run, behind a sg13g2_buf_16 already). Those far
-# pins get a buffer of their own beside them. The bar is 0.15 ns at the slow corner, since the typical corner's
-# clock slews read about 0.9 times the slow corner's.
+# typical corner (529 ps at u_lane1.stage5_valid on the release run, behind a sg13g2_buf_16 already). Where the
+# far pins stand together, they get a buffer of their own beside them. The bar is 0.15 ns at the slow corner,
+# since the typical corner's clock slews read about 0.9 times the slow corner's. Far pins spread wider than
+# 100 um are left alone: a first trial buffered those too, at the middle of their spread, and its buffers took
+# up to 0.78 ns at the fast corner on the wires to and from them.
 proc clock_nets {} {
   set block [ord::get_db_block]
   set nets  [list [$block findNet clk_core] [$block findNet hclk]]
@@ -114,11 +116,13 @@ proc clock_nets {} {
   return [dict values $found]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
+set slew_spread 0
 foreach net [clock_nets] {
   set far {}
-  set sum_x 0
-  set sum_y 0
+  set xs {}
+  set ys {}
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getIoType] ne "INPUT"} {
       continue
@@ -129,17 +133,24 @@ foreach net [clock_nets] {
     }
     lappend far $pin
     lassign [[$term getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lappend xs $x
+    lappend ys $y
   }
   if {[llength $far] == 0} {
     continue
   }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  if {[lindex $xs end] - [lindex $xs 0] > 100 * $dbu || [lindex $ys end] - [lindex $ys 0] > 100 * $dbu} {
+    incr slew_spread
+    continue
+  }
   add_buffer sg13g2_buf_8 clock_far_$slew_buffers clock_far_net_$slew_buffers $far \
-    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
   incr slew_buffers
 }
 puts "lsa figure eco_clock_slew_buffers  $slew_buffers"
+puts "lsa figure eco_clock_slew_spread   $slew_spread"
 report_figures clock_slew
 
 # ----------------------------------------------------------------------------
