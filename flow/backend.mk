@@ -13,7 +13,8 @@ BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts grt route eco final redo-stitch redo-cts redo-grt redo-route redo-eco redo-final
+.PHONY: stitch cts grt route eco eco_route final redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route \
+        redo-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -125,16 +126,14 @@ route: grt
 	@grep -h "Total wire length =\|Total number of violations" $(FLOW_BUILD)/route/drt.log | tail -2
 
 # Repair on the routed layout with the parasitics that sign-off extracts from it, one file a corner: the mission
-# modes in one session, shift with its own constraints and a fresh global route in a second, antennas and the
-# detailed route in a third. The routed database of the stage before is the input, so that a rerun never
-# repairs a repaired layout.
+# modes in one session, shift with its own constraints and a fresh global route in a second. The routed
+# database of the stage before is the input, so that a rerun never repairs a repaired layout.
 ECO_SPEF = LSA_ECO_SPEF_SLOW=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/slow_1p08V_125C.spef \
            LSA_ECO_SPEF_FAST=$(CURDIR)/$(FLOW_BUILD)/eco/parasitics/parasitics/fast_1p32V_m40C.spef
 eco: route
-	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-	    flow/eco_common.tcl \
+	@$(BACKEND_DUMP) | $(STAMP) eco $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl \
 	    flow/fences.tcl flow/route_layers.tcl constraints/*.sdc \
-	    --output $(FLOW_BUILD)/eco/lsa_eco.odb || { \
+	    --output $(FLOW_BUILD)/eco/lsa_eco_grt.odb || { \
 	  mkdir -p $(FLOW_BUILD)/eco && \
 	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
 	    -D odb=$(FLOW_BUILD)/route/lsa_routed.odb --out $(FLOW_BUILD)/eco/parasitics \
@@ -144,14 +143,26 @@ eco: route
 	    run > $(FLOW_BUILD)/eco/eco.log 2>&1 && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift $(ECO_SPEF) \
 	    run > $(FLOW_BUILD)/eco/eco_shift.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_5_eco_grt.odb $(FLOW_BUILD)/eco/lsa_eco_grt.odb && \
+	  $(STAMP) --commit eco; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco.log $(FLOW_BUILD)/eco/eco_shift.log
+
+# Repair again on the fresh global route, which moved clock arrivals enough to break hold by 0.64 ns at the
+# fast corner, then antennas and the detailed route, each in a session of its own as in the stages before.
+eco_route: eco
+	@$(BACKEND_DUMP) | $(STAMP) eco_route $(FLOW_STAMPS)/eco flow/eco_route.tcl flow/eco_detail.tcl \
+	    flow/fences.tcl flow/route_layers.tcl --output $(FLOW_BUILD)/eco/lsa_eco.odb || { \
+	  cp $(FLOW_BUILD)/eco/lsa_eco_grt.odb $(BACKEND_RESULTS)/5_5_eco_grt.odb && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route \
 	    run > $(FLOW_BUILD)/eco/eco_route.log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_eco_detail \
+	    run > $(FLOW_BUILD)/eco/eco_detail.log 2>&1 && \
 	  cp $(BACKEND_RESULTS)/5_route.odb $(FLOW_BUILD)/eco/lsa_eco.odb && \
-	  $(STAMP) --commit eco; }
-	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco.log $(FLOW_BUILD)/eco/eco_shift.log $(FLOW_BUILD)/eco/eco_route.log
+	  $(STAMP) --commit eco_route; }
+	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco_route.log $(FLOW_BUILD)/eco/eco_detail.log
 
-final: eco
-	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_picture.py \
+final: eco_route
+	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_route flow/final_figures.tcl flow/final_picture.py \
 	    --output $(FLOW_BUILD)/final/lsa.gds || { \
 	  mkdir -p $(FLOW_BUILD)/final && \
 	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
@@ -185,6 +196,6 @@ endef
 # Restart
 # ----------------------------------------------------------------------------
 
-redo-stitch redo-cts redo-grt redo-route redo-eco redo-final: redo-%:
+redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route redo-final: redo-%:
 	rm -f $(FLOW_STAMPS)/$*
 	$(MAKE) --no-print-directory $*

@@ -1,39 +1,56 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : antennas and detailed route of the repaired layout
+# eco_route.tcl : repair of the ECO on its fresh global route
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_grt.odb 5_route.sdc
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/fences.tcl
+source $flow_dir/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/route_layers.tcl
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# As in the global route stage, in a session of its own and with a margin of 20% on the ratio.
-check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
-repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
-check_placement -verbose
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas_repaired.log]
-puts "lsa figure eco_grt_antenna_nets    $violations"
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -drc_report_iter_step 5 -verbose 1
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-puts "lsa figure eco_antenna_nets        $antennas"
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+proc incremental_placement {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$report
+}
 
-orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
+estimate_parasitics -global_routing
+report_figures global_route
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The same margin of 40% on slew and capacitance as at the global route stage, for the spine return nets that
+# carry more once routed.
+repair_design -slew_margin 40 -cap_margin 40 -verbose
+incremental_placement congestion_eco_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper -setup -skip_gate_cloning
+report_figures setup
+
+# Hold in the mission modes, then with the test nets released as at the global route stage. The bound is that
+# stage's as well.
+proc repair_route_hold {mode} {
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+    puts "lsa eco hold repair in $mode stopped: $message"
+  }
+}
+repair_route_hold func
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_route_hold shift
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+incremental_placement congestion_eco_timing.rpt
+
+estimate_parasitics -global_routing
+report_figures repaired
+
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_repaired.odb

@@ -14,11 +14,11 @@ import re
 import subprocess
 import sys
 
-STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "final"]
+STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
-ORFS_STAGES = {"stitch": ["place"]}
+ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"]}
 
 # Settings that change no result
 VOLATILE = {"NUM_CORES"}
