@@ -47,7 +47,27 @@ proc repair_route_hold {mode} {
 repair_route_hold func
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_route_hold shift
+
+# Scan and reset inputs that still miss hold get delay cells on their own nets, as at the global route stage.
+# On the first run of this stage, hold repair stopped at -0.351 ns on such pins (g_bank[5].u_bank.check_local
+# SCD) with 381 endpoints found and one buffer kept. A delay cell gives at least 0.2 ns at the fast corner.
+set hold_delays 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ni {SCD RESET_B}} {
+    continue
+  }
+  set cells [expr {int(ceil((0.06 - [sta::time_sta_ui [$path_end slack]]) / 0.2))}]
+  for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_hold_$hold_delays \
+      -net_name eco_hold_net_$hold_delays
+    incr hold_delays
+  }
+}
+puts "lsa figure eco_hold_delay_cells    $hold_delays"
+repair_route_hold shift_again
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_route_hold func_again
 incremental_placement congestion_eco_timing.rpt
 
 estimate_parasitics -global_routing
