@@ -227,9 +227,9 @@ D5    The depth rule counted    note      The loop is counted       stalls run, 
       the drain's loop as five            cycle by cycle, and       assertions
       cycles. From the RTL a              every depth from 8 to 24  ``credit_bound`` and
       credit is held for six              still covers it (5.10).   ``no_overflow`` in all
-      cycles, or seven with a             The model's missing       runs. The Murphi model was
-      registered credit                   stage is stated (14.2).   not run again.
-      return, and the pipeline
+      cycles, or seven with a             Both Murphi models now    runs, and both Murphi
+      registered credit                   carry the drain's return  models with the credit
+      return, and the pipeline            register (14.2).          invariant (14.2)
       model lacks the drain's
       return register.
 D6    ``u_rst_xcore`` and       note      ``u_rst_xcore`` takes     assertions
@@ -263,6 +263,5 @@ specification or the LSA interface specification, which give the rule that the
 testbench checks. This includes the behaviour that the second review found open:
 the wait of an early ``pix_sof`` in the input register, the fate of a held
 displacement word at a flush or a BIST run, the resets of the crossing ends and
-the scan capture timing. Two covers of the third group are not complete. The
-Murphi pipeline model has not been run with the drain's return register, and
-D7 waits for the next routed pass.
+the scan capture timing. One cover of the third group is not complete: D7
+waits for the next routed pass.

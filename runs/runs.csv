@@ -31,3 +31,6 @@ grt_fourth_e,ff3de03,global route with repair and scan-input delay cells (f5479f
 grt_fourth_g,ff3de03,global route with 40% electrical margin and a second repair round then a fresh route (scratch from f5479fd; 7 threads; stopped),24,,,,,-2.474,-152.852,-1.531,-1.869,20,,fourth_pass.rst
 route_fourth_e,ff3de03,detailed route of attempt e extracted by sign-off (f5479fd; 8 threads; ROUTE_WITH_OVERFLOW=1),24,,,,,-2.683,-210.846,0.009,-0.189,,2,release_1_0.rst
 release_1_0,ff3de03,final layout and whole sign-off (f5479fd to the route; bb66627 from the ECO stage; 8 threads; ROUTE_WITH_OVERFLOW=1),24,41867,,688755,55.33,-2.683,-210.9,,-0.189,,4,release_1_0.rst
+eco_trial_c,ff3de03,ECO trial c: repair on sign-off's extraction and an incremental route of the changed nets (scratch variant of the release checkout; 8 threads; 1296 nets open),24,,,,,-0.691,-11.09,,-0.103,,19273,fifth_pass.rst
+eco_e_grt,ff3de03,ECO run e: repair on sign-off's extraction then a fresh global route (5ec77e0; 8 threads),24,,,,,-1.954,-28.228,-0.432,-0.636,164,,fifth_pass.rst
+eco_g_grt,ff3de03,ECO run g: repair again on the fresh global route with delay cells on scan and reset inputs (ab6a5b8; 8 threads; detailed route not finished in the session),24,,,,,-0.085,-0.122,-0.037,-0.047,164,,fifth_pass.rst

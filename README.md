@@ -20,7 +20,9 @@ Release 1.0 is the layout of run `release_1_0` (runs/release_1_0.rst). `make sig
 NUM_CORES=8 BACKEND_CPUS=7-14` built it on a clean checkout of commit `f5479fd` (RTL `ff3de03`), fast-forwarded
 at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route stage was started although the
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
-`bb66627` change records and documents only.
+`bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
+(`eco` and `eco_route`, below) are not those that built release 1.0, and their layout was not finished in
+detailed routing, so `make signoff` on main does not rebuild release 1.0 as it stands.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
@@ -61,32 +63,46 @@ The table gives each target against the figure of run `release_1_0`, unless anot
 | Memory BIST on the final netlist | every macro passes; a planted fault fails its macro alone | 16 of 16 pass; macro 5 alone fails with a stuck cell | `make bist-netlist` |
 | Hand-off views | read back, models within tolerance of flat timing | all read back; every mode and corner within tolerance, a spoiled model fails | `make views` |
 
+## Fifth pass: ECO on the release layout (not released)
+
+The ECO stages were written again and run on the routed layout of release 1.0 (runs/fifth_pass.rst, commits
+`5834743` to `ab6a5b8`). They repair on sign-off's own extraction of the routed layout, downsize 205 of the
+259 clock buffers ahead of the gates to `sg13g2_buf_8`, repair hold in shift with the shift constraints, route
+the repaired netlist afresh and repair again on that global route. Read with the global route's parasitics,
+the repaired layout has setup -0.085 ns and hold -0.047 ns (fast), with no slew or capacitance pin over
+(run `eco_g_grt`). Its detailed route converged slowly over the middle macros of the R2 and R3 rows and was
+at 5 violations in its 56th iteration when the session had to land, so this layout has no sign-off figures.
+
 ## What is open
 
 Each miss, with its best figure and cause:
 
-- Setup (-2.683 ns) and electrical (452 slew pins): the nets from the spine return selects to the FIFO and the
-  lanes carry 1.15 to 1.8 times their global-route capacitance once routed, so the repair at global route left
-  them unbuffered. The ECO stage that should mend them on the routed layout timed its own new nets without
-  wires and made setup worse (-6.702 ns), so its repair is left out. Attempt g of the fourth pass (40%
-  electrical margin and a second repair round) closed setup at global route (+0.019 ns) but was not routed.
-- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser): no repair ran after
-  detailed routing.
+- Setup (-2.683 ns) and electrical (452 slew pins) on release 1.0: the nets from the spine return selects to
+  the FIFO and the lanes carry 1.15 to 1.8 times their global-route capacitance once routed. The ECO of the
+  fifth pass repairs on the extracted layout and reads -0.085 ns at its global route; its detailed route did
+  not finish in the session.
+- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser) on release 1.0: repaired
+  by the fifth pass's ECO at global route (-0.047 ns), not yet routed.
 - Port skew (0.993 ns at the bank reset release registers, 56 registers at the slow corner) and clock slew
   (529 ps at 9 pins): the release registers hang on late branches of the tree.
 - Routing, LVS, DRC: two Metal5 shorts to VSS under the R2/R3 macro pair that the router could not clear, and
   four TopMetal1 spacing markers.
 - Antennas (258 nets): repaired at global route only; the routes after antenna diodes stalled in the ECO stage.
-- Global route overflow: never brought to zero after repair (245 on attempt e); a fresh route of the repaired
-  netlist reached 20 but moved the clock arrivals by up to 1.8 ns.
+- Global route overflow: never brought to zero after repair (245 on attempt e, 164 on the fifth pass's fresh
+  route), so detailed routing starts with `ROUTE_WITH_OVERFLOW=1`.
 - Idle power (21.4%) and partial power (61.4%): idle is the clock distribution that toggles in every cycle
   (trunk to the unit gates 2.6 mW, branch to the 63 ungated registers 2.6 mW, pass-through branch and
-  registers 3.4 mW, of 9.9 mW), which no unit gate enable can stop; partial improved from 67.0% with the gate
-  enables that open on work.
+  registers 3.4 mW, of 9.9 mW), which no unit gate enable can stop. The tree builder makes every clock buffer
+  a `sg13g2_buf_16`, its latency balancing chains among them, and the ungated registers, the unit gates and
+  the pass-through flops are spread over the die (runs/idle_clock_study.rst). The fifth pass's ECO downsizes
+  the always-on buffers, which took them from 7.24 to 5.20 mW on the release layout, read at the typical
+  corner; fences at the clock root and at the die edges with a resized always-on tree project to 12.1% at
+  the tree, not yet routed.
+- The pass-through flops stand along the whole of spine S, where the specification places the two stages at
+  the west and east edges (runs/idle_clock_study.rst).
 - Macro clock offset at the slow corner (1.265 ns, bound 1.25 ns).
 - `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports.
-- The Murphi pipeline model does not have the drain's extra stage, and the kit's extra DRC rules (latch-up
-  among them) were not run on this layout.
+- The kit's extra DRC rules (latch-up among them) were not run on this layout.
 - The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
   sign-off's files; the Liberty models carry no input-slew axis on their checks.
 
@@ -107,7 +123,8 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement |
 | `make grt` | scan stitching, clock tree and global route with repair and antenna repair |
-| `make eco` | the ECO stage: extracts the routed layout with `signoff`; its repair is left out for now (runs/release_1_0.rst), so the routed layout passes through |
+| `make eco` | the first ECO stage: repair on `signoff`'s extraction of the routed layout (clock power, far clock pins, electrical, setup, hold in every mode) and a fresh global route |
+| `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
