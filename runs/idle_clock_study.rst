@@ -59,7 +59,7 @@ below are therefore also projected onto the routed figures part by part, with
 the ratio of each part to the release tree's estimate.
 
 The script fails on a bad input. A missing database stops it with
-``idle_clock.tcl: no file /var/cache/h-power2/db/missing.odb``, and a misnamed
+``idle_clock.tcl: no file .../missing.odb``, and a misnamed
 open gate with ``no clock gate u_disp.u_ward_gate.u_cell``. A copy of the
 script that drops the pass-through registers from the sums stopped with
 ``parts add up to 7.511676e-03 W, the design to 8.783988e-03 W``.
