@@ -32,6 +32,11 @@ eco_route      flow/eco_route.tcl    repair on that global route's parasitics: e
 eco_route      flow/eco_detail.tcl   antennas on the global route, detailed route, fill
 =============  ====================  =================================================================
 
+The ``eco`` stage of the last run is the one that ran at commit ``5ec77e0``,
+before the stage was split in two at ``29e82fe``. Its scripts and inputs were
+the same at both commits, so its stamp was committed for that result by hand
+with the split stage's list of inputs, and only ``eco_route`` ran again.
+
 Trials and what each showed
 ---------------------------
 
@@ -141,10 +146,12 @@ shorts, 130 of them within 100 um of x = 1,300 um and y = 1,250 um::
   [INFO DRT-0199]   Number of violations = 140.    (14th iteration, 10 minutes)
   ...
   [INFO DRT-0199]   Number of violations = 5.      (55th iteration)
+  [INFO DRT-0199]   Number of violations = 7.      (58th iteration, 25 minutes)
 
-Iterations from the 13th on ran mostly on one thread. After about 110
-minutes the route was at its 56th iteration with 5 violations, and the session
-had to land before the route, the final stage and sign-off could end. The
+Iterations from the 13th on ran mostly on one thread, and the 58th took 25
+minutes on one thread alone. After about two and a half hours the route was at
+its 59th iteration with 5 to 7 violations, and the session had to land before
+the route, the final stage and sign-off could end. The
 layout of this pass was therefore not signed off, and release 1.0 stays the
 released layout. The ``eco`` stage's result is kept in the build folder, so
 the next session restarts at ``eco_route``.

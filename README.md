@@ -71,7 +71,8 @@ The ECO stages were written again and run on the routed layout of release 1.0 (r
 the repaired netlist afresh and repair again on that global route. Read with the global route's parasitics,
 the repaired layout has setup -0.085 ns and hold -0.047 ns (fast), with no slew or capacitance pin over
 (run `eco_g_grt`). Its detailed route converged slowly over the middle macros of the R2 and R3 rows and was
-at 5 violations in its 56th iteration when the session had to land, so this layout has no sign-off figures.
+at 5 to 7 violations in its 59th iteration when the session had to land, its later iterations running on
+one thread for up to 25 minutes each, so this layout has no sign-off figures.
 
 ## What is open
 
