@@ -149,19 +149,64 @@ shorts, 130 of them within 100 um of x = 1,300 um and y = 1,250 um::
   [INFO DRT-0199]   Number of violations = 7.      (58th iteration, 25 minutes)
 
 Iterations from the 13th on ran mostly on one thread, and the 58th took 25
-minutes on one thread alone. After about two and a half hours the route was at
-its 59th iteration with 5 to 7 violations, and the session had to land before
-the route, the final stage and sign-off could end. The
-layout of this pass was therefore not signed off, and release 1.0 stays the
-released layout. The ``eco`` stage's result is kept in the build folder, so
-the next session restarts at ``eco_route``.
+minutes on one thread alone. The route ended after two hours and 40 minutes
+with 6 violations::
+
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0198] Complete detail routing.
+
+Sign-off
+--------
+
+The whole ``signoff`` run inside ``make signoff`` (run ``fifth_pass_eco``)
+read the routed layout as follows, against release 1.0. It ended SIGNOFF FAIL:
+open on slack, clocks, electrical, antenna, routing and LVS, and failed on the
+record (``runs/signoff.csv`` holds release 1.0) and on the pending list's DRC
+row, because the main DRC rules now pass::
+
+  SIGNOFF FAIL lsa (not signed off): 21 passed; failed: drc, record; open: routing, antenna, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+==========================================  ==========================  ==========================================
+Check                                       Release 1.0                 Fifth pass
+==========================================  ==========================  ==========================================
+setup, slow                                 -2.683 ns, 475 endpoints    -2.373 ns, 247 endpoints
+hold, fast                                  -0.189 ns, 49 endpoints     -0.107 ns, 51 endpoints
+recovery / removal                          met / -0.968 ns (shift)     -0.090 ns (func) / -0.018 ns (func, fast)
+output hold, fast                           -0.115 ns (shift)           -0.023 ns (func, cgm_data[46])
+slew / capacitance pins, slow               452 / 181                   23 / 1
+port skew, func slow                        0.993 ns, 56 over           0.704 ns, 269 of 423 over
+port skew, shift slow                       met                         1.356 ns, 6 over
+clock-pin slew, typical                     529 ps, 9 pins              295 ps, 7 pins
+ports without a buffer                      none                        scan_in[2] to scan_in[4]
+routing                                     2 shorts to VSS             5 shorts to VDD and VSS (Metal4, Metal5)
+LVS                                         1 short                     1 short, VDD with VSS through net7912
+antennas                                    258 nets                    296 nets
+DRC, main rules                             4 markers (TM1.b)           clean
+idle / partial power (own check)            21.4% / 61.4%               17.1% / 59.2%
+macro clock offset (own check)              slow mean 1.265 ns (fail)   1.108 ns slow, 0.444 ns fast (pass)
+==========================================  ==========================  ==========================================
+
+Setup routed is far from the global route's -0.085 ns: the second repair
+trusted the fresh route's parasitics, which the spine return nets exceed once
+routed, as on release 1.0. The worst path now runs from ``u_lane1.read_bank``
+to the address of the bank 8 macro. The setup repair also removed the input
+buffers of three scan ports (UnbufferMove was left on), which sign-off's port
+buffer rule catches. The new shorts stand at the R2/R3 pair (y = 1,257 to
+1,274 um) and at y = 1,644 um, all at x = 1,238 to 1,404 um, where the route
+converged slowly. In idle, the trunk fell from 2.557 to 1.909 mW, the branch
+to the ungated registers from 2.633 to 1.748 mW and the pass-through branch
+from 2.064 to 1.448 mW (``make power-ir``). The hand-off views read back, but
+the shift model's clock to output at ``scan_out[6]`` is 55 ps beyond flat
+timing against a tolerance of 50 ps. The layout is not released.
 
 What was not run
 ----------------
 
-Sign-off was run on the layout of run c only (``signoff run --only
-parasitics,slack,electrical,clocks,routing,antenna``). Runs d to g were judged
-by the flow's own global-route figures. The power of the downsized clock
+Sign-off was run on the layout of run c (``signoff run --only
+parasitics,slack,electrical,clocks,routing,antenna``) and on the final layout.
+Runs d to f were judged by the flow's own global-route figures. The release run
+(``--release``) and a run with ``--record`` were not made on the final layout,
+and the kit's extra DRC rules were not run. The power of the downsized clock
 buffers was read with scratch scripts on the release layout at the typical
 corner, not with ``make power-ir``. The clock-tree and placement changes of
 runs/idle_clock_study.rst were not routed.

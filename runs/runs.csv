@@ -34,3 +34,4 @@ release_1_0,ff3de03,final layout and whole sign-off (f5479fd to the route; bb666
 eco_trial_c,ff3de03,ECO trial c: repair on sign-off's extraction and an incremental route of the changed nets (scratch variant of the release checkout; 8 threads; 1296 nets open),24,,,,,-0.691,-11.09,,-0.103,,19273,fifth_pass.rst
 eco_e_grt,ff3de03,ECO run e: repair on sign-off's extraction then a fresh global route (5ec77e0; 8 threads),24,,,,,-1.954,-28.228,-0.432,-0.636,164,,fifth_pass.rst
 eco_g_grt,ff3de03,ECO run g: repair again on the fresh global route with delay cells on scan and reset inputs (ab6a5b8; 8 threads; detailed route not finished in the session),24,,,,,-0.085,-0.122,-0.037,-0.047,164,,fifth_pass.rst
+fifth_pass_eco,ff3de03,final layout of the ECO on release 1.0 and whole sign-off without its DRC (f5479fd to the route; ab6a5b8 from the ECO; 8 threads; ROUTE_WITH_OVERFLOW=1),24,43785,,719335,55.87,-2.373,-151.7,,-0.107,164,,fifth_pass.rst

@@ -21,13 +21,13 @@ NUM_CORES=8 BACKEND_CPUS=7-14` built it on a clean checkout of commit `f5479fd` 
 at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route stage was started although the
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
-(`eco` and `eco_route`, below) are not those that built release 1.0, and their layout was not finished in
-detailed routing, so `make signoff` on main does not rebuild release 1.0 as it stands.
+(`eco` and `eco_route`, below) are not those that built release 1.0, so `make signoff` on main builds the
+fifth pass's layout, not release 1.0.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
-electrical, antenna, routing, LVS and DRC are open and stand in `signoff/pending` with their figures and
-causes, as do the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
+electrical, antenna, routing, LVS and DRC were open and stood in `signoff/pending` with their figures and
+causes, as did the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
 --release`) ends SIGNOFF FAIL on those items (22 checks passed). Release 1.0 goes out from this best routed database with its misses
 listed below, as the hand-off allows after the closure attempts (third pass, fourth pass attempts a to g).
 
@@ -66,24 +66,43 @@ The table gives each target against the figure of run `release_1_0`, unless anot
 ## Fifth pass: ECO on the release layout (not released)
 
 The ECO stages were written again and run on the routed layout of release 1.0 (runs/fifth_pass.rst, commits
-`5834743` to `ab6a5b8`). They repair on sign-off's own extraction of the routed layout, downsize 205 of the
-259 clock buffers ahead of the gates to `sg13g2_buf_8`, repair hold in shift with the shift constraints, route
-the repaired netlist afresh and repair again on that global route. Read with the global route's parasitics,
-the repaired layout has setup -0.085 ns and hold -0.047 ns (fast), with no slew or capacitance pin over
-(run `eco_g_grt`). Its detailed route converged slowly over the middle macros of the R2 and R3 rows and was
-at 5 to 7 violations in its 59th iteration when the session had to land, its later iterations running on
-one thread for up to 25 minutes each, so this layout has no sign-off figures.
+`5834743` to `ab6a5b8`, run `fifth_pass_eco`). They repair on sign-off's own extraction of the routed layout,
+downsize 205 of the 259 clock buffers ahead of the gates to `sg13g2_buf_8`, repair hold in shift with the
+shift constraints, route the repaired netlist afresh and repair again on that global route. Its detailed
+route ran for two hours and 40 minutes to 6 violations. The whole `signoff` run inside `make signoff` on it
+ends SIGNOFF FAIL: open on slack, clocks, electrical, antenna, routing and LVS, and failed on the record
+(`runs/signoff.csv` holds release 1.0) and on the DRC row of the pending list, since the main DRC rules now
+pass. `signoff/pending` now gives this layout's figures. The layout is not released: it trades the release's two Metal5 shorts for five power shorts and a
+VDD to VSS short in LVS. The table gives the figures that moved, against release 1.0.
+
+| Target | Release 1.0 | Fifth pass | Source |
+|---|---|---|---|
+| clk_core setup, slow | -2.683 ns, 475 endpoints | -2.373 ns, 247 endpoints (into the bank 8 macro address) | signoff slack |
+| Hold, fast | -0.189 ns, 49 endpoints | -0.107 ns, 51 endpoints | signoff slack |
+| Recovery and removal | removal -0.968 ns (shift) | recovery -0.090 ns (func), removal -0.018 ns (func, fast) | signoff slack |
+| Slew and capacitance, slow | 452 and 181 pins | 23 and 1 pins (func) | signoff electrical |
+| Port skew, func slow / clock slew, typical | 0.993 ns (56 over) / 529 ps | 0.704 ns (269 of 423 over) / 295 ps (7 pins) | signoff clocks |
+| Port skew, shift slow | met | 1.356 ns (6 over) | signoff clocks |
+| Ports without an input buffer | none | `scan_in[2]` to `scan_in[4]` | signoff electrical |
+| Routing shorts / LVS | 2 to VSS / 1 short | 5 to VDD and VSS / 1 short, VDD with VSS | signoff routing, lvs |
+| Antennas | 258 nets | 296 nets | signoff antenna |
+| DRC, main rules | 4 markers (TM1.b) | clean | signoff drc |
+| Macro clock offset, slow mean / fast least | 1.265 (open) / 0.555 ns | 1.108 / 0.444 ns (pass) | `make check-clock-offset` |
+| Idle / partial standard-cell power | 21.4% / 61.4% | 17.1% / 59.2% (partial met) | `make check-power` |
+| Hand-off views | within tolerance | `shift_slow` clock to output of `scan_out[6]` 55 ps beyond flat (tolerance 50) | `make views` |
 
 ## What is open
 
 Each miss, with its best figure and cause:
 
 - Setup (-2.683 ns) and electrical (452 slew pins) on release 1.0: the nets from the spine return selects to
-  the FIFO and the lanes carry 1.15 to 1.8 times their global-route capacitance once routed. The ECO of the
-  fifth pass repairs on the extracted layout and reads -0.085 ns at its global route; its detailed route did
-  not finish in the session.
-- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser) on release 1.0: repaired
-  by the fifth pass's ECO at global route (-0.047 ns), not yet routed.
+  the FIFO and the lanes carry 1.15 to 1.8 times their global-route capacitance once routed. The fifth pass's
+  ECO read -0.085 ns at its global route and -2.373 ns routed: its repair on the fresh global route still
+  trusts that route's parasitics.
+- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser) on release 1.0: the fifth
+  pass's ECO left -0.107 ns and -0.018 ns routed.
+- The fifth pass's setup repair removed the input buffers of three scan ports; the ECO's repair should skip
+  buffer removal.
 - Port skew (0.993 ns at the bank reset release registers, 56 registers at the slow corner) and clock slew
   (529 ps at 9 pins): the release registers hang on late branches of the tree.
 - Routing, LVS, DRC: two Metal5 shorts to VSS under the R2/R3 macro pair that the router could not clear, and
@@ -101,7 +120,7 @@ Each miss, with its best figure and cause:
   the tree, not yet routed.
 - The pass-through flops stand along the whole of spine S, where the specification places the two stages at
   the west and east edges (runs/idle_clock_study.rst).
-- Macro clock offset at the slow corner (1.265 ns, bound 1.25 ns).
+- Macro clock offset at the slow corner (1.265 ns, bound 1.25 ns) on release 1.0; the fifth pass passes.
 - `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports.
 - The kit's extra DRC rules (latch-up among them) were not run on this layout.
 - The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
