@@ -14,11 +14,11 @@ import re
 import subprocess
 import sys
 
-STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", "final"]
+STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", "eco_post", "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
-ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"]}
+ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"]}
 
 # Settings that change no result
 VOLATILE = {"NUM_CORES"}

@@ -1,0 +1,410 @@
+# ----------------------------------------------------------------------------
+# eco_post.tcl : repair on the routed ECO layout's extraction
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_8_eco_post_input.odb 5_route.sdc
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/fences.tcl
+source $flow_dir/eco_common.tcl
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  return [lsearch -all -inline -not [lmap pin [$net getITerms] {
+    expr {[[$pin getMTerm] getIoType] eq "INPUT" ? $pin : ""}}] {}]
+}
+
+proc net_pins {net} {
+  set names [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+  return [lsort [concat $names [lmap port [$net getBTerms] {$port getName}]]]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Pins over a slew or capacitance limit, from the timer's report
+proc electrical_pins {} {
+  set report $::env(REPORTS_DIR)/eco_post_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set pins {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# Next size up in a cell's own family, such as sg13g2_buf_4 for sg13g2_buf_2
+proc upsize_drivers {names} {
+  set count 0
+  set done  [dict create]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+      if {$pin eq ""} {
+        error "eco_post.tcl: the timer reports $name, which it cannot find"
+      }
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$db_pin getNet]]
+    if {$driver eq "" || [dict exists $done [$driver getName]] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    dict set done [$driver getName] 1
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+      continue
+    }
+    set next ""
+    foreach cell [get_lib_cells */${family}_*] {
+      set candidate [get_name $cell]
+      if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $drive &&
+          $candidate ni $::env(DONT_USE_CELLS) && ($next eq "" || $size < [lindex $next 1])} {
+        set next [list $candidate $size]
+      }
+    }
+    if {$next ne ""} {
+      replace_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] \
+        [lindex $next 0]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Register clock pins below a buffer or clock gate, through buffers and gates
+proc branch_clock_pins {root} {
+  set output [expr {[$root findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+  set nets   [list [[$root findITerm $output] getNet]]
+  set pins   {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [net_loads $net] {
+      set inst [$pin getInst]
+      if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+        lappend pins [dict get $::clock_pin_of [[$pin getInst] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Gate pins at a broken antenna ratio, from check_antennas' report
+proc antenna_pins {report} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      dict set names $pin 1
+    }
+  }
+  close $channel
+  set pins {}
+  foreach name [dict keys $names] {
+    set cut  [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_post.tcl: antenna report names $name, which the layout does not hold"
+    }
+    lappend pins [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  }
+  return $pins
+}
+
+# Signal nets that the detailed router's last report names
+proc marker_nets {report} {
+  set names [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# ----------------------------------------------------------------------------
+# Layout before the repair
+# ----------------------------------------------------------------------------
+
+# Each cell's master and place, and each net's pins, so that the route stage rips up only the nets that change
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_extracted
+report_figures routed
+
+# ----------------------------------------------------------------------------
+# Port branches
+# ----------------------------------------------------------------------------
+
+# The pass-through branch and the pixel input gate's branch hang at the end of one delay chain of the tree
+# builder, balanced on placement estimates. Routed, both come late (0.60 and 0.38 ns at the slow corner on the
+# fifth pass), which puts 269 of the 423 port registers beyond the 0.5 ns that the ports allow. Each root moves
+# up the chain one link at a time, and a link left without a load goes, until the branch mean is within 0.1 ns
+# of the register mean.
+set core_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] &&
+      [get_name [get_property $pin clocks]] eq "clk_core"} {
+    lappend core_clocks $pin
+  }
+}
+set clock_pin_of [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set clock_pin_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+
+foreach {root input} {port_clock_root A u_pixin.u_input_gate.u_cell CLK} {
+  set branch [branch_clock_pins [$block findInst $root]]
+  set lag    [expr {[mean_arrival $branch] - [mean_arrival $core_clocks]}]
+  set links  0
+  while {$lag > 0.1} {
+    set pin  [[$block findInst $root] findITerm $input]
+    set tap  [$pin getNet]
+    set link [net_driver $tap]
+    if {$link eq "" || [$link findITerm A] eq "NULL" || ![regexp {^(delaybuf_|port_clock_delay_)} [$link getName]]} {
+      puts "lsa eco post: $root stops at [expr {$link eq "" ? "a port" : [$link getName]}]"
+      break
+    }
+    $pin disconnect
+    $pin connect [[$link findITerm A] getNet]
+    if {[llength [net_loads $tap]] == 0} {
+      odb::dbInst_destroy $link
+      odb::dbNet_destroy $tap
+    }
+    estimate_parasitics -placement
+    read_extracted
+    set lag [expr {[mean_arrival $branch] - [mean_arrival $core_clocks]}]
+    incr links
+  }
+  puts [format "lsa figure post_branch_lag_%s_ns %.3f after %d links" $root $lag $links]
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The first ECO took always-on buffers down to sg13g2_buf_8 by their placement slew. Where a register's clock
+# pin now sees more than 0.2 ns at the slow corner, about 150 ps at the typical one, its driver goes up to
+# sg13g2_buf_16.
+set upsized 0
+foreach pin $core_clocks {
+  if {[get_property $pin slew_max_rise] <= 0.2} {
+    continue
+  }
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+  if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+    replace_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] \
+      sg13g2_buf_16
+    incr upsized
+  } else {
+    puts [format "lsa eco post: clock pin %s at %.3f ns behind %s" [get_full_name $pin] \
+      [get_property $pin slew_max_rise] $master]
+  }
+}
+puts "lsa figure post_clock_buffers_upsized $upsized"
+estimate_parasitics -placement
+read_extracted
+report_figures branches
+
+# ----------------------------------------------------------------------------
+# Electrical and setup
+# ----------------------------------------------------------------------------
+
+# Each repair re-estimates every net from placement, so the files are read again after it. Buffer removal stays
+# off: in the first ECO it took the input buffers of three scan ports.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+estimate_parasitics -placement
+read_extracted
+report_figures design
+
+# The repair judged by placement estimates, which miss the routed detours of the spine return nets. Drivers of
+# the pins that still break a limit on the files go up one size at a time.
+for {set round 0} {$round < 3} {incr round} {
+  set upsized [upsize_drivers [electrical_pins]]
+  puts "lsa figure post_electrical_upsized_$round $upsized"
+  if {$upsized == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+read_extracted
+report_figures electrical
+
+repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
+estimate_parasitics -placement
+read_extracted
+report_figures setup
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Mission modes, then with the test nets released, then scan and reset pins that still miss get delay cells
+set reset_delays 0
+repair_hold func
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_hold shift
+set hold_delays 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ni {SCD RESET_B}} {
+    continue
+  }
+  set cells [expr {int(ceil((0.06 - [sta::time_sta_ui [$path_end slack]]) / 0.2))}]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  for {set index 0} {$index < $cells} {incr index} {
+    add_buffer sg13g2_dlygate4sd3_1 post_hold_$hold_delays post_hold_net_$hold_delays [list $pin] $x $y
+    incr hold_delays
+  }
+}
+puts "lsa figure post_hold_delay_cells   $hold_delays"
+if {$hold_delays > 0} {
+  estimate_parasitics -placement
+  read_extracted
+}
+repair_hold shift_again
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_hold func_again
+report_figures hold
+
+# Hold buffers took setup slack on shared paths, so setup is repaired once more and hold read again
+estimate_parasitics -placement
+read_extracted
+repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
+estimate_parasitics -placement
+read_extracted
+repair_hold func_last
+report_figures setup_again
+
+# ----------------------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------------------
+
+# One diode beside each gate pin that breaks the ratio on the routed wires; legalisation puts it on a free site
+set diodes 0
+set master [[ord::get_db] findMaster sg13g2_antennanp]
+check_antennas -report_file $::env(REPORTS_DIR)/eco_post_antennas_before.log
+foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
+  lassign [$pin getAvgXY] found x y
+  set diode [odb::dbInst_create $block $master post_antenna_$diodes]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$pin getNet]
+  incr diodes
+}
+puts "lsa figure post_antenna_diodes     $diodes"
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+# Cells that kept their master and place are locked, so only new and resized cells move
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, when one of its cells changed master or place, or when the
+# router left a marker on it.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller] || ([dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set changed $name 1
+  }
+}
+set marked [marker_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
+foreach name $marked {
+  dict set changed $name 1
+}
+puts "lsa figure post_marker_nets        [llength $marked]"
+puts "lsa figure post_changed_nets       [dict size $changed]"
+set channel [open $::env(RESULTS_DIR)/5_8_eco_post_nets.txt w]
+puts $channel [join [lsort [dict keys $changed]] "\n"]
+close $channel
+
+estimate_parasitics -placement
+read_extracted
+report_figures repaired
+
+orfs_write_db $::env(RESULTS_DIR)/5_8_eco_post_repaired.odb
