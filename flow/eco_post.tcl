@@ -40,6 +40,20 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc driver_arrival {net} {
+  return [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] arrival_max_rise]
+}
+
+# A net's global route as layer, via layer, box and flags
+proc net_guides {net} {
+  return [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [expr {[$guide getViaLayer] eq "NULL" ? [$guide getLayer] : [$guide getViaLayer]}]
+    list [[$guide getLayer] getName] [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]
+  }]
+}
+
 # Pins over a slew or capacitance limit, from the timer's report
 proc electrical_pins {} {
   set report $::env(REPORTS_DIR)/eco_post_electrical.rpt
@@ -189,8 +203,7 @@ report_figures routed
 # The pass-through branch and the pixel input gate's branch hang at the end of one delay chain of the tree
 # builder, balanced on placement estimates. Routed, both come late (0.60 and 0.38 ns at the slow corner on the
 # fifth pass), which puts 269 of the 423 port registers beyond the 0.5 ns that the ports allow. Each root moves
-# up the chain one link at a time, and a link left without a load goes, until the branch mean is within 0.1 ns
-# of the register mean.
+# up the chain one link at a time, and a link left without a load goes.
 set core_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] &&
@@ -203,11 +216,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set clock_pin_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
 }
 
-foreach {root input} {port_clock_root A u_pixin.u_input_gate.u_cell CLK} {
+# The pass-through root stops 0.3 ns late, so that its registers stay within the port limit while its input
+# paths from the west and east edges keep the slack they were repaired with. A move changes a net that the
+# extraction does not describe, so each step takes off the link cell's own delay as the files give it, and the
+# wire to the root is taken to stay as it was. The moved pin's routes go along with it (moved_guides).
+set moved_guides [dict create]
+foreach {root input target} {port_clock_root A 0.3 u_pixin.u_input_gate.u_cell CLK 0.1} {
   set branch [branch_clock_pins [$block findInst $root]]
   set lag    [expr {[mean_arrival $branch] - [mean_arrival $core_clocks]}]
   set links  0
-  while {$lag > 0.1} {
+  while {$lag > $target} {
     set pin  [[$block findInst $root] findITerm $input]
     set tap  [$pin getNet]
     set link [net_driver $tap]
@@ -215,19 +233,26 @@ foreach {root input} {port_clock_root A u_pixin.u_input_gate.u_cell CLK} {
       puts "lsa eco post: $root stops at [expr {$link eq "" ? "a port" : [$link getName]}]"
       break
     }
+    set feed [[$link findITerm A] getNet]
+    set step [expr {[driver_arrival $tap] - [driver_arrival $feed]}]
+    dict lappend moved_guides [$feed getName] {*}[net_guides $tap]
+    if {[dict exists $moved_guides [$tap getName]]} {
+      dict lappend moved_guides [$feed getName] {*}[dict get $moved_guides [$tap getName]]
+    }
     $pin disconnect
-    $pin connect [[$link findITerm A] getNet]
+    $pin connect $feed
     if {[llength [net_loads $tap]] == 0} {
+      dict unset moved_guides [$tap getName]
       odb::dbInst_destroy $link
       odb::dbNet_destroy $tap
     }
-    estimate_parasitics -placement
-    read_extracted
-    set lag [expr {[mean_arrival $branch] - [mean_arrival $core_clocks]}]
+    set lag [expr {$lag - $step}]
     incr links
   }
   puts [format "lsa figure post_branch_lag_%s_ns %.3f after %d links" $root $lag $links]
 }
+estimate_parasitics -placement
+read_extracted
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -331,11 +356,30 @@ report_figures setup_again
 # Antenna diodes
 # ----------------------------------------------------------------------------
 
-# One diode beside each gate pin that breaks the ratio on the routed wires; legalisation puts it on a free site
+# One diode beside each gate pin that breaks the ratio on the routed wires; legalisation puts it on a free site.
+# Clock nets get none, since a clock net routed again among the finished wires took up to 2.6 times its length
+# on the first run of this stage.
 set diodes 0
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_post_antennas_before.log
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set clock_antennas 0
 foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
+  if {[dict exists $clock_nets [[$pin getNet] getName]]} {
+    incr clock_antennas
+    continue
+  }
   lassign [$pin getAvgXY] found x y
   set diode [odb::dbInst_create $block $master post_antenna_$diodes]
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
@@ -344,6 +388,7 @@ foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
   incr diodes
 }
 puts "lsa figure post_antenna_diodes     $diodes"
+puts "lsa figure post_clock_antenna_pins  $clock_antennas"
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -401,6 +446,21 @@ puts "lsa figure post_marker_nets        [llength $marked]"
 puts "lsa figure post_changed_nets       [dict size $changed]"
 set channel [open $::env(RESULTS_DIR)/5_8_eco_post_nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] "\n"]
+close $channel
+
+# The changed nets keep their global routes, which the route stage gives back to them after a fresh global
+# route: their own tracks are the ones that their removed wires free.
+set channel [open $::env(RESULTS_DIR)/5_8_eco_post_guides.txt w]
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  set guides [net_guides $net]
+  if {[dict exists $moved_guides $name]} {
+    lappend guides {*}[dict get $moved_guides $name]
+  }
+  foreach guide $guides {
+    puts $channel [list $name {*}$guide]
+  }
+}
 close $channel
 
 estimate_parasitics -placement

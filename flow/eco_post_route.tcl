@@ -9,6 +9,7 @@ source $flow_dir/fences.tcl
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/route_layers.tcl
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
@@ -35,10 +36,25 @@ puts "lsa figure post_wires_removed      $removed"
 # ----------------------------------------------------------------------------
 
 # A fresh global route gives every net a guide, new nets among them. The detailed router keeps the wires that
-# nets still have and routes the others.
+# nets still have and routes the others. Given the fresh guides alone, the changed nets of the first run of this
+# stage went round the finished wires (a clock net from 1,249 to 3,246 um, 7.06 ns of slew on a spine N net).
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_post.rpt -congestion_iterations 40 \
   -congestion_report_iter_step 10 -verbose -allow_congestion
+
+# The changed nets get their own routes back beside the fresh ones
+set channel [open $::env(RESULTS_DIR)/5_8_eco_post_guides.txt r]
+set restored 0
+while {[gets $channel line] >= 0} {
+  lassign $line name layer via_layer x_min y_min x_max y_max congested term
+  set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
+    [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+  $guide setIsConnectedToTerm $term
+  incr restored
+}
+close $channel
+puts "lsa figure post_guides_restored    $restored"
+
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_post_drc.rpt -drc_report_iter_step 5 -verbose 1
 
