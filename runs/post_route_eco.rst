@@ -1,0 +1,197 @@
+Post-route ECO on the fifth pass layout
+=======================================
+
+The fifth pass (runs/fifth_pass.rst, run ``fifth_pass_eco``) routed its ECO
+on a fresh global route and then read -2.373 ns of setup, 23 slew pins, 296
+antenna nets, a port skew of 0.704 ns and five shorts to the supply straps,
+because its last repair had trusted that global route. The stage ``eco_post``
+(flow/eco_post.tcl, flow/eco_post_route.tcl) is a further round on the routed
+layout itself. It repairs on the parasitics that ``signoff`` extracts from
+that layout and routes again only the nets that the repair changed and the
+nets that the router left markers on. Both runs below were made in the fifth
+pass's build with ``make eco_post`` and ``make signoff ROUTE_WITH_OVERFLOW=1
+NUM_CORES=8``, so every stage before ``eco_post`` was kept from that pass.
+
+1 Stage
+-------
+
+The table lists the steps of the repair session, in order.
+
+===========================  ==================================================================
+Step                         Action
+===========================  ==================================================================
+parasitics                   ``signoff run --only parasitics`` on the routed layout, one SPEF
+                             per corner, read over placement estimates after every edit
+port branches                the pass-through root and the pixel input gate move up the tree
+                             builder's delay chain one link at a time (link delay read from the
+                             files), to 0.3 ns and 0.1 ns behind the register mean
+clock pin slew               drivers of clock pins over 0.2 ns at the slow corner go up to
+                             ``sg13g2_buf_16`` where they are smaller
+electrical                   ``repair_design`` with 20% margins, then the drivers of pins that
+                             still break a limit on the files go up one size, up to three rounds
+setup                        ``repair_timing -setup`` without gate cloning and without buffer
+                             removal, which took the input buffers of three scan ports in the
+                             fifth pass
+hold                         mission modes, shift with the test nets released, delay cells on
+                             scan and reset pins that still miss, mission modes again
+setup again                  a second setup repair after the hold buffers, then mission hold
+antenna diodes               one ``sg13g2_antennanp`` at each gate pin over the ratio on the
+                             routed wires, clock nets excepted
+legalisation                 every cell that kept its master and place is locked
+nets to route                nets whose pins, cells or places changed, and nets in the last
+                             detailed route's marker report
+===========================  ==================================================================
+
+The route session removes the wires of those nets, makes a fresh global route
+so that new nets get guides, gives the changed nets their own earlier guides
+back beside the fresh ones, and runs the detailed router to its end. It then
+counts nets left without a wire and reads the antenna ratios.
+
+2 Runs
+------
+
+Run a gave the changed nets the fresh global route's guides alone. The router
+reached 0 violations in 11 iterations, and sign-off then read the routing,
+the main DRC rules and LVS clean, with the five supply shorts of the fifth
+pass gone. But the changed nets had gone round
+the finished wires. The clock net that feeds the bank unit gate grew from
+1,249 to 3,246 um (2,120 um of it on Metal3) and the net that took the moved
+pass-through root from 18 to 1,848 um, so the bank register tree came about 1.1 ns
+late::
+
+  clock_offset: slow registers 4247, mean arrival 4.230 ns, skew 2.909 ns (3.512 to 6.421)
+
+The spine N return net with the worst slew reached 7.06 ns, and setup fell to
+-5.392 ns over 898 endpoints. The branch step of run a also misjudged the move
+of the pass-through root, because the extraction did not describe the moved
+net: one link appeared to take off 0.585 ns.
+
+Run b keeps each changed net's own guides beside the fresh ones (20,856
+guides given back), so that the router can take the tracks that the removed
+wires free. Each branch step takes off the link cell's delay alone, the root
+of the pass-through branch stops 0.3 ns behind the mean, and clock nets get no
+antenna diode.
+
+The table gives the repair session's own figures (slow setup, fast hold, on
+the files, with placement estimates for the nets it made) and what followed.
+
+====  ==========================  ==========================  ==========================================
+Run   Repair session              Route                       Sign-off
+====  ==========================  ==========================  ==========================================
+a     setup -2.373 to -0.408 ns,  1,109 nets, 747 wires        routing, DRC and LVS clean; setup
+      hold -0.107 to +0.060 ns,   removed, 0 violations in     -5.392 ns (898 endpoints), 82 slew pins
+      slew pins 23 to 5,          11 iterations, no net        (7.06 ns), 115 antenna nets, register
+      392 diodes                  without a wire               skew 2.9 ns at the slow corner
+b     setup -2.373 to -0.491 ns,  1,133 nets, 764 wires        setup -3.840 ns (663 endpoints), hold,
+      hold +0.060 ns, slew pins   removed, 20,856 guides       recovery and removal met, port skew
+      23 to 5, 390 diodes         given back, 2 violations     0.501 ns, 95 antenna nets, 2 supply
+                                  after 54 iterations          shorts, DRC clean
+====  ==========================  ==========================  ==========================================
+
+3 Supply shorts at the pin edges
+--------------------------------
+
+Every supply short of the fifth pass, and the two left by run b, stands on the
+first or second Metal5 strap of the macro grid from the pin edge of g_bank[6]
+(R3, pins down, edge at y = 1,253.48 um) or g_bank[3] (R2, pins up, edge at
+y = 1,646.16 um), between x = 1,238 and 1,404 um. The macro grid starts its
+pattern 4.0 um above each macro's bottom edge, so the strap nearest the pins
+is VSS at 2.8 to 5.2 um inside an R0 macro and VDD from 1.54 um inside to
+0.86 um outside an MX macro. Metal1 to Metal4 are blocked over the macros, so
+a net that comes down from TopMetal1 into a Metal5 band between two straps can
+reach the spine only by climbing again. TopMetal1 is full at both pin edges at
+the die centre (the four gaps between supply pairs from x = 1,173 to 1,439 um
+hold 14, 13, 13 and 13 wires of 14 tracks), many of its wires only hop over the
+pin-edge strap, and the router then crosses the strap on Metal5 against the
+preferred direction or drops to Metal4 inside the macro onto a supply pin.
+The fifth pass's route spent its last 30 iterations on these markers alone.
+
+Part of the demand comes from the placement: ``u_mbist`` (58 of 58 cells) and
+``u_drain`` (126 of 132) stand in spine N and the north corridor, where the
+specification puts the BIST controller at the centre and the drain at the east
+end of spine C, and their bank broadcasts come straight down over the middle
+macros.
+
+The grid change for the next full pass keeps 35 um of Metal5 free of straps
+along both long edges of every macro: the outer straps are VDD, centred
+36.2 um in from either edge, which still crosses the 38.8 um VDD! pins at the
+pin edge in either orientation, and VSS straps lie midway (four VDD and three
+VSS straps a macro instead of six of each). Rebuilt on a copy of the floorplan
+database, it passed ``check_power_grid`` for both nets, and a count of Via4
+cuts on every Metal4 shape of the macros' VDD!, VDDARRAY! and VSS! pins found
+none without a via (the same count reports 512 shapes without one when the
+offset is set to 40 um). It needs a new floorplan, so it was not routed here.
+
+4 Sign-off of run b
+-------------------
+
+The whole ``signoff`` run inside ``make signoff`` on the layout of run b
+(run ``post_eco_b``, scripts of commit ``c9a5faf``) ends::
+
+  SIGNOFF FAIL lsa (not signed off): 22 passed; failed: record; open: routing, antenna, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``record`` fails because ``runs/signoff.csv`` holds release 1.0. The table
+compares the run with the fifth pass.
+
+==========================================  ==============================  ==============================
+Check                                       Fifth pass (``fifth_pass_eco``)  Run b (``post_eco_b``)
+==========================================  ==============================  ==============================
+setup, slow                                 -2.373 ns, 247 endpoints        -3.840 ns, 663 endpoints
+hold, fast                                  -0.107 ns, 51 endpoints         met
+recovery / removal                          -0.090 / -0.018 ns              met / met
+output hold, fast                           -0.023 ns (``cgm_data[46]``)    -0.009 ns (``cgm_data[46]``)
+slew / capacitance pins, slow (func)        23 / 1                          23 / 10
+port skew, func slow                        0.704 ns, 269 of 423 over       0.501 ns, 1 of 423 over
+port skew, shift slow                       1.356 ns, 6 over                1.384 ns, 13 over
+clock-pin slew, typical                     295 ps, 7 pins                  300 ps, 12 pins
+antennas                                    296 nets                        95 nets
+routing shorts                              5 (VDD and VSS)                 2 (VSS, pin-edge strap)
+LVS                                         1 short, VDD with VSS           1 short, VSS with two nets
+DRC, main rules                             clean                           clean
+idle / partial power (own check)            17.1% / 59.2%                   16.9% / 59.2%
+macro clock offset (own check)              pass                            pass (slow mean 1.076 ns,
+                                                                            fast least 0.421 ns)
+hand-off views                              ``scan_out[6]`` +55 ps          ``scan_out[6]`` +51 to +55 ps
+                                            (``shift_slow``)                (slow and typical, every mode)
+cells, cell area                            43,785, 719,335 um2             44,149, 724,778 um2
+==========================================  ==============================  ==============================
+
+Hold, reset timing, port skew in the mission modes, antennas and the supply
+shorts all moved towards closure, but setup moved away. The worst path runs
+from ``u_lane0.write_bank[3]`` to the A_MEN of the bank 12 macro through two
+``sg13g2_buf_1`` fanout buffers that the round's electrical repair made; it
+judged them on placement estimates, and once routed they drive 365 and
+380 fF with 2.3 to 2.4 ns of slew::
+
+     7  365.4515    2.3082    1.5980    7.9102 ^ fanout14708/X (sg13g2_buf_1)
+     8  380.4101    2.4012    2.0691    9.9793 ^ fanout14707/X (sg13g2_buf_1)
+
+The capacitance pins are of the same kind (``fanout14725`` at 798.5 fF). The
+worst slew pin, ``wire12986/A`` at 3.43 ns on a spine N return net, was
+already over before the round; its driver is the largest of its family. The
+clock pins over 150 ps sit behind ``sg13g2_buf_16`` drivers with long leaf
+wires, which a resize cannot help.
+
+5 Second round
+--------------
+
+A second round on the layout of run b was started with the scripts changed for
+rounds (markers of the round before, fresh names for its cells, no earlier
+guides for marked nets). The ``make views`` part of the running ``make
+signoff`` saw the changed scripts, ran the stage again from its first round,
+and both sessions wrote the same files of the flow's results folder. Both
+were stopped and nothing of them is counted; the layout and sign-off of run b
+above were written before the clash. ``make views`` was then run again on the
+layout of run b alone, and once more with ``-k``, since the first miss stops
+it: the clock to output of ``scan_out[6]`` is 51 to 55 ps beyond flat timing
+in the slow and typical views of every mode against a tolerance of 50 ps, and
+the fast views are within it. The fifth pass's record names ``shift_slow``
+alone for the same reason. A second round was then repeated as a scratch trial in
+a folder of its own (run c below).
+
+6 Not run
+---------
+
+The release run (``--release``) and a run with ``--record`` were not made on
+these layouts, and the kit's extra DRC rules were not run. The grid change of
+section 3 was checked on a floorplan database only.

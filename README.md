@@ -21,8 +21,8 @@ NUM_CORES=8 BACKEND_CPUS=7-14` built it on a clean checkout of commit `f5479fd` 
 at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route stage was started although the
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
-(`eco` and `eco_route`, below) are not those that built release 1.0, so `make signoff` on main builds the
-fifth pass's layout, not release 1.0.
+(`eco`, `eco_route` and `eco_post`, below) are not those that built release 1.0, so `make signoff` on main
+builds the layout of run `post_eco_b`, not release 1.0.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
@@ -91,38 +91,65 @@ VDD to VSS short in LVS. The table gives the figures that moved, against release
 | Idle / partial standard-cell power | 21.4% / 61.4% | 17.1% / 59.2% (partial met) | `make check-power` |
 | Hand-off views | within tolerance | `shift_slow` clock to output of `scan_out[6]` 55 ps beyond flat (tolerance 50) | `make views` |
 
+## Post-route ECO round (not released)
+
+The stage `eco_post` (runs/post_route_eco.rst, commits `76823db` and `c9a5faf`) repairs the fifth pass's
+routed layout on `signoff`'s extraction of it: it moves the pass-through and pixel-input clock roots up their
+delay chains, upsizes the drivers of pins over a limit, repairs setup and hold, puts a diode at each antenna
+pin, and routes again only the changed nets and the nets that the router marked, each with its own earlier
+global route beside a fresh one. Run `post_eco_b` is `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8` in the
+fifth pass's build with the stage of commit `c9a5faf`. Its `signoff` run ends SIGNOFF FAIL on the record
+(`runs/signoff.csv` holds release 1.0, now a pending row) and is open on slack, clocks, electrical, antenna,
+routing and LVS. `signoff/pending` gives this layout's figures. The table gives the figures that moved.
+
+| Target | Fifth pass | Run `post_eco_b` | Source |
+|---|---|---|---|
+| clk_core setup, slow | -2.373 ns, 247 endpoints | -3.840 ns, 663 endpoints (new fanout buffers too small once routed) | signoff slack |
+| Hold, recovery and removal | -0.107 ns hold, -0.090 / -0.018 ns | met; output hold -0.009 ns at `cgm_data[46]` | signoff slack |
+| Slew and capacitance, slow | 23 and 1 pins | 23 and 10 pins | signoff electrical |
+| Port skew, func / shift, slow | 0.704 ns (269 over) / 1.356 ns | 0.501 ns (1 over) / 1.384 ns (13 over) | signoff clocks |
+| Clock-pin slew, typical | 295 ps, 7 pins | 300 ps, 12 pins | signoff clocks |
+| Antennas | 296 nets | 95 nets | signoff antenna |
+| Routing shorts / LVS | 5 to VDD and VSS / 1 short | 2 to the pin-edge VSS strap of bank 6 / 1 short | signoff routing, lvs |
+| DRC, main rules | clean | clean | signoff drc |
+| Idle / partial standard-cell power | 17.1% / 59.2% | 16.9% / 59.2% | `make check-power` |
+| Macro clock offset, slow mean / fast least | 1.108 / 0.444 ns | 1.076 / 0.421 ns (pass) | `make check-clock-offset` |
+| Hand-off views | `scan_out[6]` 55 ps beyond flat in `shift_slow` (the first miss stops `make views`) | `scan_out[6]` clock to output 51 to 55 ps beyond flat in the slow and typical views of every mode (tolerance 50), fast views within | `make -k views` |
+
+The first run of the stage (`post_eco_a`) gave the changed nets the fresh global route's guides alone: its
+routing, DRC and LVS were clean, but the rerouted clock nets went round the finished wires (one from 1,249 to
+3,246 um) and setup fell to -5.392 ns. Every supply short of both passes stands on the first or second macro
+grid strap from a pin edge of the middle R2/R3 macros; the record gives the cause and a grid change for the
+next full pass. Fences for the idle clock tree met the idle budget at global route but broke setup there
+(runs/idle_fences_grt.rst).
+
 ## What is open
 
 Each miss, with its best figure and cause:
 
-- Setup (-2.683 ns) and electrical (452 slew pins) on release 1.0: the nets from the spine return selects to
-  the FIFO and the lanes carry 1.15 to 1.8 times their global-route capacitance once routed. The fifth pass's
-  ECO read -0.085 ns at its global route and -2.373 ns routed: its repair on the fresh global route still
-  trusts that route's parasitics.
-- Hold (-0.189 ns, fast) and removal (-0.968 ns, shift, at the reset synchroniser) on release 1.0: the fifth
-  pass's ECO left -0.107 ns and -0.018 ns routed.
-- The fifth pass's setup repair removed the input buffers of three scan ports; the ECO's repair should skip
-  buffer removal.
-- Port skew (0.993 ns at the bank reset release registers, 56 registers at the slow corner) and clock slew
-  (529 ps at 9 pins): the release registers hang on late branches of the tree.
-- Routing, LVS, DRC: two Metal5 shorts to VSS under the R2/R3 macro pair that the router could not clear, and
-  four TopMetal1 spacing markers.
-- Antennas (258 nets): repaired at global route only; the routes after antenna diodes stalled in the ECO stage.
+- Setup (-2.683 ns on release 1.0, -3.840 ns on run `post_eco_b`): the nets from the spine return selects and
+  the bank broadcasts carry far more once routed than any estimate before the route gave, on release 1.0 and
+  in each ECO since. A repair on the routed layout that adds buffers meets the same problem on its own new
+  nets; a repair by sizing alone, or a second round on its own extraction, was not finished.
+- Electrical (23 slew and 10 capacitance pins on run `post_eco_b`): the spine N return net at `wire12986`
+  has an `sg13g2_nand3_1` as its driver, the only size of that cell, and the round's new fanout buffers are
+  too small.
+- Port skew in shift (1.384 ns at the bank 12 owner registers) and clock-pin slew (300 ps at 12 pins): late
+  and long leaf branches of the tree, which sizing cannot mend.
+- Routing and LVS: two Metal5 shorts to the VSS strap 2.8 um inside the pin edge of g_bank[6]. The macro grid
+  needs its pin edges free of straps (runs/post_route_eco.rst, section 3), which takes a new floorplan.
+  `u_mbist` and `u_drain` stand in spine N and the north corridor, not in spine C as the specification places
+  them, and add to the crossing wires there.
+- Antennas (95 nets on run `post_eco_b`).
 - Global route overflow: never brought to zero after repair (245 on attempt e, 164 on the fifth pass's fresh
   route), so detailed routing starts with `ROUTE_WITH_OVERFLOW=1`.
-- Idle power (21.4%) and partial power (61.4%): idle is the clock distribution that toggles in every cycle
-  (trunk to the unit gates 2.6 mW, branch to the 63 ungated registers 2.6 mW, pass-through branch and
-  registers 3.4 mW, of 9.9 mW), which no unit gate enable can stop. The tree builder makes every clock buffer
-  a `sg13g2_buf_16`, its latency balancing chains among them, and the ungated registers, the unit gates and
-  the pass-through flops are spread over the die (runs/idle_clock_study.rst). The fifth pass's ECO downsizes
-  the always-on buffers, which took them from 7.24 to 5.20 mW on the release layout, read at the typical
-  corner; fences at the clock root and at the die edges with a resized always-on tree project to 12.1% at
-  the tree, not yet routed.
+- Idle power (16.9% on run `post_eco_b`, limit 15%): the always-on clock distribution. Fences at the clock
+  root and at the die edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro
+  clock offset, because the main tree kept two far sinks outside the root fence (runs/idle_fences_grt.rst).
 - The pass-through flops stand along the whole of spine S, where the specification places the two stages at
-  the west and east edges (runs/idle_clock_study.rst).
-- Macro clock offset at the slow corner (1.265 ns, bound 1.25 ns) on release 1.0; the fifth pass passes.
+  the west and east edges.
 - `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports.
-- The kit's extra DRC rules (latch-up among them) were not run on this layout.
+- The kit's extra DRC rules (latch-up among them) were not run on these layouts.
 - The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
   sign-off's files; the Liberty models carry no input-slew axis on their checks.
 
