@@ -13,7 +13,7 @@ BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts grt route eco eco_route eco_post final redo-stitch redo-cts redo-grt redo-route redo-eco \
+.PHONY: stitch cts grt route eco eco_route eco_post post-round final redo-stitch redo-cts redo-grt redo-route redo-eco \
         redo-eco_route redo-eco_post redo-final
 
 # ----------------------------------------------------------------------------
@@ -161,31 +161,46 @@ eco_route: eco
 	  $(STAMP) --commit eco_route; }
 	@grep -h "^lsa figure" $(FLOW_BUILD)/eco/eco_route.log $(FLOW_BUILD)/eco/eco_detail.log
 
-# A second round on the routed ECO layout, repaired on its own extraction: port branches, clock pin slew,
-# electrical, setup, hold and antenna diodes, with only the changed nets and the router's marked nets routed again.
-POST_SPEF = LSA_ECO_SPEF_SLOW=$(CURDIR)/$(FLOW_BUILD)/eco_post/parasitics/parasitics/slow_1p08V_125C.spef \
-            LSA_ECO_SPEF_FAST=$(CURDIR)/$(FLOW_BUILD)/eco_post/parasitics/parasitics/fast_1p32V_m40C.spef
+# Rounds on the routed ECO layout, each repaired on its own extraction: port branches, clock pin slew,
+# electrical, setup, hold and antenna diodes, with only the changed nets and the nets that the last detailed
+# route marked routed again. Each round starts from the one before.
+POST_ROUNDS = 1 2
+POST_BUILD  = $(FLOW_BUILD)/eco_post
 eco_post: eco_route
 	@$(BACKEND_DUMP) | $(STAMP) eco_post $(FLOW_STAMPS)/eco_route flow/eco_post.tcl flow/eco_post_route.tcl \
-	    flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl --output $(FLOW_BUILD)/eco_post/lsa_eco_post.odb || { \
-	  mkdir -p $(FLOW_BUILD)/eco_post && \
-	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
-	    -D odb=$(FLOW_BUILD)/eco/lsa_eco.odb --out $(FLOW_BUILD)/eco_post/parasitics \
-	    > $(FLOW_BUILD)/eco_post/parasitics.log 2>&1 && \
-	  cp $(FLOW_BUILD)/eco/lsa_eco.odb $(BACKEND_RESULTS)/5_8_eco_post_input.odb && \
-	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_8_eco_post $(POST_SPEF) \
-	    run > $(FLOW_BUILD)/eco_post/eco_post.log 2>&1 && \
-	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route \
-	    run > $(FLOW_BUILD)/eco_post/eco_post_route.log 2>&1 && \
-	  cp $(BACKEND_RESULTS)/5_route.odb $(FLOW_BUILD)/eco_post/lsa_eco_post.odb && \
+	    flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl --output $(POST_BUILD)/lsa_eco_post.odb || { \
+	  mkdir -p $(POST_BUILD) && \
+	  cp $(FLOW_BUILD)/eco/lsa_eco.odb $(POST_BUILD)/round_0.odb && \
+	  cp $(BACKEND_REPORTS)/5_eco_drc.rpt $(POST_BUILD)/round_0_markers.rpt && \
+	  for round in $(POST_ROUNDS); do \
+	    $(MAKE) --no-print-directory post-round ROUND=$$round PREVIOUS=$$((round - 1)) || exit 1; \
+	  done && \
+	  cp $(POST_BUILD)/round_$(lastword $(POST_ROUNDS)).odb $(POST_BUILD)/lsa_eco_post.odb && \
 	  $(STAMP) --commit eco_post; }
-	@grep -h "^lsa figure" $(FLOW_BUILD)/eco_post/eco_post.log $(FLOW_BUILD)/eco_post/eco_post_route.log
+	@grep -h "^lsa figure post\|^lsa figure setup_wns_re\|^lsa figure hold_wns_re" $(POST_BUILD)/eco_post_*.log \
+	    $(POST_BUILD)/eco_post_route_*.log
+
+# One round: $(ROUND) from the layout of round $(PREVIOUS)
+post-round:
+	taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
+	  -D odb=$(POST_BUILD)/round_$(PREVIOUS).odb --out $(POST_BUILD)/parasitics_$(ROUND) \
+	  > $(POST_BUILD)/parasitics_$(ROUND).log 2>&1
+	cp $(POST_BUILD)/round_$(PREVIOUS).odb $(BACKEND_RESULTS)/5_8_eco_post_input.odb
+	$(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_8_eco_post_$(ROUND) \
+	  LSA_ECO_SPEF_SLOW=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/slow_1p08V_125C.spef \
+	  LSA_ECO_SPEF_FAST=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/fast_1p32V_m40C.spef \
+	  LSA_POST_MARKERS=$(CURDIR)/$(POST_BUILD)/round_$(PREVIOUS)_markers.rpt \
+	  run > $(POST_BUILD)/eco_post_$(ROUND).log 2>&1
+	$(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route_$(ROUND) \
+	  run > $(POST_BUILD)/eco_post_route_$(ROUND).log 2>&1
+	cp $(BACKEND_RESULTS)/5_route.odb $(POST_BUILD)/round_$(ROUND).odb
+	cp $(BACKEND_REPORTS)/5_eco_post_drc.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt
 
 final: eco_post
 	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_post flow/final_figures.tcl flow/final_picture.py \
 	    --output $(FLOW_BUILD)/final/lsa.gds || { \
 	  mkdir -p $(FLOW_BUILD)/final && \
-	  cp $(FLOW_BUILD)/eco_post/lsa_eco_post.odb $(BACKEND_RESULTS)/5_route.odb && \
+	  cp $(POST_BUILD)/lsa_eco_post.odb $(BACKEND_RESULTS)/5_route.odb && \
 	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
 	  $(BACKEND_ORFS) do-gds > $(FLOW_BUILD)/final/gds.log 2>&1 && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/final_figures.tcl RUN_LOG_NAME_STEM=6_figures run \

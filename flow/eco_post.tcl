@@ -44,6 +44,16 @@ proc driver_arrival {net} {
   return [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] arrival_max_rise]
 }
 
+# Names of earlier rounds stay taken
+proc unused_name {prefix} {
+  set block [ord::get_db_block]
+  while {[$block findInst ${prefix}_$::name_index] ne "NULL" || [$block findNet ${prefix}_$::name_index] ne "NULL"} {
+    incr ::name_index
+  }
+  return ${prefix}_$::name_index
+}
+set name_index 0
+
 # A net's global route as layer, via layer, box and flags
 proc net_guides {net} {
   return [lmap guide [$net getGuides] {
@@ -329,7 +339,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
   set cells [expr {int(ceil((0.06 - [sta::time_sta_ui [$path_end slack]]) / 0.2))}]
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
   for {set index 0} {$index < $cells} {incr index} {
-    add_buffer sg13g2_dlygate4sd3_1 post_hold_$hold_delays post_hold_net_$hold_delays [list $pin] $x $y
+    set name [unused_name post_hold]
+    add_buffer sg13g2_dlygate4sd3_1 $name ${name}_net [list $pin] $x $y
     incr hold_delays
   }
 }
@@ -381,7 +392,7 @@ foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
     continue
   }
   lassign [$pin getAvgXY] found x y
-  set diode [odb::dbInst_create $block $master post_antenna_$diodes]
+  set diode [odb::dbInst_create $block $master [unused_name post_antenna]]
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$pin getNet]
@@ -438,7 +449,7 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-set marked [marker_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set marked [marker_nets $::env(LSA_POST_MARKERS)]
 foreach name $marked {
   dict set changed $name 1
 }
@@ -449,9 +460,13 @@ puts $channel [join [lsort [dict keys $changed]] "\n"]
 close $channel
 
 # The changed nets keep their global routes, which the route stage gives back to them after a fresh global
-# route: their own tracks are the ones that their removed wires free.
+# route: their own tracks are the ones that their removed wires free. The marked nets are left the fresh route
+# alone, since their own led to the markers.
 set channel [open $::env(RESULTS_DIR)/5_8_eco_post_guides.txt w]
 foreach name [lsort [dict keys $changed]] {
+  if {$name in $marked} {
+    continue
+  }
   set net [$block findNet $name]
   set guides [net_guides $net]
   if {[dict exists $moved_guides $name]} {
