@@ -134,7 +134,7 @@ The whole ``signoff`` run inside ``make signoff`` on the layout of run b
 compares the run with the fifth pass.
 
 ==========================================  ==============================  ==============================
-Check                                       Fifth pass (``fifth_pass_eco``)  Run b (``post_eco_b``)
+Check                                       Fifth pass                      Run b
 ==========================================  ==============================  ==============================
 setup, slow                                 -2.373 ns, 247 endpoints        -3.840 ns, 663 endpoints
 hold, fast                                  -0.107 ns, 51 endpoints         met
@@ -175,19 +175,71 @@ wires, which a resize cannot help.
 5 Second round
 --------------
 
-A second round on the layout of run b was started with the scripts changed for
-rounds (markers of the round before, fresh names for its cells, no earlier
-guides for marked nets). The ``make views`` part of the running ``make
-signoff`` saw the changed scripts, ran the stage again from its first round,
-and both sessions wrote the same files of the flow's results folder. Both
-were stopped and nothing of them is counted; the layout and sign-off of run b
-above were written before the clash. ``make views`` was then run again on the
-layout of run b alone, and once more with ``-k``, since the first miss stops
-it: the clock to output of ``scan_out[6]`` is 51 to 55 ps beyond flat timing
-in the slow and typical views of every mode against a tolerance of 50 ps, and
-the fast views are within it. The fifth pass's record names ``shift_slow``
-alone for the same reason. A second round was then repeated as a scratch trial in
-a folder of its own (run c below).
+A second round on the layout of run b was first started with the scripts
+changed for rounds (the markers of the round before, fresh names for the
+round's cells, no earlier guides for the nets that the router marked). The
+``make views`` part of the ``make signoff`` of run b, still running, saw the
+changed scripts, ran the stage again from its first round, and both sessions
+wrote the same files of the flow's results folder. Both were stopped and
+nothing of them is counted; the layout and sign-off of run b above had been
+written before the clash. ``make views`` was then run again on the layout of
+run b alone, and once more with ``-k``, since the first miss stops it: the
+clock to output of ``scan_out[6]`` is 51 to 55 ps beyond flat timing in the
+slow and typical views of every mode against a tolerance of 50 ps, and the
+fast views are within it. The fifth pass's record names ``shift_slow`` alone
+for the same reason.
+
+Run c (``post_eco_c``) is that second round, made again as a scratch run in a results folder
+of its own with the round scripts of commit ``2e4cbaf``, on the layout of run
+b, its sign-off parasitics and its last route's two markers. Its repair
+session read setup -3.840 to -0.563 ns (electrical repair and three drivers
+upsized, -1.913 ns), changed 444 nets and put 115 diodes; the route removed
+342 wires, gave 17,010 guides back and reached 0 violations in 21 iterations
+(19 minutes on seven threads). The final stage was run on it in the same
+folder, and the layout was then read by ``make signoff`` in place of run b's
+final layout, whose files were kept aside and put back afterwards.
+
+Its ``signoff`` run ends::
+
+  SIGNOFF FAIL lsa (not signed off): 22 passed; failed: routing, lvs, record; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``routing`` and ``lvs`` fail only because the pending list still held their
+rows: the routing has no violation and LVS no short. With the pending list
+written for run c, a run of the slack, electrical, clocks, antenna, routing
+and record checks alone on the same layout reads routing as passed and the
+rest as open. The table compares run c with run b.
+
+==========================================  ==============================  ==============================
+Check                                       Run b (``post_eco_b``)          Run c (``post_eco_c``)
+==========================================  ==============================  ==============================
+setup, slow                                 -3.840 ns, 663 endpoints        -1.344 ns, 288 endpoints
+hold, recovery, removal                     output hold -0.009 ns           met
+slew / capacitance pins, slow (func)        23 / 10                         3 / 6
+ports without an input buffer               ``scan_in[2]`` to ``[4]``       ``scan_in[2]`` to ``[4]``
+port skew, func / shift, slow               0.501 / 1.384 ns                met / 1.392 ns (6 over)
+clock-pin slew, typical                     300 ps, 12 pins                 303 ps, 12 pins
+antennas                                    95 nets                         44 nets
+routing / LVS / DRC, main rules             2 shorts / 1 short / clean      clean / clean / clean
+idle / partial power (own check)            16.9% / 59.2%                   16.9% / 59.1%
+macro clock offset, slow mean / fast least  1.076 / 0.421 ns                1.089 / 0.427 ns (pass)
+hand-off views (``make -k views``)          ``scan_out[6]`` +51 to +55 ps   the same, +51 to +55 ps
+cells, cell area                            44,149, 724,778 um2             44,251, 727,055 um2
+==========================================  ==============================  ==============================
+
+The worst path of run c starts at ``u_lane0.write_valid``, whose clock comes
+through the first ECO's far-pin buffer ``clock_far_30`` 1.4 ns after the
+register mean, and runs through a chain of eight ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` rebuffer cells that the second round's setup repair strung on
+it (``rebuffer15026`` to ``rebuffer15033``). The global route stage removes
+such chains after its repair; the rounds do not yet. The layout is shown below
+(``flow/final_picture.py`` on its GDS: macros as outlines, standard cells by
+region, signal wiring on Metal2 to Metal5).
+
+.. image:: post_eco_c_layout.png
+
+``make`` on commit ``2e4cbaf`` runs both rounds from the fifth pass's layout.
+That was not run end to end: its first round differs from run b in leaving the
+marked nets without their earlier guides.
 
 6 Not run
 ---------

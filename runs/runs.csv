@@ -36,4 +36,5 @@ eco_e_grt,ff3de03,ECO run e: repair on sign-off's extraction then a fresh global
 eco_g_grt,ff3de03,ECO run g: repair again on the fresh global route with delay cells on scan and reset inputs (ab6a5b8; 8 threads; detailed route not finished in the session),24,,,,,-0.085,-0.122,-0.037,-0.047,164,,fifth_pass.rst
 fifth_pass_eco,ff3de03,final layout of the ECO on release 1.0 and whole sign-off without its DRC (f5479fd to the route; ab6a5b8 from the ECO; 8 threads; ROUTE_WITH_OVERFLOW=1),24,43785,,719335,55.87,-2.373,-151.7,,-0.107,164,,fifth_pass.rst
 post_eco_a,ff3de03,post-route ECO round on the fifth pass layout with the fresh global route's guides alone and whole sign-off (76823db for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44142,,724709,55.97,-5.392,-1946,-0.247,-0.562,,0,post_route_eco.rst
-post_eco_b,ff3de03,post-route ECO round with the changed nets' own guides given back and whole sign-off (c9a5faf for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44149,,724778,55.97,-3.840,-947.8,,-0.009,,0,post_route_eco.rst
+post_eco_b,ff3de03,post-route ECO round with the changed nets' own guides given back and whole sign-off (c9a5faf for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44149,,724778,55.97,-3.840,-947.8,0.176,-0.009,,0,post_route_eco.rst
+post_eco_c,ff3de03,second post-route ECO round on the layout of post_eco_b (round scripts of 2e4cbaf as a scratch run; 7 threads) and whole sign-off on its final layout (8 threads),24,44251,,727055,56.01,-1.344,-138.2,0.210,0.006,,0,post_route_eco.rst

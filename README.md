@@ -22,7 +22,7 @@ at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
 (`eco`, `eco_route` and `eco_post`, below) are not those that built release 1.0, so `make signoff` on main
-builds the layout of run `post_eco_b`, not release 1.0.
+builds the layout of two ECO rounds (run `post_eco_c` is the second of them), not release 1.0.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
@@ -72,7 +72,7 @@ shift constraints, route the repaired netlist afresh and repair again on that gl
 route ran for two hours and 40 minutes to 6 violations. The whole `signoff` run inside `make signoff` on it
 ends SIGNOFF FAIL: open on slack, clocks, electrical, antenna, routing and LVS, and failed on the record
 (`runs/signoff.csv` holds release 1.0) and on the DRC row of the pending list, since the main DRC rules now
-pass. `signoff/pending` now gives this layout's figures. The layout is not released: it trades the release's two Metal5 shorts for five power shorts and a
+pass. The layout is not released: it trades the release's two Metal5 shorts for five power shorts and a
 VDD to VSS short in LVS. The table gives the figures that moved, against release 1.0.
 
 | Target | Release 1.0 | Fifth pass | Source |
@@ -91,59 +91,65 @@ VDD to VSS short in LVS. The table gives the figures that moved, against release
 | Idle / partial standard-cell power | 21.4% / 61.4% | 17.1% / 59.2% (partial met) | `make check-power` |
 | Hand-off views | within tolerance | `shift_slow` clock to output of `scan_out[6]` 55 ps beyond flat (tolerance 50) | `make views` |
 
-## Post-route ECO round (not released)
+## Post-route ECO rounds (not released)
 
-The stage `eco_post` (runs/post_route_eco.rst, commits `76823db` and `c9a5faf`) repairs the fifth pass's
-routed layout on `signoff`'s extraction of it: it moves the pass-through and pixel-input clock roots up their
-delay chains, upsizes the drivers of pins over a limit, repairs setup and hold, puts a diode at each antenna
-pin, and routes again only the changed nets and the nets that the router marked, each with its own earlier
-global route beside a fresh one. Run `post_eco_b` is `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8` in the
-fifth pass's build with the stage of commit `c9a5faf`. Its `signoff` run ends SIGNOFF FAIL on the record
-(`runs/signoff.csv` holds release 1.0, now a pending row) and is open on slack, clocks, electrical, antenna,
-routing and LVS. `signoff/pending` gives this layout's figures. The table gives the figures that moved.
+The stage `eco_post` (runs/post_route_eco.rst, commits `76823db` to `2e4cbaf`) repairs the fifth pass's routed
+layout on `signoff`'s extraction of it, in rounds: it moves the pass-through and pixel-input clock roots up
+their delay chains, upsizes the drivers of pins over a limit, repairs setup and hold, puts a diode at each
+antenna pin, and routes again only the changed nets and the nets that the router marked, each with its own
+earlier global route beside a fresh one. Run `post_eco_b` is one round (`make signoff ROUTE_WITH_OVERFLOW=1
+NUM_CORES=8` in the fifth pass's build, stage of commit `c9a5faf`). Run `post_eco_c` is a second round on
+that layout with the round scripts of commit `2e4cbaf`, made as a scratch run and then read by `make signoff`
+in place of run b's final layout. `make signoff` on commit `2e4cbaf` runs both rounds from the fifth pass's
+layout, which was not run end to end. Run c's `signoff` run ends SIGNOFF FAIL on the record
+(`runs/signoff.csv` holds release 1.0) and on the routing and LVS rows of the pending list, since both are now
+clean; it is open on slack, clocks, electrical and antenna. `signoff/pending` gives run c's figures. The table
+gives the figures that moved.
 
-| Target | Fifth pass | Run `post_eco_b` | Source |
-|---|---|---|---|
-| clk_core setup, slow | -2.373 ns, 247 endpoints | -3.840 ns, 663 endpoints (new fanout buffers too small once routed) | signoff slack |
-| Hold, recovery and removal | -0.107 ns hold, -0.090 / -0.018 ns | met; output hold -0.009 ns at `cgm_data[46]` | signoff slack |
-| Slew and capacitance, slow | 23 and 1 pins | 23 and 10 pins | signoff electrical |
-| Port skew, func / shift, slow | 0.704 ns (269 over) / 1.356 ns | 0.501 ns (1 over) / 1.384 ns (13 over) | signoff clocks |
-| Clock-pin slew, typical | 295 ps, 7 pins | 300 ps, 12 pins | signoff clocks |
-| Antennas | 296 nets | 95 nets | signoff antenna |
-| Routing shorts / LVS | 5 to VDD and VSS / 1 short | 2 to the pin-edge VSS strap of bank 6 / 1 short | signoff routing, lvs |
-| DRC, main rules | clean | clean | signoff drc |
-| Idle / partial standard-cell power | 17.1% / 59.2% | 16.9% / 59.2% | `make check-power` |
-| Macro clock offset, slow mean / fast least | 1.108 / 0.444 ns | 1.076 / 0.421 ns (pass) | `make check-clock-offset` |
-| Hand-off views | `scan_out[6]` 55 ps beyond flat in `shift_slow` (the first miss stops `make views`) | `scan_out[6]` clock to output 51 to 55 ps beyond flat in the slow and typical views of every mode (tolerance 50), fast views within | `make -k views` |
+| Target | Fifth pass | Run `post_eco_b` | Run `post_eco_c` | Source |
+|---|---|---|---|---|
+| clk_core setup, slow | -2.373 ns, 247 endpoints | -3.840 ns, 663 endpoints | -1.344 ns, 288 endpoints | signoff slack |
+| Hold, recovery and removal | -0.107 ns hold, -0.090 / -0.018 ns | output hold -0.009 ns | met | signoff slack |
+| Slew and capacitance, slow | 23 and 1 pins | 23 and 10 pins | 3 and 6 pins | signoff electrical |
+| Ports without an input buffer | `scan_in[2]` to `scan_in[4]` | the same | the same | signoff electrical |
+| Port skew, func / shift, slow | 0.704 ns (269 over) / 1.356 ns | 0.501 ns (1 over) / 1.384 ns | met / 1.392 ns (6 over) | signoff clocks |
+| Clock-pin slew, typical | 295 ps, 7 pins | 300 ps, 12 pins | 303 ps, 12 pins | signoff clocks |
+| Antennas | 296 nets | 95 nets | 44 nets | signoff antenna |
+| Routing shorts / LVS | 5 to VDD and VSS / 1 short | 2 to the pin-edge VSS strap / 1 short | clean / clean | signoff routing, lvs |
+| DRC, main rules | clean | clean | clean | signoff drc |
+| Idle / partial standard-cell power | 17.1% / 59.2% | 16.9% / 59.2% | 16.9% / 59.1% | `make check-power` |
+| Macro clock offset, slow mean / fast least | 1.108 / 0.444 ns | 1.076 / 0.421 ns | 1.089 / 0.427 ns (pass) | `make check-clock-offset` |
+| Hand-off views | `scan_out[6]` 55 ps beyond flat in `shift_slow` | `scan_out[6]` clock to output 51 to 55 ps beyond flat in the slow and typical views of every mode (tolerance 50), fast views within | the same, 51 to 55 ps | `make -k views` |
 
 The first run of the stage (`post_eco_a`) gave the changed nets the fresh global route's guides alone: its
-routing, DRC and LVS were clean, but the rerouted clock nets went round the finished wires (one from 1,249 to
-3,246 um) and setup fell to -5.392 ns. Every supply short of both passes stands on the first or second macro
-grid strap from a pin edge of the middle R2/R3 macros; the record gives the cause and a grid change for the
-next full pass. Fences for the idle clock tree met the idle budget at global route but broke setup there
-(runs/idle_fences_grt.rst).
+rerouted clock nets went round the finished wires (one from 1,249 to 3,246 um) and setup fell to -5.392 ns.
+Every supply short of these passes stood on the first or second macro grid strap from a pin edge of the middle
+R2/R3 macros; the record gives the cause and a grid change for the next full pass. Fences for the idle clock
+tree met the idle budget at global route but broke setup there (runs/idle_fences_grt.rst).
 
 ## What is open
 
 Each miss, with its best figure and cause:
 
-- Setup (-2.683 ns on release 1.0, -3.840 ns on run `post_eco_b`): the nets from the spine return selects and
-  the bank broadcasts carry far more once routed than any estimate before the route gave, on release 1.0 and
-  in each ECO since. A repair on the routed layout that adds buffers meets the same problem on its own new
-  nets; a repair by sizing alone, or a second round on its own extraction, was not finished.
-- Electrical (23 slew and 10 capacitance pins on run `post_eco_b`): the spine N return net at `wire12986`
-  has an `sg13g2_nand3_1` as its driver, the only size of that cell, and the round's new fanout buffers are
-  too small.
-- Port skew in shift (1.384 ns at the bank 12 owner registers) and clock-pin slew (300 ps at 12 pins): late
+- Setup (-1.344 ns on run `post_eco_c`, 288 endpoints): the spine return and bank broadcast nets carry far
+  more once routed than any estimate before the route gave, and each ECO round's new buffers meet the same
+  problem on their own nets. The worst path of run c runs through a chain of rebuffer cells that the second
+  round strung and does not remove, from a register whose clock comes 1.4 ns after the mean through a far-pin
+  buffer of the first ECO.
+- Electrical (3 slew and 6 capacitance pins on run `post_eco_c`): spine N return nets driven by single-size
+  cells, and buffers of the second round. `scan_in[2]` to `scan_in[4]` still have no input buffer since the
+  fifth pass's setup repair removed them.
+- Port skew in shift (1.392 ns at the bank 12 owner registers) and clock-pin slew (303 ps at 12 pins): late
   and long leaf branches of the tree, which sizing cannot mend.
-- Routing and LVS: two Metal5 shorts to the VSS strap 2.8 um inside the pin edge of g_bank[6]. The macro grid
-  needs its pin edges free of straps (runs/post_route_eco.rst, section 3), which takes a new floorplan.
-  `u_mbist` and `u_drain` stand in spine N and the north corridor, not in spine C as the specification places
-  them, and add to the crossing wires there.
-- Antennas (95 nets on run `post_eco_b`).
+- Routing and LVS are clean on run `post_eco_c`, but the supply shorts of every earlier route stood on the
+  macro grid strap nearest the pin edge of the middle R2/R3 macros. The grid should keep its pin edges free of
+  straps (runs/post_route_eco.rst, section 3), which takes a new floorplan. `u_mbist` and `u_drain` stand in
+  spine N and the north corridor, not in spine C as the specification places them, and add to the crossing
+  wires there.
+- Antennas (44 nets on run `post_eco_c`).
 - Global route overflow: never brought to zero after repair (245 on attempt e, 164 on the fifth pass's fresh
   route), so detailed routing starts with `ROUTE_WITH_OVERFLOW=1`.
-- Idle power (16.9% on run `post_eco_b`, limit 15%): the always-on clock distribution. Fences at the clock
+- Idle power (16.9% on run `post_eco_c`, limit 15%): the always-on clock distribution. Fences at the clock
   root and at the die edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro
   clock offset, because the main tree kept two far sinks outside the root fence (runs/idle_fences_grt.rst).
 - The pass-through flops stand along the whole of spine S, where the specification places the two stages at
