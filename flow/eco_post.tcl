@@ -54,6 +54,42 @@ proc unused_name {prefix} {
 }
 set name_index 0
 
+# Chains of four or more rebuffer cells that setup repair strings on one path come out again; the global route
+# stage does the same. On the second round of the fifth pass layout such a chain of eight carried the worst
+# setup path (-1.344 ns).
+proc remove_rebuffer_chains {stage} {
+  set chained {}
+  foreach buffer [get_cells -quiet rebuffer*] {
+    set input  [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {$driver ne "" && [string match rebuffer* [get_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    set chain [list $buffer]
+    while {1} {
+      set output [get_pins -of_objects [lindex $chain end] -filter "direction == output"]
+      set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [get_cells -of_objects $loads]
+      if {![string match rebuffer* [get_name $next]]} {
+        break
+      }
+      lappend chain $next
+    }
+    if {[llength $chain] >= 4} {
+      lappend chained {*}[lmap cell $chain {get_full_name $cell}]
+    }
+  }
+  puts "lsa figure post_rebuffer_chain_cells_$stage [llength $chained]"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    read_extracted
+  }
+}
+
 # A net's global route as layer, via layer, box and flags
 proc net_guides {net} {
   return [lmap guide [$net getGuides] {
@@ -293,6 +329,46 @@ read_extracted
 report_figures branches
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# An input that meets logic without a buffer or delay cell gets a buffer beside its pin. Setup repair of the fifth pass removed
+# those of scan_in[2] to scan_in[4].
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach pin [net_loads $net] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box    [[lindex [$port getBPins] 0] getBBox]
+  set name   [unused_name post_port_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach pin [net_loads $net] {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "lsa figure post_port_buffers       $port_buffers"
+estimate_parasitics -placement
+read_extracted
+
+# ----------------------------------------------------------------------------
 # Electrical and setup
 # ----------------------------------------------------------------------------
 
@@ -319,6 +395,7 @@ report_figures electrical
 repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
 estimate_parasitics -placement
 read_extracted
+remove_rebuffer_chains setup
 report_figures setup
 
 # ----------------------------------------------------------------------------
@@ -360,6 +437,7 @@ read_extracted
 repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
 estimate_parasitics -placement
 read_extracted
+remove_rebuffer_chains setup_again
 repair_hold func_last
 report_figures setup_again
 

@@ -27,11 +27,14 @@ port branches                the pass-through root and the pixel input gate move
                              files), to 0.3 ns and 0.1 ns behind the register mean
 clock pin slew               drivers of clock pins over 0.2 ns at the slow corner go up to
                              ``sg13g2_buf_16`` where they are smaller
+port buffers                 a buffer beside each input port whose loads are not all buffers,
+                             delay cells or diodes (from run d on)
 electrical                   ``repair_design`` with 20% margins, then the drivers of pins that
                              still break a limit on the files go up one size, up to three rounds
 setup                        ``repair_timing -setup`` without gate cloning and without buffer
                              removal, which took the input buffers of three scan ports in the
-                             fifth pass
+                             fifth pass; chains of four or more rebuffer cells then come out
+                             (from run d on)
 hold                         mission modes, shift with the test nets released, delay cells on
                              scan and reset pins that still miss, mission modes again
 setup again                  a second setup repair after the hold buffers, then mission hold
@@ -237,9 +240,38 @@ region, signal wiring on Metal2 to Metal5).
 
 .. image:: post_eco_c_layout.png
 
-``make`` on commit ``2e4cbaf`` runs both rounds from the fifth pass's layout.
-That was not run end to end: its first round differs from run b in leaving the
-marked nets without their earlier guides.
+Run d (``post_eco_d``) is a third round on the route of run c, made the same
+way with the round scripts changed in two places: chains of four or more
+rebuffer cells come out after each setup repair, as at the global route stage,
+and an input port whose loads are not all buffers, delay cells or diodes gets
+a buffer beside its pin (``scan_in[2]`` to ``scan_in[4]``, 3 buffers). The
+repair removed 31 chained cells and changed 158 nets; the route removed 122
+wires, gave 9,902 guides back and reached 0 violations in 16 iterations. A run
+of the parasitics, slack, electrical, clocks, antenna and routing checks alone
+on its route (no final stage, no DRC or LVS) read:
+
+=====================================  ==============================  ==============================
+Check                                  Run c                           Run d
+=====================================  ==============================  ==============================
+setup, slow                            -1.344 ns, 288 endpoints,       -1.174 ns, 123 endpoints,
+                                       138.2 ns in all                 29.31 ns in all
+hold                                   met                             met
+slew / capacitance pins, slow (func)   3 / 6                           11 / 2
+ports without an input buffer          ``scan_in[2]`` to ``[4]``       none
+port skew, shift slow                  1.392 ns                        1.401 ns
+antennas                               44 nets                         31 nets
+routing                                clean                           clean
+=====================================  ==============================  ==============================
+
+Setup, the port buffers and the antennas improved, but slew grew: the worst
+pin, ``broadcast_north_416/A`` at 4.25 ns, sits on a net driven by a new
+buffer of the third round (``fanout15175``, 903.6 fF). The worst setup path
+now runs from ``u_lane0.write_bank[0]`` to the A_MEN of the bank 12 macro.
+
+``make`` on the commit after run d runs three rounds from the fifth pass's
+layout with these scripts. That was not run end to end: its first round
+differs from run b in leaving the marked nets without their earlier guides,
+and its first two rounds remove rebuffer chains and buffer the ports.
 
 6 Not run
 ---------

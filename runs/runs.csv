@@ -38,3 +38,4 @@ fifth_pass_eco,ff3de03,final layout of the ECO on release 1.0 and whole sign-off
 post_eco_a,ff3de03,post-route ECO round on the fifth pass layout with the fresh global route's guides alone and whole sign-off (76823db for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44142,,724709,55.97,-5.392,-1946,-0.247,-0.562,,0,post_route_eco.rst
 post_eco_b,ff3de03,post-route ECO round with the changed nets' own guides given back and whole sign-off (c9a5faf for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44149,,724778,55.97,-3.840,-947.8,0.176,-0.009,,0,post_route_eco.rst
 post_eco_c,ff3de03,second post-route ECO round on the layout of post_eco_b (round scripts of 2e4cbaf as a scratch run; 7 threads) and whole sign-off on its final layout (8 threads),24,44251,,727055,56.01,-1.344,-138.2,0.210,0.006,,0,post_route_eco.rst
+post_eco_d,ff3de03,third post-route ECO round on the route of post_eco_c with rebuffer chains removed and port buffers (scratch run of the round scripts of the commit after it; 7 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-1.174,-29.31,0.216,0.009,,,post_route_eco.rst

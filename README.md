@@ -100,8 +100,11 @@ antenna pin, and routes again only the changed nets and the nets that the router
 earlier global route beside a fresh one. Run `post_eco_b` is one round (`make signoff ROUTE_WITH_OVERFLOW=1
 NUM_CORES=8` in the fifth pass's build, stage of commit `c9a5faf`). Run `post_eco_c` is a second round on
 that layout with the round scripts of commit `2e4cbaf`, made as a scratch run and then read by `make signoff`
-in place of run b's final layout. `make signoff` on commit `2e4cbaf` runs both rounds from the fifth pass's
-layout, which was not run end to end. Run c's `signoff` run ends SIGNOFF FAIL on the record
+in place of run b's final layout. Run `post_eco_d` is a third round on run c's route with rebuffer chains
+removed after each setup repair and buffers put back at unbuffered input ports, read by `signoff`'s slack,
+electrical, clocks, antenna and routing checks alone: setup -1.174 ns (123 endpoints), hold met, no port
+without a buffer, 31 antenna nets and routing clean, but 11 slew pins. `make signoff` on main runs three rounds
+from the fifth pass's layout with these scripts, which was not run end to end. Run c's `signoff` run ends SIGNOFF FAIL on the record
 (`runs/signoff.csv` holds release 1.0) and on the routing and LVS rows of the pending list, since both are now
 clean; it is open on slack, clocks, electrical and antenna. `signoff/pending` gives run c's figures. The table
 gives the figures that moved.
@@ -131,14 +134,14 @@ tree met the idle budget at global route but broke setup there (runs/idle_fences
 
 Each miss, with its best figure and cause:
 
-- Setup (-1.344 ns on run `post_eco_c`, 288 endpoints): the spine return and bank broadcast nets carry far
-  more once routed than any estimate before the route gave, and each ECO round's new buffers meet the same
-  problem on their own nets. The worst path of run c runs through a chain of rebuffer cells that the second
-  round strung and does not remove, from a register whose clock comes 1.4 ns after the mean through a far-pin
-  buffer of the first ECO.
-- Electrical (3 slew and 6 capacitance pins on run `post_eco_c`): spine N return nets driven by single-size
-  cells, and buffers of the second round. `scan_in[2]` to `scan_in[4]` still have no input buffer since the
-  fifth pass's setup repair removed them.
+- Setup (-1.344 ns on run `post_eco_c`, 288 endpoints; -1.174 ns, 123 endpoints, on the route of run
+  `post_eco_d`): the spine return and bank broadcast nets carry far more once routed than any estimate before
+  the route gave, and each ECO round's new buffers meet the same problem on their own nets. The worst path of
+  run c ran through a chain of rebuffer cells that the second round strung, from a register whose clock comes
+  1.4 ns after the mean through a far-pin buffer of the first ECO; the rounds now remove such chains.
+- Electrical (3 slew and 6 capacitance pins on run `post_eco_c`, 11 and 2 on run `post_eco_d`): spine N return
+  nets driven by single-size cells, and buffers that each round makes. `scan_in[2]` to `scan_in[4]` have had
+  no input buffer since the fifth pass's setup repair removed them; run d puts them back.
 - Port skew in shift (1.392 ns at the bank 12 owner registers) and clock-pin slew (303 ps at 12 pins): late
   and long leaf branches of the tree, which sizing cannot mend.
 - Routing and LVS are clean on run `post_eco_c`, but the supply shorts of every earlier route stood on the
@@ -178,7 +181,7 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make grt` | scan stitching, clock tree and global route with repair and antenna repair |
 | `make eco` | the first ECO stage: repair on `signoff`'s extraction of the routed layout (clock power, far clock pins, electrical, setup, hold in every mode) and a fresh global route |
 | `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
-| `make eco_post` | the third ECO stage, in two rounds: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
+| `make eco_post` | the third ECO stage, in three rounds: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
