@@ -90,6 +90,84 @@ proc remove_rebuffer_chains {stage} {
   }
 }
 
+proc wire_capacitance {name} {
+  sta::redirect_string_begin
+  report_net -digits 5 $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][+-]?[0-9]+)?)} $text -> capacitance]} {
+    error "eco_post.tcl: the timer gives no wire capacitance for $name"
+  }
+  return $capacitance
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# A clock buffer on a new output net, placed at x y
+proc clock_buffer {master input x y} {
+  set block [ord::get_db_block]
+  set name  [unused_name post_clock]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The clock gate, other cell or port at the head of a buffer's chain
+proc clock_domain {buffer} {
+  set inst $buffer
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [join [lmap port [$net getBTerms] {$port getName}]]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+# Buffers below a buffer, through buffers
+proc branch_buffers {root} {
+  set found [dict create]
+  set nets  [list [[$root findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [net_loads $net] {
+      set inst [$pin getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] 1
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # A net's global route as layer, via layer, box and flags
 proc net_guides {net} {
   return [lmap guide [$net getGuides] {
@@ -100,10 +178,14 @@ proc net_guides {net} {
   }]
 }
 
-# Pins over a slew or capacitance limit, from the timer's report
+# Pins over a slew or capacitance limit, from the timer's report. Nets that are constant in the mission modes
+# count in shift, so the test nets are released for a second report (fanout9341 at 384.9 fF on the fourth round).
 proc electrical_pins {} {
   set report $::env(REPORTS_DIR)/eco_post_electrical.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   set pins {}
   set channel [open $report r]
   while {[gets $channel line] >= 0} {
@@ -238,6 +320,54 @@ foreach net [$block getNets] {
 }
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Wire estimate of new nets
+# ----------------------------------------------------------------------------
+
+# Nets that a repair makes or changes are judged on placement estimates, which miss the detours through the
+# corridors (on the third round a new sg13g2_buf_1 drove 338 fF routed against 121 fF estimated). The signal
+# wire RC is raised by the 90th percentile of extracted over estimated wire capacitance on a sample of the
+# routed nets, so that new buffers are sized for the wire they will get.
+set sample {}
+set count 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2 || [regexp {[][\\]} $name]} {
+    continue
+  }
+  if {[incr count] % 7 == 0} {
+    lappend sample $name
+  }
+}
+estimate_parasitics -placement
+set estimated [dict create]
+foreach name $sample {
+  dict set estimated $name [wire_capacitance $name]
+}
+read_extracted
+set ratios {}
+foreach name $sample {
+  if {[dict get $estimated $name] >= 0.02} {
+    lappend ratios [expr {[wire_capacitance $name] / [dict get $estimated $name]}]
+  }
+}
+if {[llength $ratios] < 200} {
+  error "eco_post.tcl: [llength $ratios] nets to compare the wire estimate with, too few"
+}
+set ratios [lsort -real $ratios]
+set wire_factor [expr {max(1.0, [lindex $ratios [expr {[llength $ratios] * 9 / 10}]])}]
+puts [format "lsa figure post_wire_ratio_median   %.3f of %d nets" [lindex $ratios [expr {[llength $ratios] / 2}]] \
+  [llength $ratios]]
+puts [format "lsa figure post_wire_factor         %.3f" $wire_factor]
+
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl r]
+set rc [read $channel]
+close $channel
+if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $rc -> resistance capacitance]} {
+  error "eco_post.tcl: no signal wire RC in the platform's setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$resistance * $wire_factor}] -capacitance [expr {$capacitance * $wire_factor}]
 estimate_parasitics -placement
 read_extracted
 report_figures routed
@@ -324,6 +454,150 @@ foreach pin $core_clocks {
   }
 }
 puts "lsa figure post_clock_buffers_upsized $upsized"
+estimate_parasitics -placement
+read_extracted
+
+# A sg13g2_buf_16 whose leaf wire still gives more than 0.2 ns gets a repeater among the sinks that lie far from
+# it. On the third round five such leaves spanned a macro row. A twin on the driver's own input net was tried on
+# the fourth: its new branch of that clock net was routed the long way round and put bank 2's registers 2.3 ns
+# late.
+set repeaters 0
+set split [dict create]
+foreach pin $core_clocks {
+  if {[get_property $pin slew_max_rise] <= 0.2} {
+    continue
+  }
+  set worst  [sta::sta_to_db_pin $pin]
+  set net    [$worst getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16" || [dict exists $split [$driver getName]]} {
+    continue
+  }
+  dict set split [$driver getName] 1
+  set loads [net_loads $net]
+  set far_centre   [lrange [$worst getAvgXY] 1 2]
+  set close_centre [lrange [[$driver findITerm X] getAvgXY] 1 2]
+  for {set step 0} {$step < 4} {incr step} {
+    set far   {}
+    set close {}
+    foreach load $loads {
+      set place [lrange [$load getAvgXY] 1 2]
+      if {[distance $place $far_centre] < [distance $place $close_centre]} {
+        lappend far $load
+      } else {
+        lappend close $load
+      }
+    }
+    if {[llength $far] == 0 || [llength $close] == 0} {
+      break
+    }
+    set far_centre   [centre $far]
+    set close_centre [centre $close]
+  }
+  if {[llength $far] == 0 || [llength $close] == 0} {
+    puts "lsa eco post: [$driver getName] keeps its [llength $loads] sinks together"
+    continue
+  }
+  set repeater [clock_buffer sg13g2_buf_16 $net {*}$far_centre]
+  foreach load $far {
+    $load disconnect
+    $load connect [[$repeater findITerm X] getNet]
+  }
+  incr repeaters
+}
+puts "lsa figure post_clock_repeaters     $repeaters"
+estimate_parasitics -placement
+read_extracted
+
+# ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+
+# In shift every register is held to 1.2 ns from the mean. Bank 12's owner registers came 1.40 ns behind it on
+# the third round, behind a leaf wire across the R5 macro row. The highest buffer that feeds late registers alone
+# moves to an earlier clock buffer within 150 um below the same gate, and sg13g2_buf_8 links in between bring it
+# back to about 0.7 ns behind the mean.
+set clock_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL" &&
+      [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+    dict lappend clock_buffers [clock_domain $inst] $inst
+  }
+}
+set mean  [mean_arrival $core_clocks]
+set seen  [dict create]
+set moved 0
+set links 0
+foreach pin $core_clocks {
+  set lag [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {$lag <= 1.05} {
+    continue
+  }
+  set top [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  while {$top ne "" && [string match sg13g2_buf_* [[$top getMaster] getName]]} {
+    set parent [net_driver [[$top findITerm A] getNet]]
+    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+      break
+    }
+    set all_late 1
+    foreach sink [branch_clock_pins $parent] {
+      if {[get_property $sink arrival_max_rise] - $mean <= 1.05} {
+        set all_late 0
+        break
+      }
+    }
+    if {!$all_late} {
+      break
+    }
+    set top $parent
+  }
+  if {$top eq "" || ![string match sg13g2_buf_* [[$top getMaster] getName]] || [dict exists $seen [$top getName]]} {
+    continue
+  }
+  dict set seen [$top getName] 1
+  set worst 0.0
+  foreach sink [branch_clock_pins $top] {
+    set worst [expr {max($worst, [get_property $sink arrival_max_rise] - $mean)}]
+  }
+  set input   [$top findITerm A]
+  set arrival [get_property [get_pins [$top getName]/A] arrival_max_rise]
+  set place   [lrange [$input getAvgXY] 1 2]
+  set domain  [clock_domain $top]
+  set below   [branch_buffers $top]
+  set found   ""
+  foreach tap [expr {[dict exists $clock_buffers $domain] ? [dict get $clock_buffers $domain] : {}}] {
+    if {[dict exists $below [$tap getName]] || $tap eq [net_driver [$input getNet]]} {
+      continue
+    }
+    set output [$tap findITerm X]
+    if {[distance [lrange [$output getAvgXY] 1 2] $place] > 150000} {
+      continue
+    }
+    set tap_lag [expr {$worst - ($arrival - [driver_arrival [$output getNet]])}]
+    if {$tap_lag <= 0.7 && $tap_lag >= -0.4 && ($found eq "" || $tap_lag > $new_lag)} {
+      set found   $tap
+      set new_lag $tap_lag
+    }
+  }
+  if {$found eq ""} {
+    puts [format "lsa eco post: %s feeds registers %.3f ns late, with no earlier buffer near" [$top getName] $worst]
+    continue
+  }
+  set feed [[$found findITerm X] getNet]
+  for {set step 0} {$step < int(floor((0.7 - $new_lag) / 0.11))} {incr step} {
+    set link [clock_buffer sg13g2_buf_8 $feed {*}$place]
+    set feed [[$link findITerm X] getNet]
+    incr links
+  }
+  $input disconnect
+  $input connect $feed
+  incr moved
+  puts [format "lsa eco post: %s moves from %.3f ns late to %s, about %.3f ns late with %d links" [$top getName] \
+    $worst [$found getName] [expr {$new_lag + 0.11 * floor((0.7 - $new_lag) / 0.11)}] \
+    [expr {int(floor((0.7 - $new_lag) / 0.11))}]]
+}
+puts "lsa figure post_late_leaves_moved   $moved"
+puts "lsa figure post_late_leaf_links     $links"
 estimate_parasitics -placement
 read_extracted
 report_figures branches
