@@ -458,9 +458,9 @@ estimate_parasitics -placement
 read_extracted
 
 # A sg13g2_buf_16 whose leaf wire still gives more than 0.2 ns gets a repeater among the sinks that lie far from
-# it. On the third round five such leaves spanned a macro row. A twin on the driver's own input net was tried on
-# the fourth: its new branch of that clock net was routed the long way round and put bank 2's registers 2.3 ns
-# late.
+# it, or among all of them when they lie together. On the third round five such leaves spanned a macro row. A
+# twin on the driver's own input net was tried on the fourth: its new branch of that clock net was routed the long
+# way round and put bank 2's registers 2.3 ns late.
 set repeaters 0
 set split [dict create]
 foreach pin $core_clocks {
@@ -495,8 +495,8 @@ foreach pin $core_clocks {
     set close_centre [centre $close]
   }
   if {[llength $far] == 0 || [llength $close] == 0} {
-    puts "lsa eco post: [$driver getName] keeps its [llength $loads] sinks together"
-    continue
+    set far        $loads
+    set far_centre [centre $loads]
   }
   set repeater [clock_buffer sg13g2_buf_16 $net {*}$far_centre]
   foreach load $far {
@@ -524,13 +524,49 @@ foreach inst [$block getInsts] {
     dict lappend clock_buffers [clock_domain $inst] $inst
   }
 }
+# Registers that take data from a clk_core port or give data to one are held to 0.5 ns in func, so they are late
+# from 0.42 ns and go back to 0.3 ns
+set port_registers [dict create]
+set port_pins [lmap path_end [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  $path_end pin
+}]
+foreach pin $port_pins {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set driver [net_driver [$port getNet]]
+  while {$driver ne "" && [regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "" && [$driver findITerm CLK] ne "NULL"} {
+    dict set port_registers [$driver getName] 1
+  }
+}
+puts "lsa figure post_port_registers      [dict size $port_registers]"
+
 set mean  [mean_arrival $core_clocks]
+set limit_of  [dict create]
+set target_of [dict create]
+set late      [dict create]
+foreach pin $core_clocks {
+  set name [get_full_name $pin]
+  set port [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+  dict set limit_of  $name [expr {$port ? 0.42 : 1.05}]
+  dict set target_of $name [expr {$port ? 0.3 : 0.7}]
+  if {[get_property $pin arrival_max_rise] - $mean > [dict get $limit_of $name]} {
+    dict set late $name 1
+  }
+}
 set seen  [dict create]
 set moved 0
 set links 0
 foreach pin $core_clocks {
-  set lag [expr {[get_property $pin arrival_max_rise] - $mean}]
-  if {$lag <= 1.05} {
+  if {![dict exists $late [get_full_name $pin]]} {
     continue
   }
   set top [net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -541,7 +577,7 @@ foreach pin $core_clocks {
     }
     set all_late 1
     foreach sink [branch_clock_pins $parent] {
-      if {[get_property $sink arrival_max_rise] - $mean <= 1.05} {
+      if {![dict exists $late [get_full_name $sink]]} {
         set all_late 0
         break
       }
@@ -555,9 +591,11 @@ foreach pin $core_clocks {
     continue
   }
   dict set seen [$top getName] 1
-  set worst 0.0
+  set worst  0.0
+  set target 0.7
   foreach sink [branch_clock_pins $top] {
-    set worst [expr {max($worst, [get_property $sink arrival_max_rise] - $mean)}]
+    set worst  [expr {max($worst, [get_property $sink arrival_max_rise] - $mean)}]
+    set target [expr {min($target, [dict get $target_of [get_full_name $sink]])}]
   }
   set input   [$top findITerm A]
   set arrival [get_property [get_pins [$top getName]/A] arrival_max_rise]
@@ -574,7 +612,8 @@ foreach pin $core_clocks {
       continue
     }
     set tap_lag [expr {$worst - ($arrival - [driver_arrival [$output getNet]])}]
-    if {$tap_lag <= 0.7 && $tap_lag >= -0.4 && ($found eq "" || $tap_lag > $new_lag)} {
+    if {$tap_lag <= $target && $tap_lag >= -0.4 && $tap_lag < $worst - 0.1 &&
+        ($found eq "" || $tap_lag > $new_lag)} {
       set found   $tap
       set new_lag $tap_lag
     }
@@ -584,7 +623,8 @@ foreach pin $core_clocks {
     continue
   }
   set feed [[$found findITerm X] getNet]
-  for {set step 0} {$step < int(floor((0.7 - $new_lag) / 0.11))} {incr step} {
+  set count [expr {int(floor(($target - $new_lag) / 0.11))}]
+  for {set step 0} {$step < $count} {incr step} {
     set link [clock_buffer sg13g2_buf_8 $feed {*}$place]
     set feed [[$link findITerm X] getNet]
     incr links
@@ -592,9 +632,11 @@ foreach pin $core_clocks {
   $input disconnect
   $input connect $feed
   incr moved
+  foreach sink [branch_clock_pins $top] {
+    dict unset late [get_full_name $sink]
+  }
   puts [format "lsa eco post: %s moves from %.3f ns late to %s, about %.3f ns late with %d links" [$top getName] \
-    $worst [$found getName] [expr {$new_lag + 0.11 * floor((0.7 - $new_lag) / 0.11)}] \
-    [expr {int(floor((0.7 - $new_lag) / 0.11))}]]
+    $worst [$found getName] [expr {$new_lag + 0.11 * $count}] $count]
 }
 puts "lsa figure post_late_leaves_moved   $moved"
 puts "lsa figure post_late_leaf_links     $links"
