@@ -164,11 +164,12 @@ eco_route: eco
 # Rounds on the routed ECO layout, each repaired on its own extraction: port branches, clock pin slew,
 # electrical, setup, hold and antenna diodes, with only the changed nets and the nets that the last detailed
 # route marked routed again. Each round starts from the one before.
-POST_ROUNDS = 1 2 3
+POST_ROUNDS = 1 2 3 4 5 6
 POST_BUILD  = $(FLOW_BUILD)/eco_post
 eco_post: eco_route
 	@$(BACKEND_DUMP) | $(STAMP) eco_post $(FLOW_STAMPS)/eco_route flow/eco_post.tcl flow/eco_post_route.tcl \
-	    flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl --output $(POST_BUILD)/lsa_eco_post.odb || { \
+	    flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl flow/spef_without.py \
+	    --output $(POST_BUILD)/lsa_eco_post.odb || { \
 	  mkdir -p $(POST_BUILD) && \
 	  cp $(FLOW_BUILD)/eco/lsa_eco.odb $(POST_BUILD)/round_0.odb && \
 	  cp $(BACKEND_REPORTS)/5_eco_drc.rpt $(POST_BUILD)/round_0_markers.rpt && \

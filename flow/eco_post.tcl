@@ -86,7 +86,7 @@ proc remove_rebuffer_chains {stage} {
   if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
-    read_extracted
+    read_unchanged
   }
 }
 
@@ -115,6 +115,23 @@ proc distance {first second} {
   lassign $first x1 y1
   lassign $second x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# A buffer between a net and all of its loads, placed at x y
+proc buffer_loads {master prefix net x y} {
+  set block  [ord::get_db_block]
+  set name   [unused_name $prefix]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach pin [net_loads $net] {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # A clock buffer on a new output net, placed at x y
@@ -166,6 +183,46 @@ proc branch_buffers {root} {
     }
   }
   return $found
+}
+
+# The files describe the nets as they were routed. A net whose pins have changed since then is left out of them
+# and estimated for its new shape, as is every new net. Read whole, they gave such a net its old wire (net11736
+# kept the 231 fF that a new buffer had taken over from it), and reading a corner's file drops the estimates of
+# the nets that it does not hold, which left every new net without wire.
+proc read_unchanged {} {
+  set changed {}
+  set added   {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $::nets_before $name]} {
+      lappend added $name
+    } elseif {[dict get $::nets_before $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] == 0} {
+    read_extracted
+  } else {
+    set list $::env(RESULTS_DIR)/5_8_eco_post_changed.txt
+    set channel [open $list w]
+    puts $channel [join $changed "\n"]
+    close $channel
+    foreach {corner file} [list slow $::env(LSA_ECO_SPEF_SLOW) fast $::env(LSA_ECO_SPEF_FAST)] {
+      set kept $::env(RESULTS_DIR)/5_8_eco_post_$corner.spef
+      exec python3 $::flow_dir/spef_without.py --input $file --output $kept --nets $list
+      read_spef -corner $corner $kept
+    }
+  }
+  foreach name [concat $changed $added] {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "eco_post.tcl: the timer does not find the net $name"
+    }
+    est::estimate_parasitic_net $net
+  }
 }
 
 # A net's global route as layer, via layer, box and flags
@@ -345,7 +402,7 @@ set estimated [dict create]
 foreach name $sample {
   dict set estimated $name [wire_capacitance $name]
 }
-read_extracted
+read_unchanged
 set ratios {}
 foreach name $sample {
   if {[dict get $estimated $name] >= 0.02} {
@@ -369,7 +426,7 @@ if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)
 }
 set_wire_rc -signal -resistance [expr {$resistance * $wire_factor}] -capacitance [expr {$capacitance * $wire_factor}]
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 report_figures routed
 
 # ----------------------------------------------------------------------------
@@ -428,7 +485,7 @@ foreach {root input target} {port_clock_root A 0.3 u_pixin.u_input_gate.u_cell C
   puts [format "lsa figure post_branch_lag_%s_ns %.3f after %d links" $root $lag $links]
 }
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -455,7 +512,7 @@ foreach pin $core_clocks {
 }
 puts "lsa figure post_clock_buffers_upsized $upsized"
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 
 # A sg13g2_buf_16 whose leaf wire still gives more than 0.2 ns gets a repeater among the sinks that lie far from
 # it, or among all of them when they lie together. On the third round five such leaves spanned a macro row. A
@@ -507,7 +564,7 @@ foreach pin $core_clocks {
 }
 puts "lsa figure post_clock_repeaters     $repeaters"
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 
 # ----------------------------------------------------------------------------
 # Late leaves
@@ -524,6 +581,7 @@ foreach inst [$block getInsts] {
     dict lappend clock_buffers [clock_domain $inst] $inst
   }
 }
+
 # Registers that take data from a clk_core port or give data to one are held to 0.5 ns in func, so they are late
 # from 0.42 ns and go back to 0.3 ns
 set port_registers [dict create]
@@ -641,7 +699,7 @@ foreach pin $core_clocks {
 puts "lsa figure post_late_leaves_moved   $moved"
 puts "lsa figure post_late_leaf_links     $links"
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 report_figures branches
 
 # ----------------------------------------------------------------------------
@@ -666,23 +724,38 @@ foreach port [$block getBTerms] {
   if {!$bare} {
     continue
   }
-  set box    [[lindex [$port getBPins] 0] getBBox]
-  set name   [unused_name post_port_buffer]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach pin [net_loads $net] {
-    $pin disconnect
-    $pin connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
+  set box [[lindex [$port getBPins] 0] getBBox]
+  buffer_loads sg13g2_buf_2 post_port_buffer $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
   incr port_buffers
 }
 puts "lsa figure post_port_buffers       $port_buffers"
 estimate_parasitics -placement
-read_extracted
+read_unchanged
+
+# ----------------------------------------------------------------------------
+# Delay cell loads
+# ----------------------------------------------------------------------------
+
+# A hold delay cell that drives a long wire takes far more than its own delay at the slow corner. On the fourth
+# round hold11739 drove 231 fF with 1.46 ns of slew and 1.80 ns of delay on the worst setup path, from
+# raw_in_data[40]. Each delay cell that drives more than 80 fF of wire gets a sg13g2_buf_4 beside it, and hold is
+# repaired after.
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [regexp {[][\\]} [$net getName]] || [wire_capacitance [$net getName]] <= 0.08} {
+    continue
+  }
+  buffer_loads sg13g2_buf_4 post_delay_buffer $net {*}[$inst getLocation]
+  incr delay_buffers
+}
+puts "lsa figure post_delay_buffers      $delay_buffers"
+estimate_parasitics -placement
+read_unchanged
 
 # ----------------------------------------------------------------------------
 # Electrical and setup
@@ -692,7 +765,7 @@ read_extracted
 # off: in the first ECO it took the input buffers of three scan ports.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 report_figures design
 
 # The repair judged by placement estimates, which miss the routed detours of the spine return nets. Drivers of
@@ -705,12 +778,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 report_figures electrical
 
 repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 remove_rebuffer_chains setup
 report_figures setup
 
@@ -740,7 +813,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 puts "lsa figure post_hold_delay_cells   $hold_delays"
 if {$hold_delays > 0} {
   estimate_parasitics -placement
-  read_extracted
+  read_unchanged
 }
 repair_hold shift_again
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -749,10 +822,10 @@ report_figures hold
 
 # Hold buffers took setup slack on shared paths, so setup is repaired once more and hold read again
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 remove_rebuffer_chains setup_again
 repair_hold func_last
 report_figures setup_again
@@ -873,7 +946,7 @@ foreach name [lsort [dict keys $changed]] {
 close $channel
 
 estimate_parasitics -placement
-read_extracted
+read_unchanged
 report_figures repaired
 
 orfs_write_db $::env(RESULTS_DIR)/5_8_eco_post_repaired.odb

@@ -273,7 +273,89 @@ layout with these scripts. That was not run end to end: its first round
 differs from run b in leaving the marked nets without their earlier guides,
 and its first two rounds remove rebuffer chains and buffer the ports.
 
-6 Not run
+6 Fourth to sixth rounds
+------------------------
+
+The repair sessions of runs b to d judged every net they made on placement
+estimates, which miss the detours through the corridors: a ``sg13g2_buf_1``
+of the third round drove 338 fF routed against 121 fF estimated. On a sample
+of 748 routed nets of run d the extracted wire capacitance was 1.28 times the
+placement estimate at the median and 1.55 times at the 90th percentile. The
+rounds now raise the signal wire RC of the estimate by that 90th percentile,
+measured on each round's own extraction, so that new buffers are sized for
+the wire they will get. A session on the route of run d showed the effect on
+``repair_design``: on the same 29 nets it put 32 buffers instead of 11.
+
+The clock changes answer the two misses of the clocks check. A
+``sg13g2_buf_16`` whose leaf still gives more than 0.2 ns at a clock pin
+gets a repeater among its far sinks (or among all of them when they lie
+together), and the highest buffer that feeds late registers alone moves to an
+earlier clock buffer within 150 um below the same clock gate, with
+``sg13g2_buf_8`` links that bring it to about 0.7 ns behind the mean (0.3 ns
+for registers that meet a ``clk_core`` port, which are late from 0.42 ns).
+Slew and capacitance are also read with the test nets released, since nets
+that are constant in func count in shift (``fanout9341`` at 384.9 fF).
+
+Each round was run as before, as a scratch run in its own results folder on
+the route and sign-off parasitics of the round before, and read by the
+parasitics, slack, electrical, clocks, antenna and routing checks alone.
+
+- Run e, fourth round on run d, put a twin of each slow leaf driver on the
+  driver's own input net instead of a repeater. Setup came to -0.670 ns and
+  slew to 0 pins, but the twin for bank 2's owner registers (``post_clock_0``)
+  took a new branch of its input clock net that was routed the long way
+  round: those registers came 2.32 ns behind the mean in shift, with hold
+  -0.820 ns and removal -0.694 ns on them. The run is kept as a failed trial.
+- Run f, fourth round on run d again, with repeaters (commit ``56cecfc``).
+- Run g, fifth round on run f (commit ``b9919ec``), with port registers and
+  one repeater for leaves whose sinks lie together.
+
+The table gives the checks of the three runs against run d.
+
+=====================================  ============  ============  ============  ============
+Check                                  Run d         Run e         Run f         Run g
+=====================================  ============  ============  ============  ============
+setup, slow (endpoints)                -1.174 (123)  -0.670 (48)   -0.251 (14)   -0.247 (19)
+hold, every mode and corner            met           -0.820 ns     met           met
+removal                                met           -0.694 ns     met           met
+slew / capacitance pins                11 / 2        0 / 6         0 / 0         0 / 0
+port skew, func / shift, slow (ns)     0.485 / 1.401 0.504 / 2.319 met / met     met / met
+clock-pin slew, typical                300 ps, 12    265 ps, 3     304 ps, 3     met
+antennas                               31 nets       12 nets       22 nets       10 nets
+routing                                clean         clean         clean         clean
+changed nets / route iterations        158 / 16      185 / 21      192 / 16      79 / 8
+=====================================  ============  ============  ============  ============
+
+From run f on, the electrical check passes, and from run g on the clocks check
+as well. ``signoff`` then fails those checks only because the pending list
+still held their rows. The worst setup path of runs f and g comes from the
+input ``raw_in_data[40]`` through two hold delay cells to
+``u_raw.stage1_data[40]``. The second cell, ``hold11739``, drives 840 um of
+spine S (231 fF) with 1.46 ns of slew and 1.80 ns of delay, because the
+pass-through flops stand along the whole spine. The other 18 endpoints of run
+g miss by less than 0.06 ns.
+
+While this path was read, two faults of the repair sessions came to light.
+Both hold for every earlier round.
+
+- A corner's SPEF file, read after an edit, drops the estimates of the nets
+  that it does not hold, so every net that the session made had no wire in
+  the session's own timing at either corner (``report_net`` on a new buffer's
+  net gave 0.146 pF of wire after ``estimate_parasitics`` and none after
+  ``read_spef -corner slow``). The repair commands estimate the nets they
+  change for themselves, but the figures that the session prints, and its own
+  clock moves, saw the new nets as bare pins. This is why the twin of run e
+  looked harmless.
+- Read whole, the files also gave a net whose loads had moved to a new buffer
+  its old routed wire.
+
+The sessions now leave the nets whose pins changed out of the files
+(``flow/spef_without.py``) and estimate those and every new net one by one
+after each read (``est::estimate_parasitic_net``). A delay cell that drives
+more than 80 fF of wire gets a ``sg13g2_buf_4`` beside it, and hold is
+repaired after that.
+
+7 Not run
 ---------
 
 The release run (``--release``) and a run with ``--record`` were not made on
