@@ -355,9 +355,61 @@ after each read (``est::estimate_parasitic_net``). A delay cell that drives
 more than 80 fF of wire gets a ``sg13g2_buf_4`` beside it, and hold is
 repaired after that.
 
+Run h (``post_eco_h``) is the sixth round, on run g, with these changes
+(commit ``d1258d7``). It put 110 buffers behind delay cells and 7 diodes and
+changed 252 nets; the route removed 134 wires, gave 2,836 guides back and
+reached 0 violations in 11 iterations. Its checks
+read setup -0.041 ns over 11 endpoints (0.136 ns in all), from ``cgm_ready``
+to ``u_fifo.head_word[24]``, where ``_27107_`` (``sg13g2_a22oi_1``, a cell of
+one size) drives 117 fF with 1.52 ns of slew. Hold, electrical, clocks and
+routing are met, and 16 nets break the antenna ratio, two of them clock nets
+(``clknet_leaf_1_clk_core`` at the bank unit gate, ``clock_slew_net_2810246``),
+which the rounds give no diode.
+
+The final stage was then run on run h's route inside ``make signoff
+ROUTE_WITH_OVERFLOW=1 NUM_CORES=8`` in the fifth pass's build at commit
+``d1258d7``, with the stage ``eco_post`` marked done on that route, since the
+build's own stage would have run the six rounds from the fifth pass again. Its
+``signoff`` run ends::
+
+  SIGNOFF OPEN lsa (not signed off): 26 passed; open: antenna, slack, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Routing, LVS, the main DRC rules, electrical, clocks, IR and power pass. The
+project's checks of the same run read idle power 16.7% of the sustained run
+(limit 15%, open) and partial 59.0%, a macro clock offset of 1.085 ns mean at
+the slow corner and 0.421 ns least at the fast one (pass), and pass the
+enable, gating, scan shift, four-state, utilisation and TopMetal2 checks. The
+BIST netlist run passes all 16 macros, and the planted fault fails macro 5
+alone. ``make views`` fails as before on ``scan_out[6]`` (+55 and -50 ps beyond
+flat timing in ``shift_slow``, tolerance 50 ps). The final layout holds 44,438
+cells (731,000 um2, 56.08%). It is shown below, drawn as run c's.
+
+.. image:: post_eco_h_layout.png
+
+A seventh round (run i) was started on run h with two more changes: a gate of
+one size on a path that misses setup also gets a buffer when it drives more
+than 80 fF, and clock nets get diodes as well. Its repair session put no such
+buffer, because in the session's own timing the ``cgm_ready`` path met setup
+(see below), and its setup went to -0.683 ns after ``repair_design`` and to
+-0.296 ns after legalisation. It was stopped before its route, and its
+changes were not kept.
+
+The session's timing and ``signoff``'s still differ on the port paths. The
+constraints hold each port delay to the clock arrival at the register nearest
+the mean, which ``signoff`` chooses on its own extraction
+(``g_bank[2].u_bank.read_word[28]``, 3.765 ns at the slow corner), while the
+sessions read the SDC that the flow wrote at an earlier stage, with that
+choice frozen (``u_fifo.g_entry[22].word[51]``). The sessions therefore see
+the inputs about 0.1 ns early: run g's layout read -0.142 ns in the session
+against -0.247 ns in ``signoff``. Reading the constraints again in the session
+would remove the difference; that was not done.
+
 7 Not run
 ---------
 
 The release run (``--release``) and a run with ``--record`` were not made on
 these layouts, and the kit's extra DRC rules were not run. The grid change of
-section 3 was checked on a floorplan database only.
+section 3 was checked on a floorplan database only. ``make signoff`` on the
+last commit, which runs the six rounds from the fifth pass's layout with that
+commit's scripts, was not run end to end: the rounds of runs b to h each used
+the scripts of their own commit.

@@ -39,3 +39,7 @@ post_eco_a,ff3de03,post-route ECO round on the fifth pass layout with the fresh 
 post_eco_b,ff3de03,post-route ECO round with the changed nets' own guides given back and whole sign-off (c9a5faf for eco_post; 8 threads; ROUTE_WITH_OVERFLOW=1),24,44149,,724778,55.97,-3.840,-947.8,0.176,-0.009,,0,post_route_eco.rst
 post_eco_c,ff3de03,second post-route ECO round on the layout of post_eco_b (round scripts of 2e4cbaf as a scratch run; 7 threads) and whole sign-off on its final layout (8 threads),24,44251,,727055,56.01,-1.344,-138.2,0.210,0.006,,0,post_route_eco.rst
 post_eco_d,ff3de03,third post-route ECO round on the route of post_eco_c with rebuffer chains removed and port buffers (scratch run of the round scripts of the commit after it; 7 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-1.174,-29.31,0.216,0.009,,,post_route_eco.rst
+post_eco_e,ff3de03,fourth post-route ECO round on the route of post_eco_d with twins of slow clock leaves on their drivers' input nets (scratch run of a version of the round scripts of 56cecfc with twins in place of repeaters that was not committed; 8 threads; failed trial); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.670,-6.692,-0.819,-0.809,,,post_route_eco.rst
+post_eco_f,ff3de03,fourth post-route ECO round on the route of post_eco_d with the raised wire estimate and clock leaf repeaters (scratch run of the round scripts of 56cecfc; 8 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.251,-0.451,0.227,0.060,,,post_route_eco.rst
+post_eco_g,ff3de03,fifth post-route ECO round on the route of post_eco_f (scratch run of the round scripts of b9919ec; 8 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.247,-0.883,0.228,0.061,,,post_route_eco.rst
+post_eco_h,ff3de03,sixth post-route ECO round on the route of post_eco_g (scratch run of the round scripts of d1258d7; 8 threads) and whole sign-off on its final layout (make signoff at d1258d7 with eco_post marked done; 8 threads),24,44438,,731000,56.08,-0.041,-0.136,0.249,0.061,,0,post_route_eco.rst
