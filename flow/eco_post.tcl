@@ -119,19 +119,9 @@ proc distance {first second} {
 
 # A buffer between a net and all of its loads, placed at x y
 proc buffer_loads {master prefix net x y} {
-  set block  [ord::get_db_block]
-  set name   [unused_name $prefix]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach pin [net_loads $net] {
-    $pin disconnect
-    $pin connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  set name [unused_name $prefix]
+  return [add_buffer $master $name ${name}_net \
+    [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] $x $y]
 }
 
 # A clock buffer on a new output net, placed at x y
