@@ -13,6 +13,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The electrical repair split nets with sg13g2_buf_1 and left them on long wires: fanout15177 drove 338 fF on the
+# third round and fanout15841 218 fF with 1.37 ns of slew in the seventh round's session (setup -0.683 ns). The
+# rounds place no sg13g2_buf_1.
+set_dont_use sg13g2_buf_1
+
 proc net_driver {net} {
   foreach pin [$net getITerms] {
     if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
@@ -117,9 +122,11 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# A buffer between a net and all of its loads, placed at x y
+# A buffer between a net and all of its loads, placed at x y. The new net takes the old one's routes along, since
+# it now carries the wire to the loads.
 proc buffer_loads {master prefix net x y} {
   set name [unused_name $prefix]
+  dict lappend ::moved_guides ${name}_net {*}[net_guides $net]
   return [add_buffer $master $name ${name}_net \
     [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] $x $y]
 }
@@ -244,7 +251,23 @@ proc electrical_pins {} {
   return [lsort -unique $pins]
 }
 
-# Next size up in a cell's own family, such as sg13g2_buf_4 for sg13g2_buf_2
+# Next size up in a cell's own family, such as sg13g2_buf_4 for sg13g2_buf_2, or none
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set next ""
+  foreach cell [get_lib_cells */${family}_*] {
+    set candidate [get_name $cell]
+    if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $drive &&
+        $candidate ni $::env(DONT_USE_CELLS) && ($next eq "" || $size < [lindex $next 1])} {
+      set next [list $candidate $size]
+    }
+  }
+  return [lindex $next 0]
+}
+
+# Drivers of the pins that the timer names, a size up each
 proc upsize_drivers {names} {
   set count 0
   set done  [dict create]
@@ -263,21 +286,10 @@ proc upsize_drivers {names} {
       continue
     }
     dict set done [$driver getName] 1
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
-      continue
-    }
-    set next ""
-    foreach cell [get_lib_cells */${family}_*] {
-      set candidate [get_name $cell]
-      if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $drive &&
-          $candidate ni $::env(DONT_USE_CELLS) && ($next eq "" || $size < [lindex $next 1])} {
-        set next [list $candidate $size]
-      }
-    }
+    set next [next_size [[$driver getMaster] getName]]
     if {$next ne ""} {
       replace_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] \
-        [lindex $next 0]
+        $next
       incr count
     }
   }
@@ -730,20 +742,39 @@ read_unchanged
 # A hold delay cell that drives a long wire takes far more than its own delay at the slow corner. On the fourth
 # round hold11739 drove 231 fF with 1.46 ns of slew and 1.80 ns of delay on the worst setup path, from
 # raw_in_data[40]. Each delay cell that drives more than 80 fF of wire gets a sg13g2_buf_4 beside it, and hold is
-# repaired after.
+# repaired after. So does a gate of the one size there is on a path within 0.15 ns of missing setup, such as
+# _27107_ (sg13g2_a22oi_1, 117 fF and 1.27 ns on the sixth round's worst path). The margin is wide because the
+# session sees the port paths about 0.1 ns more kindly than sign-off: its SDC keeps the reference register of the
+# port delays that an earlier stage chose.
 set delay_buffers 0
+set gate_buffers  0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  set delay  [string match sg13g2_dlygate* $master]
+  if {!$delay && ([$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [next_size $master] ne "" ||
+                  ![regexp {^sg13g2_(a|o|nand|nor|xor|xnor|mux|inv)} $master])} {
     continue
   }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [regexp {[][\\]} [$net getName]] || [wire_capacitance [$net getName]] <= 0.08} {
+  set output ""
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+      set output $pin
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [regexp {[][\\]} [[$output getNet] getName]]} {
     continue
   }
-  buffer_loads sg13g2_buf_4 post_delay_buffer $net {*}[$inst getLocation]
-  incr delay_buffers
+  if {!$delay && [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max] >= 0.15} {
+    continue
+  }
+  if {[wire_capacitance [[$output getNet] getName]] <= 0.08} {
+    continue
+  }
+  buffer_loads sg13g2_buf_4 post_delay_buffer [$output getNet] {*}[$inst getLocation]
+  incr [expr {$delay ? "delay_buffers" : "gate_buffers"}]
 }
 puts "lsa figure post_delay_buffers      $delay_buffers"
+puts "lsa figure post_gate_buffers       $gate_buffers"
 estimate_parasitics -placement
 read_unchanged
 
@@ -825,8 +856,9 @@ report_figures setup_again
 # ----------------------------------------------------------------------------
 
 # One diode beside each gate pin that breaks the ratio on the routed wires; legalisation puts it on a free site.
-# Clock nets get none, since a clock net routed again among the finished wires took up to 2.6 times its length
-# on the first run of this stage.
+# Clock nets were left out while the changed nets were routed on fresh guides alone, which took one clock net to
+# 2.6 times its length. With their own guides given back, the clock nets that the fourth and fifth rounds changed
+# kept their timing, and two clock nets of the sixth round broke the ratio, so they get diodes as well.
 set diodes 0
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_post_antennas_before.log
@@ -846,7 +878,6 @@ set clock_antennas 0
 foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
   if {[dict exists $clock_nets [[$pin getNet] getName]]} {
     incr clock_antennas
-    continue
   }
   lassign [$pin getAvgXY] found x y
   set diode [odb::dbInst_create $block $master [unused_name post_antenna]]

@@ -391,8 +391,13 @@ one size on a path that misses setup also gets a buffer when it drives more
 than 80 fF, and clock nets get diodes as well. Its repair session put no such
 buffer, because in the session's own timing the ``cgm_ready`` path met setup
 (see below), and its setup went to -0.683 ns after ``repair_design`` and to
--0.296 ns after legalisation. It was stopped before its route, and its
-changes were not kept.
+-0.296 ns after legalisation. It was stopped before its route. A session on
+run h's route up to the same step then showed the cause: ``repair_design``
+had split a net with ``fanout15841``, a ``sg13g2_buf_1`` that drove 218 fF
+with 1.37 ns of slew on the path from ``u_mbist.bist_wen`` to the bank 1
+macro, as ``fanout15177`` had done on the third round. With ``sg13g2_buf_1``
+left out of the rounds it put a ``sg13g2_buf_2`` there, and setup after the
+step read -0.072 ns.
 
 The session's timing and ``signoff``'s still differ on the port paths. The
 constraints hold each port delay to the clock arrival at the register nearest
