@@ -164,7 +164,7 @@ eco_route: eco
 # Rounds on the routed ECO layout, each repaired on its own extraction: port branches, clock pin slew,
 # electrical, setup, hold and antenna diodes, with only the changed nets and the nets that the last detailed
 # route marked routed again. Each round starts from the one before.
-POST_ROUNDS = 1 2 3 4 5 6
+POST_ROUNDS = 1 2 3 4 5 6 7 8
 POST_BUILD  = $(FLOW_BUILD)/eco_post
 eco_post: eco_route
 	@$(BACKEND_DUMP) | $(STAMP) eco_post $(FLOW_STAMPS)/eco_route flow/eco_post.tcl flow/eco_post_route.tcl \

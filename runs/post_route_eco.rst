@@ -399,6 +399,15 @@ macro, as ``fanout15177`` had done on the third round. With ``sg13g2_buf_1``
 left out of the rounds it put a ``sg13g2_buf_2`` there, and setup after the
 step read -0.072 ns.
 
+Run j (``post_eco_j``) is that seventh round made again with ``sg13g2_buf_1``
+left out (commit ``6ef1aa3``). It put 10 buffers behind delay cells and 3
+behind gates of one size, 16 diodes (2 of them on clock nets) and changed 54
+nets; the route reached 0 violations. Its checks read antennas 16 to 4 nets,
+clocks, electrical and routing met and hold met, but setup -0.062 ns over 18
+endpoints (0.465 ns in all), from ``u_pixin.beat_valid`` to
+``u_drain.position[19]``. The session's own setup read -0.050 ns before the
+diodes and legalisation and -0.188 ns after them.
+
 The session's timing and ``signoff``'s still differ on the port paths. The
 constraints hold each port delay to the clock arrival at the register nearest
 the mean, which ``signoff`` chooses on its own extraction
