@@ -73,7 +73,50 @@ the specification's rule that each recovery and removal path stays inside one
 region, so either they leave the fence or the rule is reviewed. None of this
 was tried.
 
-5 Not run
+5 Second attempt
+----------------
+
+A second attempt was made in a scratch checkout of commit ``ecb3d9b`` with
+the fences above, the macro grid change of the post-route record and the
+fixes of section 4: every main-tree gate and the pass-through root in the
+root fence (sized one third full), ``sg13g2_buf_8`` repeaters every 250 um on
+the output nets of the root-fence gates (23 on 5 nets), the always-on and
+port branches balanced on a full global route inside the tree session (17
+minutes), u_disp outputs near setup failure kept out of hold repair, repeater
+chains for the two pass-through release registers, and a macro loop that
+takes a buffer back under its floor. The 23 region release registers stayed
+in their regions, as the specification's reset section requires. The figures
+below come from that attempt's stage logs (its global route log was read
+again for the lines quoted here); no database of it was read here.
+
+The tree stage met setup and hold on placement estimates (+0.031 and +0.026
+ns) with both branches within 0.05 ns of the mean on global-route
+parasitics, but its macro clock offset failed at the slow corner (mean 1.499
+ns on placement, 1.540 ns on global route, the 16 macro pins spread over
+0.94 ns). The global route stage started from setup -6.305 ns, reached
+-1.036 ns over 4 endpoints after setup repair, left hold stuck at -0.922 ns
+on ``u_pixin.open_between`` and then stopped in legalisation::
+
+  [ERROR DPL-0016] cannot place instance u_raw.out_data\[83\]$_DFF_P_.
+
+The raw_out fence was 73% full after the tree, and the stage's repair
+buffers and 693 scan hold delay cells (177 in the first attempt) joined it.
+No global-route database was written. On a fresh global route of the tree,
+the worst setup groups were the bank read returns into the lanes (74
+endpoints, -3.546 ns) and the FIFO (51, -1.911 ns): the bank tree, whose gate
+output got repeaters after the tree builder had balanced it, clocks at 6.38
+ns against 5.2 to 5.7 ns at the lanes and the FIFO.
+
+The attempt also showed a conflict in the specification. With the region
+release registers in their regions the main tree has an ungated branch across
+the die again (101 cells, 1.519 mW in the idle estimate against 0.227 mW with
+them at the root). Scaled as in the study, that alone puts idle at about 17%
+of the sustained run, over the 15% limit, so the reset section's rule and the
+idle budget cannot both be met with this tree. That projection is an
+estimate at the tree, not the routed power check, and the attempt with the
+release registers at the root was not repeated.
+
+6 Not run
 ---------
 
 Detailed route, the ECO stages, sign-off, ``make power-ir`` and the project's

@@ -408,6 +408,39 @@ endpoints (0.465 ns in all), from ``u_pixin.beat_valid`` to
 ``u_drain.position[19]``. The session's own setup read -0.050 ns before the
 diodes and legalisation and -0.188 ns after them.
 
+Run k (``post_eco_k``) is an eighth round on run j with the same scripts. It
+put 5 diodes and changed 10 nets, and its setup repair changed nothing: the
+worst path, from ``u_pixin.beat_valid`` to ``u_drain.position[19]``, carries
+two hold delay cells (``hold12587`` and ``hold14819``, 0.90 and 0.74 ns) and a
+``sg13g2_nand4_1`` with 0.94 ns of slew below the 80 fF at which the rounds
+buffer it. The route reached 0 violations, and the checks read 1 antenna net
+and setup -0.047 ns over 13 endpoints (0.222 ns in all), with hold, clocks,
+electrical and routing met. The setup change from run j comes from the seven
+nets routed again alone.
+
+The final stage was run on run k's route in the same way as on run h's, inside
+``make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8`` at commit ``937bdd8`` with
+the stage ``eco_post`` marked done on that route. Its ``signoff`` run ends::
+
+  SIGNOFF OPEN lsa (not signed off): 26 passed; open: antenna, slack, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+as run h's did, now with 1 antenna net and setup -0.047 ns. The project's
+checks read idle power 16.7% (open) and partial 59.0%, a macro clock offset
+of 1.082 ns mean (slow) and 0.417 ns least (fast, pass), and pass the other
+checks; the BIST netlist run passes, and ``make views`` fails on
+``scan_out[6]`` (+55 and -50 ps in ``shift_slow``). The layout holds 44,458
+cells (731,426 um2, 56.09%).
+
+.. image:: post_eco_k_layout.png
+
+The hand-off views miss on ``scan_out[6]`` in every run. Its pin is on the
+south edge, and its driver (``wire10968``) stands 1,948 um away from it;
+189 of the 239 outputs are driven from more than 150 um. A long port net is
+the likely cause of the model's error, which was not confirmed. A
+``sg13g2_buf_8`` beside every such output pin was tried in a session on run
+h's route: its own timing fell to -0.631 ns setup at the slow corner (fast
+setup from 2.46 to 0.62 ns), so the change was not kept.
+
 The session's timing and ``signoff``'s still differ on the port paths. The
 constraints hold each port delay to the clock arrival at the register nearest
 the mean, which ``signoff`` chooses on its own extraction

@@ -44,3 +44,4 @@ post_eco_f,ff3de03,fourth post-route ECO round on the route of post_eco_d with t
 post_eco_g,ff3de03,fifth post-route ECO round on the route of post_eco_f (scratch run of the round scripts of b9919ec; 8 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.247,-0.883,0.228,0.061,,,post_route_eco.rst
 post_eco_h,ff3de03,sixth post-route ECO round on the route of post_eco_g (scratch run of the round scripts of d1258d7; 8 threads) and whole sign-off on its final layout (make signoff at d1258d7 with eco_post marked done; 8 threads),24,44438,,731000,56.08,-0.041,-0.136,0.249,0.061,,0,post_route_eco.rst
 post_eco_j,ff3de03,seventh post-route ECO round on the route of post_eco_h (scratch run of the round scripts of 6ef1aa3; 8 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.062,-0.465,0.233,0.060,,,post_route_eco.rst
+post_eco_k,ff3de03,eighth post-route ECO round on the route of post_eco_j (scratch run of the round scripts of 6ef1aa3; 8 threads) and whole sign-off on its final layout (make signoff at 937bdd8 with eco_post marked done; 8 threads),24,44458,,731426,56.09,-0.047,-0.222,0.233,0.064,,0,post_route_eco.rst

@@ -22,7 +22,7 @@ at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
 (`eco`, `eco_route` and `eco_post`, below) are not those that built release 1.0, so `make signoff` on main
-builds the layout of six post-route ECO rounds (run `post_eco_h` below was made round by round), not release 1.0.
+builds the layout of eight post-route ECO rounds (run `post_eco_k` below was made round by round), not release 1.0.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
@@ -93,7 +93,7 @@ VDD to VSS short in LVS. The table gives the figures that moved, against release
 
 ## Post-route ECO rounds (not released)
 
-The stage `eco_post` (runs/post_route_eco.rst, commits `76823db` to `d1258d7`) repairs the fifth pass's routed
+The stage `eco_post` (runs/post_route_eco.rst, commits `76823db` to `6ef1aa3`) repairs the fifth pass's routed
 layout on `signoff`'s extraction of it, in rounds: it moves the pass-through and pixel-input clock roots up
 their delay chains, upsizes the drivers of pins over a limit, repairs setup and hold, puts a diode at each
 antenna pin, and routes again only the changed nets and the nets that the router marked, each with its own
@@ -128,65 +128,73 @@ Every supply short of these passes stood on the first or second macro grid strap
 R2/R3 macros; the record gives the cause and a grid change for the next full pass. Fences for the idle clock
 tree met the idle budget at global route but broke setup there (runs/idle_fences_grt.rst).
 
-### Rounds four to six
+### Rounds four to eight
 
 The rounds from commit `56cecfc` on size new buffers for the routed wire (the estimate's signal wire RC raised
 by the 90th percentile of extracted over estimated capacitance, 1.55), put repeaters on slow clock leaves, move
 late register groups to an earlier clock buffer near them, and buffer delay cells that drive long wires. From
 commit `d1258d7` the sessions leave the nets whose pins changed out of the extraction and estimate them and
 every new net one by one, because reading a corner's SPEF file had dropped the estimates of every net it did
-not hold. Runs `post_eco_f` to `post_eco_h` are the fourth to sixth rounds, each a scratch run of the round
-scripts of its commit on the route of the round before, starting from run d. Run `post_eco_e` was a fourth
-round with twins of slow clock drivers instead of repeaters; it put bank 2's registers 2.3 ns late and is kept
-as a failed trial. Run h's layout was then read by `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8` in the
-fifth pass's build at commit `d1258d7`, with the stage `eco_post` marked done on run h's route. That `signoff`
-run ends:
+not hold. From commit `6ef1aa3` they place no `sg13g2_buf_1`, buffer one-size gates on near-failing paths
+and put antenna diodes on clock nets too. Runs `post_eco_f` to `post_eco_k` are the fourth to eighth rounds,
+each a scratch run of the round scripts of its commit on the route of the round before, starting from run d.
+Run `post_eco_e` (twins of slow clock drivers instead of repeaters) put bank 2's registers 2.3 ns late, and
+run i was stopped in its repair session; both are kept in the record as failed trials.
+
+The layouts of runs h and k were each read by `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8` in the fifth
+pass's build (commits `d1258d7` and `937bdd8`), with the stage `eco_post` marked done on the run's route. Both
+`signoff` runs end as follows, run k's with 1 antenna net and setup -0.047 ns:
 
     SIGNOFF OPEN lsa (not signed off): 26 passed; open: antenna, slack, record; not applicable: lock, frozen, rebuilt, levels, faults
 
-The table gives the figures of runs d, f, g and h. The figures of run h come from that `make signoff`, those
-of runs d, f and g from `signoff`'s slack, electrical, clocks, antenna and routing checks alone on their routes.
+The table gives the figures of runs d to k. Those of runs h and k come from their `make signoff`, the others
+from `signoff`'s slack, electrical, clocks, antenna and routing checks alone on their routes.
 
-| Target | Run `post_eco_d` | Run `post_eco_f` | Run `post_eco_g` | Run `post_eco_h` | Source |
-|---|---|---|---|---|---|
-| clk_core setup, slow | -1.174 ns, 123 endpoints | -0.251 ns, 14 | -0.247 ns, 19 | -0.041 ns, 11 (0.136 ns in all) | signoff slack |
-| Hold, recovery and removal | met | met | met | met | signoff slack |
-| Slew and capacitance | 11 and 2 pins | met | met | met | signoff electrical |
-| Port skew and clock-pin slew | shift 1.401 ns, 300 ps at 12 pins | met, 304 ps at 3 pins | met | met | signoff clocks |
-| Antennas | 31 nets | 22 nets | 10 nets | 16 nets (2 clock nets) | signoff antenna |
-| Routing, LVS, DRC main rules | routing clean | routing clean | routing clean | clean | signoff routing, lvs, drc |
-| Idle / partial standard-cell power | | | | 16.7% / 59.0% | `make check-power` |
-| Macro clock offset, slow mean / fast least | | | | 1.085 / 0.421 ns (pass) | `make check-clock-offset` |
-| Static IR drop, workload | | | | 0.58% VDD, 0.69% VSS | `make power-ir` |
-| Memory BIST on the final netlist | | | | 16 of 16, a planted fault fails its macro alone | `make bist-netlist` |
-| Hand-off views | | | | `scan_out[6]` +55 / -50 ps beyond flat in `shift_slow` (tolerance 50) | `make views` |
-| Cells, cell area, utilisation | | | | 44,438, 731,000 um2, 56.08% | final stage |
+| Target | Run `post_eco_d` | Run `post_eco_f` | Run `post_eco_g` | Run `post_eco_h` | Run `post_eco_j` | Run `post_eco_k` | Source |
+|---|---|---|---|---|---|---|---|
+| clk_core setup, slow | -1.174 ns, 123 endpoints | -0.251 ns, 14 | -0.247 ns, 19 | -0.041 ns, 11 | -0.062 ns, 18 | -0.047 ns, 13 (0.222 ns in all) | signoff slack |
+| Hold, recovery and removal | met | met | met | met | met | met | signoff slack |
+| Slew and capacitance | 11 and 2 pins | met | met | met | met | met | signoff electrical |
+| Port skew and clock-pin slew | shift 1.401 ns, 300 ps at 12 pins | met, 304 ps at 3 pins | met | met | met | met | signoff clocks |
+| Antennas | 31 nets | 22 nets | 10 nets | 16 nets | 4 nets | 1 net | signoff antenna |
+| Routing, LVS, DRC main rules | routing clean | routing clean | routing clean | clean | routing clean | clean | signoff routing, lvs, drc |
+| Idle / partial standard-cell power | | | | 16.7% / 59.0% | | 16.7% / 59.0% | `make check-power` |
+| Macro clock offset, slow mean / fast least | | | | 1.085 / 0.421 ns | | 1.082 / 0.417 ns (pass) | `make check-clock-offset` |
+| Memory BIST on the final netlist | | | | pass | | 16 of 16, a planted fault fails its macro alone | `make bist-netlist` |
+| Hand-off views | | | | `scan_out[6]` +55 / -50 ps | | `scan_out[6]` +55 / -50 ps beyond flat in `shift_slow` (tolerance 50) | `make views` |
+| Cells, cell area, utilisation | | | | 44,438, 731,000 um2, 56.08% | | 44,458, 731,426 um2, 56.09% | final stage |
 
-![Layout of run post_eco_h](runs/post_eco_h_layout.png)
+![Layout of run post_eco_k](runs/post_eco_k_layout.png)
 
-The picture is run h's layout, drawn from its GDS by `flow/final_picture.py` in the same way as release 1.0's.
-`signoff/pending` gives run h's figures. The other project checks of that `make signoff` pass: enables, gating,
-scan shift, four-state reset, utilisation and TopMetal2.
+The picture is run k's layout, drawn from its GDS by `flow/final_picture.py` in the same way as release 1.0's.
+`signoff/pending` gives run k's figures. The other project checks of both `make signoff` runs pass: enables,
+gating, scan shift, four-state reset, utilisation and TopMetal2. Run h's static IR drop at 1.25 times the
+workload's power was 0.58% on VDD and 0.69% on VSS (`make power-ir`).
 
 ## What is open
 
-Each miss, with its best figure and cause. The figures are those of run `post_eco_h` (commit `d1258d7`) unless
+Each miss, with its best figure and cause. The figures are those of run `post_eco_k` (commit `937bdd8`) unless
 another run is named.
 
-- Setup, -0.041 ns over 11 endpoints: the port paths from `cgm_ready` into `u_fifo.head_word`, where
-  `_27107_` (`sg13g2_a22oi_1`, a cell of one size) drives 117 fF. The rounds' own timing sees these paths
-  about 0.1 ns more kindly than `signoff`, because the SDC that the sessions read keeps the reference register
-  of the port delays that an earlier stage chose, while `signoff` chooses it again on its own extraction.
-- Antennas, 16 nets: each round puts a diode at every pin over the ratio, but the nets it routes again break
-  the ratio elsewhere, and clock nets get no diode (two of the 16).
+- Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
+  `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
+  rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
+  port paths about 0.1 ns more kindly than `signoff`, because the SDC that the sessions read keeps the
+  reference register of the port delays that an earlier stage chose, while `signoff` chooses it again on its
+  own extraction.
+- Antennas, 1 net (`net17057` at a bank 1 select gate).
 - Idle power (16.7%, limit 15%): the always-on clock distribution. Fences at the clock root and at the die
   edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro clock offset, because
-  the main tree kept two far sinks outside the root fence (runs/idle_fences_grt.rst).
+  the main tree kept two far sinks outside the root fence. A second attempt stopped in legalisation with the
+  raw_out fence full, and estimated that the region release registers, which the specification's reset
+  section keeps in their regions, cost about 4 points of idle on their own (runs/idle_fences_grt.rst). The
+  reset rule and the idle budget may not both be met with this tree.
 - Hand-off views: the model's clock to output of `scan_out[6]` is 55 ps beyond flat timing in `shift_slow`
-  (tolerance 50 ps).
+  (tolerance 50 ps). Its driver stands 1,948 um from the pin, and 189 of the 239 outputs are driven from more
+  than 150 um; an output buffer at each such pin cost 0.6 ns of setup in a session and was not kept.
 - Record: `runs/signoff.csv` holds release 1.0, and no layout of the post-route rounds was released.
-- `make signoff` on main runs the six rounds from the fifth pass's layout with the scripts of its commit, which
-  was not run end to end: run h's route was made round by round with the scripts of each round's own commit.
+- `make signoff` on main runs the eight rounds from the fifth pass's layout with the scripts of its commit, which
+  was not run end to end: run k's route was made round by round with the scripts of each round's own commit.
 - The supply shorts of every earlier route stood on the macro grid strap nearest the pin edge of the middle
   R2/R3 macros. The grid should keep its pin edges free of straps (runs/post_route_eco.rst, section 3), which
   takes a new floorplan. `u_mbist` and `u_drain` stand in spine N and the north corridor, not in spine C as the
@@ -219,7 +227,7 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make grt` | scan stitching, clock tree and global route with repair and antenna repair |
 | `make eco` | the first ECO stage: repair on `signoff`'s extraction of the routed layout (clock power, far clock pins, electrical, setup, hold in every mode) and a fresh global route |
 | `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
-| `make eco_post` | the third ECO stage, in six rounds: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
+| `make eco_post` | the third ECO stage, in eight rounds: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
