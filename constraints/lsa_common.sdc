@@ -204,13 +204,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 # The synchronisers on the hclk side make hold across the crossing meaningless.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
-# hresetn also resets the clk_core crossing ends through their own reset synchroniser, which it reaches
-# asynchronously. Its path there counts from the AHB budget at the pin and is bounded by one clk_core period
-# beyond it.
+# hresetn also reaches the clk_core crossing ends, through the synchroniser u_rst_xcore on clk_core. Its path
+# there counts from the AHB budget at the pin and is bounded by one clk_core period beyond it.
 set_max_delay [expr {9.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 
-# rst_core_n is asserted asynchronously and released through reset synchronisers, so only its delay to their
-# flops is bounded, by one clk_core period.
+# rst_core_n is asserted asynchronously and released through reset synchronisers, and it reaches the hclk
+# crossing ends through the synchroniser u_rst_xhclk on hclk, so only its delay to those flops is bounded, by
+# one clk_core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n has no clock at the pin, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -71,23 +71,36 @@ module lsa #(
     .rst_out_n (rst_core_sync_n)
   );
 
-  // Both ends of every crossing are reset by either reset, and released on their own clock.
-  // On clk_core only hresetn takes a synchroniser of its own, and rst_core_n reaches the crossing ends through
-  // u_rst_core. Two synchronisers sampling the same rst_core_n edge could resolve a cycle apart, and the
-  // crossing ends would then leave reset on a different edge from the regions.
-  lsa_rstsync u_rst_xcore (
-    .clk       (clk_core),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (rst_xcore_n)
+  // Both ends of every crossing are reset by either reset. The other domain's reset reaches an end only through a
+  // synchroniser on the end's own clock, so that it enters and leaves reset on an edge of that clock, and the
+  // flops of that domain that read the end never sample it while it is being cleared. The end's own reset
+  // clears it at once, together with those flops.
+  // u_rst_xcore is cleared by rst_core_n and gates u_rst_crossing together with rst_core_sync_n, so after a core
+  // reset the crossing ends leave reset with the regions, or one edge later, never ahead of them.
+  logic core_live_hclk;
+  logic hreset_live_core;
+
+  lsa_sync #(
+    .WIDTH (1)
+  ) u_rst_xhclk (
+    .clk   (hclk_muxed),
+    .rst_n (hresetn),
+    .d     (rst_core_n),
+    .q     (core_live_hclk)
   );
 
-  lsa_rstsync u_rst_xhclk (
-    .clk       (hclk_muxed),
-    .rst_in_n  (hresetn & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_xhclk_n)
+  lsa_sync #(
+    .WIDTH (1)
+  ) u_rst_xcore (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (hresetn),
+    .q     (hreset_live_core)
   );
+
+  // The bypass keeps the resets controllable from the pins during scan.
+  assign rst_xhclk_n = test_mode ? (hresetn & rst_core_n) : (hresetn & core_live_hclk);
+  assign rst_xcore_n = test_mode ? hresetn : hreset_live_core;
 
   // Release by region
   // Each region leaves reset through its own release register, one clk_core edge after the synchroniser. The

@@ -176,7 +176,8 @@ module lsa_ahb (
     if (bist_abort) begin
       command_pending_next[1] = 1'b0;
     end
-    command_pending_next = command_pending_next | command_written;
+    // A bit written while its word is in the crossing merges into that command
+    command_pending_next = command_pending_next | (command_written & ~command_in_flight_next);
   end
 
   assign config_dirty_next = ctrl_write || cmd_write || (config_dirty && !cfg_send);

@@ -153,8 +153,9 @@ module lsa_disp (
   assign port_empty   = !frame_active & !pix_ready & !head_valid;
 
   // Flush and BIST wait for the end of the frame in progress. The flush writes the limit, so it is taken only
-  // in a cycle in which the displacement unit is clocked.
-  assign flush_take  = flush_pending & port_empty & !pipeline_busy & disp_enable;
+  // in a cycle in which the displacement unit is clocked. A flush never starts the drain during a BIST run,
+  // which holds the banks. It waits for the run to end and then finds no frame since the new scan.
+  assign flush_take  = flush_pending & port_empty & !pipeline_busy & disp_enable & !bist_running;
   assign flush_done  = flush_busy & drain_idle;
   assign quiet       = ready & port_empty & !pipeline_busy & drain_idle & fifo_empty & !flush_pending & !flush_busy;
   assign bist_take   = bist_pending & quiet;
