@@ -145,13 +145,13 @@ C3    A word waiting at a       serious   A waiting word is kept    bist run and
       the wrong displacement              6.5).
       with no error.
 C4    If a crossing end is      serious   Each crossing end is      resets run at the minimum
-      reset only by its own               reset by both resets      length from a random start
-      domain, a core reset                through a reset           state, and resetsweep run
-      makes the core end see a            synchroniser on its own   across every cycle of a
-      toggle change and repeat            clock, and ``hclk``       configuration transfer
-      the last command. If                requests stay pending
-      ``hresetn`` resets                  until that end is
-      ``clk_core`` flops                  released and the core
+      reset only by its own               reset by both resets,     length from a random start
+      domain, a core reset                the other domain's        state, and resetsweep run
+      makes the core end see a            through a synchroniser    across every cycle of a
+      toggle change and repeat            on its own clock, and     configuration transfer
+      the last command. If                ``hclk`` requests stay
+      ``hresetn`` resets                  pending until that end
+      ``clk_core`` flops                  is released and the core
       directly, the toggle and            reports ready (7.3).
       busy flops can leave
       reset on different
@@ -232,14 +232,14 @@ D5    The depth rule counted    note      The loop is counted       stalls run, 
       return, and the pipeline            register (14.2).          invariant (14.2)
       model lacks the drain's
       return register.
-D6    ``u_rst_xcore`` and       note      ``u_rst_xcore`` takes     assertions
-      ``u_rst_core`` both                 ``hresetn`` alone, and    ``crossing_behind`` and
-      sampled ``rst_core_n``              ``u_rst_crossing`` is     ``crossing_release`` in
-      and could resolve a                 cleared by                all runs, resets and
-      cycle apart, so the                 ``rst_xcore_n &           resetsweep runs
-      crossing ends could                 rst_core_sync_n``, so
-      leave reset on a                    the crossing ends leave
-      different edge from the             reset with the regions
+D6    ``u_rst_xcore`` and       note      ``u_rst_crossing`` is     assertions
+      ``u_rst_core`` both                 cleared by                ``crossing_behind`` and
+      sampled ``rst_core_n``              ``rst_xcore_n &           ``crossing_release`` in
+      and could resolve a                 rst_core_sync_n``, so     all runs, resets and
+      cycle apart, so the                 the crossing ends never   resetsweep runs
+      crossing ends could                 leave reset ahead of the
+      leave reset on a                    regions, and at most one
+      different edge from the             edge after them
       regions.                            (``ff3de03``, 7.3). It
                                           was harmless as well,
                                           because the ``hclk``

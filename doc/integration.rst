@@ -202,8 +202,10 @@ figure in parentheses applies.
 Event                                   Edge
 ======================================  =======================================
 ``rst_core_sync_n`` rises               ``clk_core`` edge 2 (3)
-25 core regions, core crossing ends     ``clk_core`` edge 3 (4), all on the
+25 core regions                         ``clk_core`` edge 3 (4), all on the
                                         same edge
+core crossing ends                      with the regions, or one
+                                        ``clk_core`` edge later
 clear of the 16 macros                  512 ``clk_core`` cycles and a few
                                         cycles of overhead after that.
                                         ``STATUS.READY`` then rises, and
@@ -219,7 +221,8 @@ core crossing ends, ``hresetn`` alone   ``clk_core`` edge 3 (4) after
 ======================================  =======================================
 
 A reset of one domain alone resets only that domain and both ends of every
-crossing. After ``rst_core_n`` alone the clear runs again, and the ring, the
+crossing. The other domain's end enters reset at the second or third edge of
+its own clock after the assertion. After ``rst_core_n`` alone the clear runs again, and the ring, the
 FIFO and the counters restart from zero. The correlogram stream is cut, so the
 next word sent carries ``cgm_sop``. AHB transfers are served throughout. CTRL
 keeps its value and is sent to the core again once the core reports ready, and

@@ -244,8 +244,11 @@ Field                     Meaning
                           of the clear is lost.
 CMD read                  each command bit reads 1 from the data phase of its
                           write until the configuration crossing acknowledges
-                          the word that carries it, which takes about four to
-                          five ``hclk`` cycles once the core is ready
+                          the word that carries it (section 3.4). A
+                          BIST_START write that is ignored leaves CMD
+                          unchanged. A BIST_START that ends in ABORTED because
+                          it was written before READY reads 1 until
+                          ``BIST.STATE`` becomes ABORTED.
 ``STATUS.READY``          core out of reset and the clear after reset finished
 ``STATUS.FRAME_ACTIVE``   the pixel input is inside a frame that has started,
                           from its first beat to its last beat or to the beat
@@ -310,7 +313,7 @@ write to any register       takes effect at the end of its data phase. A read
 CTRL or CMD write to the    sent across the crossing once the last snapshot
 core                        shows ``READY`` = 1 and the crossing is free. With
                             the core ready and nothing else pending, a CMD bit
-                            reads as pending for 1 to 4 ``hclk`` cycles, and a
+                            reads as pending for 4 to 5 ``hclk`` cycles, and a
                             change of ``CTRL.ENABLE`` between frames shows at
                             ``disp_ready`` within 9 ``clk_core`` edges of the
                             end of the write's data phase (nominal clocks).
@@ -396,9 +399,18 @@ flight                      lanes retire and the flush drain runs. New frames
 flush against a flush       the second flush is pending again and is taken
 drain                       after the drain, where it finds no frame since the
                             new scan and does nothing
-FLUSH and BIST_START in     the flush is carried out first, and the BIST then
-one write, or merged while  waits for quiet
-pending
+FLUSH and BIST_START        FLUSH and BIST_START in one word, written in one
+                            write or the second before the first has been
+                            sent: the flush is carried out first, and the BIST
+                            then waits for quiet. A FLUSH written after the
+                            BIST_START word has been sent may reach the core
+                            after it and then waits for the run (next row). To
+                            output the live positions before a test, write
+                            FLUSH before or with BIST_START.
+flush against a BIST run    the flush stays pending, with
+                            ``STATUS.FLUSH_BUSY`` = 1, until the run has
+                            ended, then finds no frame since the new scan and
+                            does nothing
 CLEAR_COUNTS with FLUSH or  the order is free, since neither touches the
 BIST_START                  counters
 CLEAR_COUNTS against a      the counters are cleared in the cycle in which the
@@ -449,14 +461,16 @@ alone             the clear after release has finished (about 512 cycles).
                   a new scan. The pass-through restarts as in section 2.5. AHB
                   transfers are served throughout. CTRL keeps its value and is
                   sent again when the core reports ready. The registers that
-                  show the snapshot read 0 from the assertion until snapshots
-                  arrive again, and the counters restart from 0. A BIST in
+                  show the snapshot read 0 from the second or third ``hclk``
+                  edge after the assertion until snapshots arrive again, and
+                  the counters restart from 0. A BIST in
                   state PENDING or RUNNING reads ABORTED, and its command is
                   not run after the reset. BIST_FAIL keeps its value. FLUSH
                   and CLEAR_COUNTS bits that have not yet been sent stay
                   pending and are delivered once the core is ready. A command
-                  that is inside the configuration crossing at the assertion
-                  is lost and is not sent again. It would have no effect,
+                  that is inside the configuration crossing at the assertion,
+                  or is sent in the two or three ``hclk`` cycles after it, is
+                  lost and is not sent again. It would have no effect,
                   because the reset restarts the scan, the ring and the
                   counters.
 ``hresetn``       the register file is at its reset values, so ``CTRL.ENABLE``

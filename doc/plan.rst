@@ -113,7 +113,8 @@ The weight is therefore counted once for each group and frame.
 -----------------------------
 
 Every add saturates, at 8191 for a column sum and at 4095 for a weight sum. Any
-saturation sets the sticky status bit ``STATUS.SATURATED``. A mean step of at
+add whose exact sum exceeds its maximum sets the sticky status bit
+``STATUS.SATURATED``, and a sum that equals the maximum does not. A mean step of at
 least 1/8 row per frame limits each word to about eight full weights, which is
 2048 in the weight sum and 8184 in a column sum at full scale. Slower motion,
 such as a stage at rest, can saturate and is flagged.
@@ -450,8 +451,8 @@ waits for the lanes to retire, sets ``limit`` to ``D_old + 33``, drains every
 position up to ``D_old + 32``, and enters the new scan state. New frames wait
 until the flush drain has finished. A flush with no frame since the last new
 scan changes nothing, and the core stays in the new scan state. A flush that
-reaches the core during a flush drain is pending again and is taken after that
-drain, where it finds no frame and changes nothing. A displacement word that is
+reaches the core during a flush drain or a BIST run is pending again and is
+taken after it, where it finds no frame and changes nothing. A displacement word that is
 held at the flush is kept and becomes the first word of the new scan.
 
 5.8 Malformed frames
@@ -469,7 +470,9 @@ Break                          Handling
                                beat is accepted, and it waits in the input
                                register and starts a new frame with its own
                                word (section 5.2).
-missing or extra ``pix_sol``   The frame is cut at that beat. The rest of the
+missing or extra ``pix_sol``   The frame is cut at that beat. The beat that
+                               breaks the frame is dropped with the rest, so
+                               its group is not written. The rest of the
                                frame is accepted and dropped until the next
                                ``pix_sof``, which waits as above.
 ``pix_sof`` with ``pix_sol``   The beat starts a frame attempt. It consumes
@@ -747,22 +750,26 @@ Net                  Clock         Source                 Resets
                                    ``rst_core_n``         registers of the 25
                                                           regions and
                                                           ``u_rst_crossing``
-``rst_xcore_n``      ``clk_core``  ``u_rst_xcore`` from   ``u_rst_crossing``
+``rst_xcore_n``      ``clk_core``  ``u_rst_xcore``,       ``u_rst_crossing``
                                    ``hresetn``
+                                   synchronised, cleared
+                                   by ``rst_core_n``
 ``rst_crossing_n``   ``clk_core``  ``u_rst_crossing``,    core ends of both
                                    cleared by             crossings
                                    ``rst_xcore_n &
                                    rst_core_sync_n``
 ``hresetn``          ``hclk``      port, no synchroniser  the register file
-``rst_xhclk_n``      ``hclk``      ``u_rst_xhclk`` from   ``hclk`` ends of
-                                   ``hresetn &            both crossings, the
-                                   rst_core_n``           core ready flag,
-                                                          the status shadow
+``rst_xhclk_n``      ``hclk``      ``hresetn`` and        ``hclk`` ends of
+                                   ``u_rst_xhclk``,       both crossings, the
+                                   ``rst_core_n``         core ready flag,
+                                   synchronised, cleared  the status shadow
+                                   by ``hresetn``
 ===================  ============  =====================  ===================
 
-``u_rst_core``, ``u_rst_xcore`` and ``u_rst_xhclk`` are two-stage reset
-synchronisers (``lsa_rstsync``), each on the clock of the flops it releases,
-and bypassed when ``test_mode`` is 1. ``hresetn`` is released synchronously to
+``u_rst_core`` is a two-stage reset synchroniser (``lsa_rstsync``).
+``u_rst_xcore`` and ``u_rst_xhclk`` are two-stage synchronisers (``lsa_sync``)
+that sample the other domain's reset on the clock of the crossing ends. All
+three are bypassed when ``test_mode`` is 1. ``hresetn`` is released synchronously to
 ``hclk`` by the chip, as AHB requires, and its release is timed as recovery and
 removal against ``hclk``. An AHB transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is therefore served.
@@ -792,23 +799,30 @@ Release register                     Region
 ===================================  ==========================================
 
 The core ends of the crossings have a release register of their own,
-``u_rst_crossing``, which is cleared by either reset. ``u_rst_xcore`` takes
-``hresetn`` alone, and ``rst_core_n`` reaches the crossing ends only through
-``u_rst_core``. After a core reset the crossing ends therefore leave reset on
-the same edge as the regions, and no two synchronisers can resolve the same
-``rst_core_n`` edge a cycle apart. The release registers are cleared
+``u_rst_crossing``, which is cleared by either reset. It is gated by
+``rst_core_sync_n`` as well as by ``rst_xcore_n``, so after a core reset the
+crossing ends never leave reset ahead of the regions. They leave it with the
+regions, or one edge later if ``u_rst_xcore`` resolves the release of
+``rst_core_n`` one edge after ``u_rst_core``. The release registers are cleared
 asynchronously by their inputs and are bypassed when ``test_mode`` is 1. Three
 assertions in ``lsa`` check the release. ``region_release`` requires all
 regions to enter and leave reset on the same edge, ``crossing_behind`` requires
 the crossing ends not to leave reset ahead of the regions, and
-``crossing_release`` requires them to leave it with the regions once
-``hresetn`` is released.
+``crossing_release`` requires them to be out of reset once the regions are
+released and ``rst_xcore_n`` has been high for two edges.
 
-Every crossing end is reset by both resets and released on its own clock, so
-a reset of either domain restarts both ends of every handshake together, and
-no end leaves reset on a different edge from the flops it works with. Requests
-on the ``hclk`` side stay pending until ``rst_xhclk_n`` is released and the
-core reports ready.
+Every crossing end is reset by both resets, so a reset of either domain
+restarts both ends of every handshake. The end's own reset clears it at once,
+together with the flops of its domain that read it. The other domain's reset
+reaches it only through ``u_rst_xcore`` or ``u_rst_xhclk``, so it enters and
+leaves reset just after an edge of its own clock, and no flop that reads the
+end samples it while it is being cleared. The far end enters reset just after
+the second edge of its clock after the assertion, or the third. A request
+toggle that the near end's reset clears reaches the far end's valid at the
+third edge at the earliest, and it is cleared within that cycle, so no false
+word is taken. A word sent into the crossing in the two or three cycles before
+the far end enters reset is lost with it. Requests on the ``hclk`` side stay
+pending until ``rst_xhclk_n`` is released and the core reports ready.
 
 7.4 Reset of one domain alone
 -----------------------------
@@ -871,17 +885,20 @@ beat of edge 4 is left free, and ``raw_out_data`` is not checked in reset.
 Each reset, alone or together with the other, must stay low for at least two
 ``hclk`` cycles and four ``clk_core`` cycles, with both clocks running. At the
 nominal clocks this is 40 ns, because four ``clk_core`` cycles take 34.2 ns.
-The length is unchanged by the release registers. All flops with a reset, the
-synchroniser stages and the release registers included, are cleared
-asynchronously when their reset is asserted, so no stage needs a clock edge in
-reset, and flops behind a closed gate are cleared as well. The testbench
-applies each reset at this length.
+The length is unchanged by the release registers. Every flop of a domain with
+a reset, the synchroniser stages and the release registers included, is
+cleared asynchronously when its own reset is asserted, so flops behind a closed
+gate are cleared as well. The crossing ends take the other domain's reset from
+a synchroniser on their own clock, which needs two edges of that clock with the
+reset low, so the length counts both clocks. The testbench applies each reset
+at this length.
 
 After ``rst_core_n`` rises, ``rst_core_sync_n`` rises at the second
-``clk_core`` edge, and all regions and the core ends of the crossings leave
-reset at the third. If the rise falls close to an edge, the first synchroniser
-stage can resolve one edge later, and all of them then leave reset together at
-the fourth edge. After ``hresetn`` alone the core ends leave reset at the third
+``clk_core`` edge, and all regions leave reset at the third. If the rise falls
+close to an edge, the first synchroniser stage can resolve one edge later, and
+all of them then leave reset together at the fourth edge. The core ends of the
+crossings leave reset with the regions, or one edge later (section 7.3). After
+``hresetn`` alone the core ends leave reset at the third
 ``clk_core`` edge after ``hresetn`` rises, or the fourth. The ``hclk`` ends
 leave reset at the second ``hclk`` edge after both resets are high, or the
 third.
