@@ -91,25 +91,34 @@ scheme = "qualified"
 from   = ["u_cfg_cdc.src_word", "u_sts_cdc.src_word"]
 reason = "held configuration and status words, loaded by the destination only after its synchronised request toggle changes"
 
+# Each reset and each domain it reaches, in func and mbist
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "mbist"]
 from   = ["rst_core_n"]
-reason = "rst_core_n asserts asynchronously and is released through a two-stage reset synchroniser on each clock that it resets"
+to     = ["u_rst_core.*", "u_rst_xcore.*"]
+reason = "rst_core_n clears the two stages of u_rst_core and of u_rst_xcore at once when it is asserted, and both leave reset on clk_core edges through their stages; every other clk_core flop takes its reset from them, so the whole domain enters reset together and leaves it on one edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+modes  = ["func", "mbist"]
+from   = ["rst_core_n"]
+to     = ["u_rst_xhclk.*"]
+reason = "rst_core_n reaches the hclk domain only as the data of the two-stage synchroniser u_rst_xhclk, so the hclk crossing ends enter and leave reset on hclk edges, and the register file that reads them never sees them cleared between its edges"
+
+[[crossing]]
+scheme = "synchroniser"
 modes  = ["func", "mbist"]
 from   = ["hresetn"]
-to     = ["u_rst_xcore.*", "u_rst_xhclk.*"]
-reason = "hresetn reaches the clk_core ends of the crossings, and the hclk ends behind the clock mux, only through their own two-stage reset synchronisers"
+to     = ["u_rst_xcore.*"]
+reason = "hresetn reaches the clk_core domain only as the data of the two-stage synchroniser u_rst_xcore, so the clk_core crossing ends enter and leave reset on clk_core edges, and the frame control that reads them never sees them cleared between its edges"
 
 [[crossing]]
 scheme = "other"
 modes  = ["func", "mbist"]
 from   = ["hresetn"]
-to     = ["u_ahb.*"]
-reason = "the chip releases hresetn on an hclk edge, as AHB requires, so it resets the register file directly and its release is timed as recovery and removal against hclk"
+to     = ["u_ahb.*", "u_rst_xhclk.*", "u_cfg_cdc.src_*", "u_cfg_cdc.u_ack_sync.*", "u_sts_cdc.dst_*", "u_sts_cdc.u_request_sync.*"]
+reason = "hresetn is the hclk domain's own reset: it clears the register file, u_rst_xhclk and the hclk crossing ends together and at once when it is asserted, and the chip releases it on an hclk edge, as AHB requires, so its release is timed as recovery and removal against hclk"
 
 [[crossing]]
 scheme = "other"
