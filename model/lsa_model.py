@@ -320,8 +320,8 @@ class Case:
             beat = index % BEATS
             self.beat(1 if index == 0 else 0, 1 if beat == 0 else 0, self.random_data())
 
-    def cmd(self, bits, held=0):
-        self.add("cmd", bits, held)
+    def cmd(self, bits, held=0, again=0):
+        self.add("cmd", bits, held, again)
 
     def sync(self, cycles=20):
         self.add("sync", cycles)
@@ -413,7 +413,8 @@ def run_case(case):
 #   beat    [21] pix_sof, [20] pix_sol, [19:0] pix_data
 #   idle    [31:0] cycles with pix_valid low
 #   align   [31:0] cycles from the last pix_sof to the next beat
-#   cmd     [2:0] CMD bits, [15:8] displacement words taken by then (0: no check)
+#   cmd     [2:0] CMD bits, [15:8] displacement words taken by then (0: no check),
+#           [23:16] bus cycle of a second write of the same bits (0: none)
 #   sync    [31:0] cycles to wait once CMD reads 0
 #   ready   [35:32] estimator pattern, [31:0] its argument
 #   mark    [7:0] time mark for the checks of one run
@@ -440,7 +441,7 @@ def encode(record):
     elif kind == "sync":
         payload = record[1]
     elif kind == "cmd":
-        payload = (record[2] << 8) | record[1]
+        payload = (record[3] << 16) | (record[2] << 8) | record[1]
     elif kind == "ready":
         payload = (record[1] << 32) | record[2]
     elif kind == "reset":
@@ -618,6 +619,15 @@ def case_bist(case):
     case.sync()
     case.fig()
 
+    # Two frames at f = 1 send position 0x000A00 and leave 0x000A01 to
+    # 0x000A21 live. The bench then starts a BIST and writes FLUSH during
+    # the run, which must send nothing.
+    case.ready(READY_ALWAYS)
+    steady_frames(case, 0x000A00, 2, fractions=1)
+    for index in range(2):
+        case.frame()
+    case.idle(300)
+
 
 def case_flush(case):
     case.seg()
@@ -676,6 +686,23 @@ def case_flush(case):
     case.cmd(CMD_FLUSH)
     case.sync()
     case.fig()
+
+    # FLUSH written again while it reads pending, with the second address
+    # phase in bus cycle 1, 2 or 3, is one flush with nothing to do. The two
+    # frames behind it form one scan, so only position D is sent when the
+    # second starts.
+    case.ready(READY_ALWAYS)
+    for again in (1, 2, 3):
+        position = 0x000C00 + 0x40 * again
+        steady_frames(case, position, 2, fractions=1)
+        case.cmd(CMD_FLUSH, again=again)
+        for index in range(2):
+            case.frame()
+        case.idle(300)
+        case.fig()
+        case.cmd(CMD_FLUSH)
+        case.sync()
+        case.fig()
 
 
 def case_wrap(case):

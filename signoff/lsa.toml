@@ -33,8 +33,8 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 
 # The main bench stays at the ports, so that it also runs on the netlists. This one wraps it and watches the
-# regions' reset release, the unit gate enables and the macros' enables from inside the design, over the same
-# runs.
+# regions' reset release, the unit gate enables, the macros' enables and the crossing ends under the other
+# domain's reset from inside the design, over the same runs.
 [[extra_bench]]
 top      = "lsa_probe_tb"
 files    = ["tb/lsa_tb.sv", "tb/lsa_probe_tb.sv"]

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lsa_probe_tb.sv : region resets, unit gates and macro enables
+// lsa_probe_tb.sv : region resets, unit gates, macro enables and crossing ends
 // ----------------------------------------------------------------------------
 
 // The main bench must run on netlists as well, so it stays at the ports. This
@@ -216,6 +216,53 @@ module lsa_probe_tb;
   end
 
   // ==========================================================================
+  // Crossing ends under the other domain's reset
+  // ==========================================================================
+  // The watchers in u_ahb and u_disp judge every change of the next state of
+  // the register file and of the core's command flops. While the other
+  // domain's reset is asserted alone, a change is allowed only at a rising
+  // edge of the flops' own clock, because a change between edges can be
+  // sampled half taken in silicon.
+  int  register_watchers   = 0;
+  int  command_watchers    = 0;
+  real hclk_edge_ns        = -1.0;
+  real core_edge_ns        = -1.0;
+  int  register_judged     = 0;
+  int  command_judged      = 0;
+  int  core_resets_between = 0;
+  int  hclk_resets_between = 0;
+
+  function automatic bit core_reset_alone();
+    return bench.settled && !bench.test_mode && bench.hresetn && !bench.rst_core_n;
+  endfunction
+
+  function automatic bit hclk_reset_alone();
+    return bench.settled && !bench.test_mode && !bench.hresetn && bench.rst_core_n;
+  endfunction
+
+  // Each assertion alone off the other clock's edges, counted a picosecond
+  // later so that an edge of the same time step has been seen
+  always @(negedge bench.rst_core_n) begin
+    real fall_ns;
+    bit  alone;
+    fall_ns = $realtime;
+    alone = core_reset_alone();
+    #(0.001);
+    if (alone && fall_ns != hclk_edge_ns)
+      core_resets_between++;
+  end
+
+  always @(negedge bench.hresetn) begin
+    real fall_ns;
+    bit  alone;
+    fall_ns = $realtime;
+    alone = hclk_reset_alone();
+    #(0.001);
+    if (alone && fall_ns != core_edge_ns)
+      hclk_resets_between++;
+  end
+
+  // ==========================================================================
   // Reach of the probes
   // ==========================================================================
   always @(posedge bench.closing) begin
@@ -223,11 +270,17 @@ module lsa_probe_tb;
       bench.fail($sformatf("probe: %0d macros and %0d unit gates found, expected %0d and %0d", macro_watchers,
                            gate_watchers, BANKS, UNIT_GATES));
     if (wrappers != 0 && !watched)
-      bench.fail($sformatf({"probe: %0d region release registers, %0d crossing release register and %0d core",
-                            " synchroniser found, expected at least %0d, 1 and 1"},
+      bench.fail($sformatf("probe: %0d region release registers, %0d crossing release register and %0d core synchroniser found, expected at least %0d, 1 and 1",
                            regions, crossing_found, sync_found, REGIONS_MIN));
     if (watched && releases == 0)
       bench.fail("probe: no release of rst_core_n seen");
+    if (wrappers != 0 && (register_watchers != 1 || command_watchers != 1))
+      bench.fail($sformatf("probe: %0d register file and %0d core command watchers found, expected 1 and 1",
+                           register_watchers, command_watchers));
+    if (wrappers != 0 && (bench.test_name == "resets" || bench.test_name == "resetsweep")
+        && (core_resets_between == 0 || hclk_resets_between == 0))
+      bench.fail($sformatf("probe: %0d assertions of rst_core_n alone between hclk edges and %0d of hresetn alone between clk_core edges, expected some of each",
+                           core_resets_between, hclk_resets_between));
     if (bench.test_name == "idle" && idle_gate_edges < IDLE_GATE_MIN)
       bench.fail($sformatf("probe: unit gates judged in %0d idle cycles, below %0d", idle_gate_edges, IDLE_GATE_MIN));
     if (bench.test_name == "partial" && slot_gate_edges < SLOT_GATE_MIN)
@@ -240,6 +293,8 @@ module lsa_probe_tb;
       $display("probe: no release registers in this netlist, region checks left out");
     $display("probe: %0d releases of rst_core_n, %0d of hresetn alone, %0d quiet cycles, %0d BIST switches, gates judged in %0d idle, %0d slot and %0d spell cycles",
              releases, hclk_releases, quiet_edges, bist_switches, idle_gate_edges, slot_gate_edges, spell_gate_edges);
+    $display("probe: rst_core_n alone %0d times between hclk edges, hresetn alone %0d times between clk_core edges, %0d register file and %0d core command changes judged",
+             core_resets_between, hclk_resets_between, register_judged, command_judged);
   end
 
 endmodule
@@ -382,6 +437,98 @@ module lsa_sync_watch (
 
 endmodule
 
+// Next state of the register file flops that hresetn alone resets, and the
+// crossing ends in their cones. The D input of bist_fail_bits is the fail
+// field of sts_data.
+module lsa_register_watch (
+  input logic        hclk,
+  input logic [2:0]  command_pending_next,
+  input logic        config_dirty_next,
+  input logic [2:0]  bist_state_next,
+  input logic        bist_seq_base_next,
+  input logic        sts_valid,
+  input logic [95:0] sts_data,
+  input logic        cfg_busy
+);
+
+  logic [105:0] next_state;
+  logic [105:0] last_state;
+
+  assign next_state = {command_pending_next, config_dirty_next, bist_state_next, bist_seq_base_next, sts_valid,
+                       sts_data, cfg_busy};
+
+  initial begin
+    last_state = '0;
+    lsa_probe_tb.register_watchers++;
+  end
+
+  always @(posedge hclk)
+    lsa_probe_tb.hclk_edge_ns = $realtime;
+
+  // Judged a picosecond later, once an edge of the same time step has been seen
+  always @(next_state) begin
+    real          changed_ns;
+    bit           alone;
+    logic [105:0] moved;
+    changed_ns = $realtime;
+    alone = lsa_probe_tb.core_reset_alone();
+    moved = next_state ^ last_state;
+    last_state = next_state;
+    #(0.001);
+    if (alone) begin
+      lsa_probe_tb.register_judged++;
+      if (changed_ns != lsa_probe_tb.hclk_edge_ns)
+        lsa_probe_tb.bench.fail($sformatf("u_ahb next state moved between hclk edges while rst_core_n alone is low: command_pending %b, config_dirty %b, bist_state %b, bist_seq_base %b, sts_valid %b, sts_data %0d bits, cfg_busy %b",
+                                          moved[105:103], moved[102], moved[101:99], moved[98], moved[97],
+                                          $countones(moved[96:1]), moved[0]),
+                                "register file between hclk edges");
+    end
+  end
+
+endmodule
+
+// The command flops of u_disp (enable_config, flush_pending, bist_pending,
+// bist_seq and clear_pending) take their next state from the received
+// configuration word, so the watch is on the crossing end that feeds them.
+module lsa_command_watch (
+  input logic       clk,
+  input logic       cfg_valid,
+  input logic [3:0] cfg_data
+);
+
+  logic [4:0] next_state;
+  logic [4:0] last_state;
+
+  assign next_state = {cfg_valid, cfg_data};
+
+  initial begin
+    last_state = '0;
+    lsa_probe_tb.command_watchers++;
+  end
+
+  always @(posedge clk)
+    lsa_probe_tb.core_edge_ns = $realtime;
+
+  always @(next_state) begin
+    real        changed_ns;
+    bit         alone;
+    logic [4:0] moved;
+    changed_ns = $realtime;
+    alone = lsa_probe_tb.hclk_reset_alone();
+    moved = next_state ^ last_state;
+    last_state = next_state;
+    #(0.001);
+    if (alone) begin
+      lsa_probe_tb.command_judged++;
+      if (changed_ns != lsa_probe_tb.core_edge_ns)
+        lsa_probe_tb.bench.fail($sformatf("u_disp configuration input moved between clk_core edges while hresetn alone is low: cfg_valid %b, cfg_data %b",
+                                          moved[4], moved[3:0]),
+                                "core commands between clk_core edges");
+    end
+  end
+
+endmodule
+
 module lsa_wrapper_mark;
 
   initial lsa_probe_tb.wrappers++;
@@ -393,3 +540,8 @@ bind sg13g2_slgcp_1                  lsa_gate_watch  u_gate_watch  (.GATE);
 bind lsa_rstrelease                  lsa_release_watch u_release_watch (.rst_out_n);
 bind lsa_rstsync                     lsa_sync_watch  u_sync_watch  (.rst_out_n);
 bind lsa_clkgate                     lsa_wrapper_mark u_wrapper_mark ();
+bind lsa_ahb                         lsa_register_watch u_register_watch (.hclk, .command_pending_next,
+                                                                       .config_dirty_next, .bist_state_next,
+                                                                       .bist_seq_base_next, .sts_valid, .sts_data,
+                                                                       .cfg_busy);
+bind lsa_disp                        lsa_command_watch u_command_watch (.clk, .cfg_valid, .cfg_data);

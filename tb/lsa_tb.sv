@@ -26,10 +26,13 @@ module lsa_tb;
   //             pending bits, command and CTRL latency, saturation, ENABLE
   //             at a frame boundary
   // bist        BIST requested mid-frame and in a quiet block, a start in the
-  //             first hclk cycle after hresetn alone behind a passed run
+  //             first hclk cycle after hresetn alone behind a passed run,
+  //             FLUSH written 1000 cycles into a run with live positions and
+  //             at steps across the end of a run
   // flush       flush with a frame in flight, restart, flush with no frame,
   //             frames repeated at step 0 at an even and an odd D, drain
-  //             against the lanes at 100 and 101 with gaps after first beats
+  //             against the lanes at 100 and 101 with gaps after first beats,
+  //             FLUSH written again while pending ahead of two frames
   // wrap        frames and steps across 2^24, with an idle spell before
   //             frame 12 (+spell_frame, +spell_cycles)
   // malformed   cut rows, early pix_sof, stray beats, step errors, a word
@@ -123,6 +126,9 @@ module lsa_tb;
   localparam int          RAW_OPEN_EDGE = 5;
   localparam int          OPEN_LIMIT    = 2000;
   localparam int          HCLK_REACH    = 400;
+  localparam int          REPEAT_CYCLE  = PENDING_MAX + 2;
+  localparam int          LATE_FIRST    = 5104;
+  localparam int          LATE_LAST     = 5132;
 
   localparam logic [11:0] ADDR_ID       = 12'h000;
   localparam logic [11:0] ADDR_CTRL     = 12'h004;
@@ -518,6 +524,7 @@ module lsa_tb;
   longint       disp_last_cycle;
   int           quiet_edges;
   bit           block_quiet;
+  int           cgm_transfers;
 
   function automatic void check_port_open(string port);
     if (cycle < closed_until)
@@ -611,6 +618,7 @@ module lsa_tb;
           fail("cgm_data or cgm_sop changed while cgm_valid waited for cgm_ready");
       end
       if (cgm_valid && cgm_ready) begin
+        cgm_transfers++;
         if (exp_ptr >= segment_end(current_seg)) begin
           fail($sformatf("unexpected word %h sop %0d in segment %0d", cgm_data, cgm_sop, current_seg),
                "unexpected word");
@@ -784,6 +792,7 @@ module lsa_tb;
   logic [95:0]  reset_record;
   bit           abort_request;
   bit           seq_done;
+  bit           repeat_done;
 
   task automatic check_figures(logic [95:0] r);
     logic [31:0] frames;
@@ -810,8 +819,7 @@ module lsa_tb;
         wait_core_cycles(50);
     end while (!match && cycle - start < 600);
     if (!match)
-      fail($sformatf({"figures: FRAMES %0d STEP_ERRORS %0d MALFORMED %0d POSITION %h STATUS %b,",
-                      " expected %0d to %0d, %0d, %0d, %h and SATURATED %0d with READY only"},
+      fail($sformatf("figures: FRAMES %0d STEP_ERRORS %0d MALFORMED %0d POSITION %h STATUS %b, expected %0d to %0d, %0d, %0d, %h and SATURATED %0d with READY only",
                      frames[15:0], steps[15:0], broken[15:0], position[23:0], status[4:0],
                      16'(r[23:8] - r[95:81]), r[23:8], r[39:24], r[55:40], r[79:56], r[80]));
   endtask
@@ -849,9 +857,10 @@ module lsa_tb;
     bist_quiet_until = cycle + 400;
     if (state[2:0] != bist_record[10:8])
       fail($sformatf("BIST state %0d, expected %0d", state[2:0], bist_record[10:8]));
-    if (bist_record[10:8] == 3'd3) begin
-      if (!bist_running_seen)
-        fail("BIST reached PASS without a RUNNING state");
+    if (bist_record[10:8] == 3'd3 && !bist_running_seen)
+      fail("BIST reached PASS without a RUNNING state");
+    // A run cut short by a core reset leaves the last result in BIST_FAIL.
+    if (bist_record[10:8] == 3'd3 || bist_record[10:8] == 3'd5) begin
       ahb_read(ADDR_FAIL, fail_bits);
       if (fail_bits[15:0] != bist_record[31:16])
         fail($sformatf("BIST_FAIL reads %h, expected %h", fail_bits[15:0], bist_record[31:16]));
@@ -1157,6 +1166,12 @@ module lsa_tb;
           while (bist_poll && !abort_request)
             core_slot();
           cmd_queue.push_back(r[39:8]);
+          // Beats behind a repeated write wait until the first has reached the core.
+          if (r[31:24] != 0) begin
+            pix_pause();
+            repeat_done = 1'b0;
+            wait_flag(repeat_done);
+          end
         end
         K_SYNC: begin
           pix_pause();
@@ -1259,7 +1274,10 @@ module lsa_tb;
                          seg_disp_accepts, command[15:8]));
         if (command[1])
           bist_expected = 1'b1;
-        ahb_write(ADDR_CMD, {29'd0, command[2:0]});
+        if (command[23:16] != 0)
+          command_twice(command[2:0], command[23:16]);
+        else
+          ahb_write(ADDR_CMD, {29'd0, command[2:0]});
       end else if (reset_req) begin
         do_reset(reset_record);
         reset_req = 1'b0;
@@ -1344,6 +1362,58 @@ module lsa_tb;
     ahb_bus_idle();
     @(posedge bus_clk);
     span = reads - 1;
+  endtask
+
+  // Two writes of the same CMD bits, the second with its address phase in
+  // bus cycle gap after the first's (cycle 0), then reads of CMD back to
+  // back. The second write falls while the bits read pending, so both must
+  // be one command, and the bits read pending from the first data phase
+  // (cycle 1) to at most cycle PENDING_MAX + 1 in all. The sequencer offers
+  // its next beat from cycle REPEAT_CYCLE on. The first command has been
+  // acknowledged by then, so it has reached the core, and a second command
+  // sent after that acknowledge would reach the core inside the frame.
+  task automatic command_twice(logic [2:0] bits, int gap);
+    logic [31:0] data;
+    int          last_pending;
+    bit          cleared;
+
+    @(posedge bus_clk);
+    #(HCLK_DRIVE);
+    ahb_address(1'b1, ADDR_CMD, 3'd2);
+    last_pending = 0;
+    cleared = 1'b0;
+    for (int bus_cycle = 1; bus_cycle < 40 && !cleared; bus_cycle++) begin
+      @(posedge bus_clk);
+      // read with its address phase two cycles back
+      if (bus_cycle - 2 > gap) begin
+        data = ahb_hrdata;
+        if ((data[2:0] & bits) == bits)
+          last_pending = bus_cycle - 2;
+        else if (bus_cycle - 2 == gap + 1)
+          fail($sformatf("CMD reads %b right behind the second write of %b", data[2:0], bits));
+        else
+          cleared = 1'b1;
+      end
+      #(HCLK_DRIVE);
+      ahb_hwdata = bus_cycle == 1 || bus_cycle == gap + 1 ? {29'd0, bits} : 32'h0;
+      if (bus_cycle == gap)
+        ahb_address(1'b1, ADDR_CMD, 3'd2);
+      else if (bus_cycle > gap)
+        ahb_address(1'b0, ADDR_CMD, 3'd2);
+      else
+        ahb_bus_idle();
+      if (bus_cycle == REPEAT_CYCLE)
+        repeat_done = 1'b1;
+    end
+    ahb_bus_idle();
+    @(posedge bus_clk);
+    repeat_done = 1'b1;
+    $display("CMD %b written again in bus cycle %0d: pending up to cycle %0d", bits, gap, last_pending);
+    if (!cleared)
+      fail($sformatf("CMD %b written twice stays pending", bits));
+    else if (last_pending > PENDING_MAX + 1)
+      fail($sformatf("CMD %b written again in bus cycle %0d reads pending up to cycle %0d, above %0d", bits, gap,
+                     last_pending, PENDING_MAX + 1), "CMD written twice pending too long");
   endtask
 
   // Clock edges of clk_core from the end of a CTRL write's data phase until
@@ -1634,9 +1704,108 @@ module lsa_tb;
                 || position[23:0] != 24'h000500) && cycle - start < 600);
     if (frames[15:0] != 16'(frames_before[15:0] + 1) || broken[15:0] != 16'(broken_before[15:0] + 1)
         || position[23:0] != 24'h000500)
-      fail($sformatf({"pix_sof without pix_sol: FRAMES %0d, MALFORMED %0d, POSITION %h,",
-                      " expected %0d, %0d and 000500"}, frames[15:0], broken[15:0], position[23:0],
+      fail($sformatf("pix_sof without pix_sol: FRAMES %0d, MALFORMED %0d, POSITION %h, expected %0d, %0d and 000500",
+                     frames[15:0], broken[15:0], position[23:0],
                      16'(frames_before[15:0] + 1), 16'(broken_before[15:0] + 1)));
+  endtask
+
+  // ==========================================================================
+  // Flush against a BIST run
+  // ==========================================================================
+  // BIST_START in a quiet block, then FLUSH flush_delay clk_core cycles after
+  // that write. The test overwrites the ring and leaves the new scan state,
+  // so the flush must wait for the end of the run and then find nothing to
+  // do. With mid_run set, the flush reaches the core well before the end, and
+  // every STATUS read ahead of a BIST read that still shows RUNNING must
+  // show FLUSH_BUSY and BIST_BUSY.
+  task automatic flush_in_bist(int flush_delay, bit mid_run, string what);
+    logic [31:0] state;
+    logic [31:0] status;
+    longint      start;
+    int          words;
+    int          polls;
+
+    directed = 1'b1;
+    bist_expected = 1'b1;
+    words = cgm_transfers;
+    ahb_write(ADDR_CMD, 32'h2);
+    start = cycle;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_BIST, state);
+      polls++;
+    end while (state[2:0] == 3'd1 && polls < 100);
+    if (state[2:0] != 3'd2)
+      fail($sformatf("%s: BIST.STATE %0d ahead of the FLUSH write, expected RUNNING", what, state[2:0]));
+    while (cycle - start < flush_delay)
+      @(posedge clk_core);
+    ahb_write(ADDR_CMD, 32'h1);
+
+    // the flush waits through the rest of the run
+    if (mid_run) begin
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, status);
+        polls++;
+      end while (!status[2] && polls < 40);
+      if (!status[2])
+        fail($sformatf("%s: STATUS.FLUSH_BUSY never read 1 after the FLUSH write", what));
+      polls = 0;
+      forever begin
+        ahb_read(ADDR_STATUS, status);
+        ahb_read(ADDR_BIST, state);
+        if (state[2:0] != 3'd2)
+          break;
+        if ((status[4:0] & 5'b10101) != 5'b10101)
+          fail($sformatf("%s: STATUS reads %b while the run goes on, expected READY, FLUSH_BUSY and BIST_BUSY",
+                         what, status[4:0]), "flush during a BIST run");
+        polls++;
+        if (polls > POLL_TIMEOUT / 3)
+          fatal($sformatf("%s: BIST never left RUNNING", what));
+      end
+    end
+
+    // the run passes, then the flush ends with nothing sent
+    polls = 0;
+    while ((state[2:0] == 3'd1 || state[2:0] == 3'd2) && polls < POLL_TIMEOUT / 3) begin
+      ahb_read(ADDR_BIST, state);
+      polls++;
+    end
+    if (state[2:0] != 3'd3)
+      fail($sformatf("%s: BIST ends in state %0d, expected PASS", what, state[2:0]));
+    if (cycle - start < BIST_CYCLES)
+      fail($sformatf("%s: BIST read PASS %0d cycles after the start, too early for a whole run", what,
+                     cycle - start));
+    expect_read(ADDR_FAIL, 32'hFFFF, 32'h0, {what, ": BIST_FAIL"});
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[4:0] != 5'b00001 && polls < 100);
+    if (status[4:0] != 5'b00001)
+      fail($sformatf("%s: STATUS reads %b after the run, expected READY only", what, status[4:0]));
+    expect_read(ADDR_CMD, 32'h7, 32'h0, {what, ": CMD after the run"});
+    wait_core_cycles(600);
+    if (cgm_transfers != words)
+      fail($sformatf("%s: %0d correlogram words sent, none due", what, cgm_transfers - words));
+    bist_expected = 1'b0;
+    bist_quiet_until = cycle + 400;
+  endtask
+
+  // One frame at f = 1 from the new scan state completes no position.
+  task automatic scan_frame(logic [23:0] position);
+    logic [95:0] beat;
+    logic [31:0] data;
+    disp_queue.push_back({position, 8'h01});
+    for (int index = 0; index < FRAME_BEATS; index++) begin
+      data = xorshift(32'h6D6D_0000 + index);
+      beat = '0;
+      beat[29] = index == 0;
+      beat[28] = index % 8 == 0;
+      beat[27:8] = data[19:0];
+      drive_beat(beat);
+    end
+    pix_valid = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2001,6 +2170,7 @@ module lsa_tb;
     reset_record = '0;
     abort_request = 1'b0;
     seq_done = 1'b0;
+    repeat_done = 1'b0;
     seq_beats = 0;
     hold_end_cycle = 0;
     due_ptr = 0;
@@ -2010,6 +2180,7 @@ module lsa_tb;
     disp_last_cycle = 0;
     quiet_edges = 0;
     block_quiet = 1'b0;
+    cgm_transfers = 0;
     sof_driven = 0;
     spell_frame = 0;
     spell_cycles = 0;
@@ -2108,6 +2279,15 @@ module lsa_tb;
           fail($sformatf("%0d of 4 port closures after a BIST request seen", bist_gaps_checked));
         if (bist_after_reset != 1)
           fail($sformatf("%0d of 1 BIST start right after hresetn checked", bist_after_reset));
+        flush_in_bist(1000, 1'b1, "FLUSH 1000 cycles after BIST_START");
+
+        // The steps bring the flush to the core in the last cycles of a run
+        // and just after it, each behind one frame of a new scan.
+        for (int delay = LATE_FIRST; delay <= LATE_LAST; delay += 2) begin
+          scan_frame(24'h000B00 + 24'(delay));
+          wait_core_cycles(300);
+          flush_in_bist(delay, 1'b0, $sformatf("FLUSH %0d cycles after BIST_START", delay));
+        end
       end
       default: ;
     endcase
