@@ -258,7 +258,40 @@ D7    A clock gate whose        moderate  No input port reaches a   planned: sig
       registers.                          from the AHB ports.
 ====  ========================  ========  ========================  ==========================
 
-Every case of the three reviews is settled in the LSA correlogram assembler
+The table below holds three faults found in the RTL after the layout of the
+post-route rounds, each a case that breaks a rule of the specifications (E1 to
+E3). Their RTL fixes are in commit ``5f793d5``.
+
+====  ========================  ========  ========================  ==========================
+Item  Failing case              Severity  Fix                       Cover
+====  ========================  ========  ========================  ==========================
+E1    A FLUSH that reaches the  serious   A flush is taken only     bist run: FLUSH 1000
+      core during a BIST run              outside a BIST run. It    cycles into a run with
+      starts the drain on the             waits for the end of the  live positions, and at
+      banks that the run                  run and then finds no     steps across the end of a
+      holds. Two requests meet            frame since the new scan  run; no word may be sent
+      on one bank, and March              (5.7).
+      C- data goes out as
+      correlograms.
+E2    FLUSH written again       serious   A bit written while its   flush run: FLUSH written
+      while it reads pending              word is in the crossing   again in bus cycles 1 to 3
+      is sent as a second                 merges into that command  ahead of two frames that
+      command. It reaches the             (LSA interface            must form one scan
+      core inside the next                specification, 3.4).
+      frame and drains 33
+      positions.
+E3    A reset of one domain     serious   The other domain's reset  probe bench in the resets
+      alone clears the other              reaches each crossing     and resetsweep runs: the
+      domain's crossing end               end only through a        inputs of those flops may
+      between that domain's               synchroniser on the       change only at an edge of
+      edges, under its                    end's own clock           their own clock while the
+      register file or frame              (``u_rst_xcore``,         other reset is low alone
+      control flops, so a BIST            ``u_rst_xhclk``, 7.3).
+      can read FAIL or a
+      command be half taken.
+====  ========================  ========  ========================  ==========================
+
+Every case of the three reviews and every fault above is settled in the LSA correlogram assembler
 specification or the LSA interface specification, which give the rule that the
 testbench checks. This includes the behaviour that the second review found open:
 the wait of an early ``pix_sof`` in the input register, the fate of a held
