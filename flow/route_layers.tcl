@@ -7,7 +7,7 @@ set tech  [ord::get_db_tech]
 
 # Clock nets take Metal4 to TopMetal1. On Metal2 and Metal3 the global router led the clock trunks round the
 # middle macros of rows R2 and R3 through the crowded corridors (clknet_1_0_0_clk_pipe spanned x = 0 to
-# 1231 um for pins within 135 um of each other), and hold fell from +0.06 ns at the tree to -2.198 ns.
+# 1231 um for pins between x = 1085 and 1220 um), and hold fell from +0.06 ns at the tree to -2.198 ns.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # Metal2 and Metal3 carry most pin access, and the detailed router slows down when they are crowded, so
