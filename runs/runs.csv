@@ -45,3 +45,7 @@ post_eco_g,ff3de03,fifth post-route ECO round on the route of post_eco_f (scratc
 post_eco_h,ff3de03,sixth post-route ECO round on the route of post_eco_g (scratch run of the round scripts of d1258d7; 8 threads) and whole sign-off on its final layout (make signoff at d1258d7 with eco_post marked done; 8 threads),24,44438,,731000,56.08,-0.041,-0.136,0.249,0.061,,0,post_route_eco.rst
 post_eco_j,ff3de03,seventh post-route ECO round on the route of post_eco_h (scratch run of the round scripts of 6ef1aa3; 8 threads); slack electrical clocks antenna and routing checks alone on the route,24,,,,,-0.062,-0.465,0.233,0.060,,,post_route_eco.rst
 post_eco_k,ff3de03,eighth post-route ECO round on the route of post_eco_j (scratch run of the round scripts of 6ef1aa3; 8 threads) and whole sign-off on its final layout (make signoff at 937bdd8 with eco_post marked done; 8 threads),24,44458,,731426,56.09,-0.047,-0.222,0.233,0.064,,0,post_route_eco.rst
+place_rtl_repair,5f793d5,global placement (make signoff; clean build of 5f793d5; 8 threads),24,36555,21143,547909,52.80,-0.135,-0.135,0.286,0.086,,,rtl_repair.rst
+cts_rtl_repair,5f793d5,clock tree (make signoff; 8 threads),24,,,,,-0.194,-0.348,0.072,0.060,,,rtl_repair.rst
+grt_rtl_repair_a,5f793d5,global route with clock nets on Metal2 to TopMetal1 before repair (make signoff; 8 threads; stopped in hold repair at -0.627 ns after 940 iterations),24,,,,,-2.471,-135.767,-1.716,-2.198,97,,rtl_repair.rst
+grt_trial_clock_layers,5f793d5,global route of the same clock tree with clock nets on Metal4 to TopMetal1 before repair (scratch session; 6 threads),24,,,,,-2.623,-85.569,-0.665,-0.801,133,,rtl_repair.rst

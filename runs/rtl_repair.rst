@@ -1,0 +1,183 @@
+RTL repair after the post-route rounds
+======================================
+
+Three faults were found in the RTL of every layout so far (RTL ``ff3de03``),
+each a case that breaks a rule of the LSA correlogram assembler specification
+or the LSA interface specification. Commit ``5f793d5`` mends all three, and
+commit ``1287b34`` adds a testbench check for each. This record gives the
+checks before and after the repair, the sign-off checks that were run on the
+repaired RTL before its layout, and how far the layout run from a clean build
+came.
+
+1 Faults and repairs
+--------------------
+
+The table gives each fault, its cause and the change.
+
+=====  ===============================  ===================================  =====================================
+Row    Fault                            Cause                                Change
+=====  ===============================  ===================================  =====================================
+E1     A FLUSH that reaches the core    ``flush_take`` in ``lsa_disp`` did   ``flush_take`` also needs
+       during a BIST run drains the     not exclude ``bist_running``, and    ``!bist_running``. The flush is taken
+       live positions into the run      ``framed`` stays 1 until the run     after the run with ``framed`` = 0 and
+       (two requests on one bank)       ends                                 does nothing
+E2     A CMD bit written again while    ``command_pending_next`` in          a written bit that is in
+       it reads pending is sent as a    ``lsa_ahb`` took the written bit     ``command_in_flight_next`` is not set
+       second command                   even when its word had already       pending, so it merges into the
+                                        been sent                            command in the crossing
+E3     A reset of one domain alone      ``u_rst_xhclk`` took ``hresetn &     ``u_rst_xhclk`` and ``u_rst_xcore``
+       clears the other domain's        rst_core_n`` and ``u_rst_xcore``     are two-stage synchronisers of the
+       crossing end between that        ``hresetn``, both cleared at once,   other domain's reset on the end's own
+       domain's edges, under flops      so the far end was cleared           clock, so the far end enters and
+       that it does not reset           asynchronously to its own clock      leaves reset on an edge of that clock
+=====  ===============================  ===================================  =====================================
+
+The other flow inputs are unchanged but for the comments of two constraints,
+which name the new synchronisers. The sign-off configuration now gives each
+reset and each domain that it reaches a crossing entry of its own (commit
+``93f2937``).
+
+2 Checks before and after
+-------------------------
+
+Each check was run on commit ``3a87012`` (RTL before the repair, tests
+copied in) and on ``5f793d5`` with the tests of ``1287b34``, by ``signoff run
+--only design,bench`` and ``--only coverage``, which also runs the probe
+bench. The lines below are those that the old RTL printed.
+
+E1, bist run, FLUSH 1,000 ``clk_core`` cycles after BIST_START with 33 live
+positions::
+
+  [451988000] %Error: lsa_bank.sv:180: Assertion failed in lsa_tb.dut.g_bank[8].u_bank.one_request: 'assert' failed.
+
+The bank assertion stops the run, so the late steps (FLUSH 5,104 to 5,132
+cycles after BIST_START) were read on a copy of the bench without the first
+step. The old RTL then sent words of zeros after the run::
+
+  ERROR 491958.770 ns cycle 57553: unexpected word 0000000000000000 sop 1 in segment 0
+
+E2, flush run, FLUSH written again with its address phase in bus cycle 1::
+
+  ERROR 428853.310 ns cycle 50170: CMD 001 written again in bus cycle 1 reads pending up to cycle 9, above 5
+  word 22784 of segment 0: got sop 1 0010010010008004, expected sop 1 1001ef007c28a093
+
+E3, probe bench, resets run (a core reset during a BIST run) and its mirror::
+
+  ERROR 223454.311 ns cycle 26141: u_ahb next state moved between hclk edges while rst_core_n alone is low: ... sts_data 9 bits, cfg_busy 1
+  ERROR 143213.811 ns cycle 16754: u_disp configuration input moved between clk_core edges while hresetn alone is low: cfg_valid 0, cfg_data 0101
+
+Both the resets and the resetsweep runs ended BENCH FAIL on the old RTL (10
+and 32 errors). No zero-delay simulation shows a wrong register value from
+E3, so its check watches when the inputs of those flops change. On the
+repaired RTL every run passes. The table gives the figures of that run.
+
+===================================  ===================================================
+Check on ``1287b34``                 Result
+===================================  ===================================================
+lock, design, bench                  16 of 16 items, ``bench_cmd_pending_cycles`` 4
+coverage, probe bench included       99.4% of lines, 97.7% of branches, 12 of 12 probe
+                                     runs pass
+mutants (working tree of             93.3% of all, 95.0% of control
+``1287b34`` less three message
+formats)
+probe watch, resets / resetsweep     each reset alone between the other clock's edges 16
+                                     and 5 times, 28 and 8 register file changes judged
+===================================  ===================================================
+
+3 Sign-off checks before the layout
+-----------------------------------
+
+These ``signoff`` checks were run from the layout run's checkout on its clock
+tree database (``-D odb=build/lsa/cts/lsa_cts.odb``), so they read the
+repaired RTL's synthesised netlist and the netlist of the clock tree stage.
+
+===========  =================================================================
+Check        Result
+===========  =================================================================
+crossings    13 of 13 items (the reset entries of ``93f2937``)
+gatesim      24 of 24 items, on the synthesised and the clock tree netlists
+equiv        6 of 6 items, clock tree netlist against the synthesised one
+structure    7 of 7 items
+===========  =================================================================
+
+4 Layout run rtl_repair_a
+-------------------------
+
+``make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`` was
+started on a clean checkout of ``5f793d5`` with an empty build folder, at 8
+threads on cores 7 to 14. Synthesis, floorplan, placement, stitching and the
+clock tree ran as on the fourth pass, whose scripts they are. The table gives
+their figures beside the fourth pass's (attempts d and e).
+
+=======================================  =====================  =====================
+Figure                                   Fourth pass (d, e)     ``rtl_repair``
+=======================================  =====================  =====================
+cells at placement                       36,489                 36,555
+utilisation at placement                 52.77%                 52.80%
+setup WNS at placement, slow (ns)        -0.050                 -0.135
+clock tree: setup WNS, slow (ns)         +0.018                 -0.194
+clock tree: hold WNS, slow / fast (ns)   +0.077 / +0.060        +0.072 / +0.060
+global route: hold WNS, slow / fast      -0.659 / -0.800        -1.716 / -2.198
+global route: overflow                   63                     97
+=======================================  =====================  =====================
+
+At global route the clock arrivals moved by over a nanosecond. The worst hold
+path of the slow corner captured on a lane register whose clock came through
+the pipeline gate's tree, 1.3 ns behind its estimate::
+
+     4    0.526    0.418    1.319    1.319 ^ clk_core (in)
+     ...
+     2    0.499    0.096    0.621    4.601 ^ clkbuf_1_0_0_clk_pipe/X (sg13g2_buf_16)
+     3    0.253    0.153    1.281    5.882 ^ clkbuf_leaf_2_clk_pipe/X (sg13g2_buf_16)
+                                    -1.716   slack (VIOLATED)
+
+The global router had led the clock trunks on Metal2 and Metal3 round the
+middle macros of R2 and R3 through the crowded corridors. The root net
+``clk_core`` spanned x = 878 to 1821 um for pins within 12 um of x = 1300, and
+``clknet_1_0_0_clk_pipe`` x = 0 to 1231 um for three pins between x = 1085
+and 1220 um. The root net carried 0.526 pF against the tree's estimate of
+0.202 pF. The stage's hold repair then cycled at -0.627 ns on
+``u_lane1.return_word[23]`` from its 380th to its 940th iteration, and the run
+(``rtl_repair_a``) was stopped there.
+
+A global route of the same clock tree database in a scratch session, with the
+clock nets restricted to Metal4 to TopMetal1, gave the figures below before
+any repair (run ``grt_trial_clock_layers``).
+
+=======================================  =====================  =====================
+Figure, before repair                    Clock on Metal2 and    Clock on Metal4 and
+                                         up (run a)             up (trial)
+=======================================  =====================  =====================
+setup WNS / TNS, slow (ns)               -2.471 / -135.767      -2.623 / -85.569
+hold WNS, slow / fast (ns)               -1.716 / -2.198        -0.665 / -0.801
+slew / capacitance pins                  329 / 42               365 / 44
+overflow                                 97                     133
+=======================================  =====================  =====================
+
+flow/route_layers.tcl now sets the clock layers so (commit ``e1b242c``), and
+``make signoff`` was started again in the same build folder after a
+fast-forward of the checkout. The content stamps kept every stage up to the
+clock tree, and the global route runs again (run ``rtl_repair_b``).
+
+RUN_PROGRESS
+
+5 Mutants
+---------
+
+The mutant draw on commit ``1287b34`` (CI run) caught 29 of 30 over all
+modules and 20 of 20 in control logic. The survivor is the term
+``frame_start && !head_sol`` of ``u_pixin.cut`` stuck at 0. That term makes a
+frame that starts with ``pix_sof`` but no ``pix_sol`` wait, like any cut
+frame, for the lanes to retire before the next frame starts. Such a frame
+accumulates nothing, so the mutant can only start the next frame a few cycles
+earlier, behind the writes of the frame before it, and the bench, which checks
+words and not their cycles, does not see that. It was the survivor of the
+draw before the repair as well.
+
+6 Not run
+---------
+
+The gate-level runs and the equivalence check were not run on a routed
+netlist of the repaired RTL, since none exists. Nothing of the layout checks
+(slack, electrical, clocks, antennas, routing, DRC, LVS, power, IR, views,
+BIST on the final netlist) has been run on it.

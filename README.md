@@ -171,11 +171,38 @@ The picture is run k's layout, drawn from its GDS by `flow/final_picture.py` in 
 gating, scan shift, four-state reset, utilisation and TopMetal2. Run h's static IR drop at 1.25 times the
 workload's power was 0.58% on VDD and 0.69% on VSS (`make power-ir`).
 
+## RTL repair after the post-route rounds (not yet laid out)
+
+Commit `5f793d5` mends three faults of the RTL that every layout above carries (RTL `ff3de03`), each against
+the specifications (doc/design_review.rst, rows E1 to E3). A FLUSH that reached the core during a BIST run
+started the drain on the banks that the run held, and it now waits for the end of the run and then does
+nothing (`lsa_disp`). A CMD bit written again while it read pending was sent as a second command, and it now
+merges into the command in the crossing (`lsa_ahb`). A reset of one domain alone cleared the other domain's
+crossing end between that domain's clock edges, under register file and frame control flops that it does not
+reset. The other domain's reset now reaches each crossing end only through a synchroniser on the end's own
+clock (`u_rst_xcore` and `u_rst_xhclk` in `lsa`), so it enters and leaves reset on an edge of that clock.
+
+Commit `1287b34` adds a test for each to the testbench (the bist and flush runs, and a watch in the probe
+bench over the resets and resetsweep runs). Each failed on the RTL before the repair and passes after it, and
+the other runs pass. The record gives the failing lines (runs/rtl_repair.rst). `signoff`'s crossings check,
+with one entry for each reset and domain, passes 13 of 13 items, and its gate-level runs pass 24 of 24 items
+on the repaired RTL's synthesised and clock tree netlists.
+
+No layout of the repaired RTL has been finished. The build of every result from a clean checkout
+(`make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f793d5`. Its global
+route (run `rtl_repair_a`) led the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3,
+hold fell to -2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the
+clock nets on Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the
+build was started again from the global route (run `rtl_repair_b`). LAYOUT_PROGRESS The figures of the
+sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
+
 ## What is open
 
 Each miss, with its best figure and cause. The figures are those of run `post_eco_k` (commit `937bdd8`) unless
 another run is named.
 
+- No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
+  layout figure in this file is of RTL `ff3de03` (section above).
 - Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
   `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
   rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
