@@ -159,7 +159,8 @@ flow/route_layers.tcl now sets the clock layers so (commit ``e1b242c``), and
 fast-forward of the checkout. The content stamps kept every stage up to the
 clock tree, and the global route runs again (run ``rtl_repair_b``).
 
-RUN_PROGRESS
+Run ``rtl_repair_b`` read the trial's figures again at global route, and its
+repair was under way when this record was written.
 
 5 Mutants
 ---------

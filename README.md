@@ -193,7 +193,7 @@ No layout of the repaired RTL has been finished. The build of every result from 
 route (run `rtl_repair_a`) led the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3,
 hold fell to -2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the
 clock nets on Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the
-build was started again from the global route (run `rtl_repair_b`). LAYOUT_PROGRESS The figures of the
+build was started again from the global route (run `rtl_repair_b`). Its global route and repair are under way at this commit. The figures of the
 sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
