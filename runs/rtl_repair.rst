@@ -159,8 +159,33 @@ flow/route_layers.tcl now sets the clock layers so (commit ``e1b242c``), and
 fast-forward of the checkout. The content stamps kept every stage up to the
 clock tree, and the global route runs again (run ``rtl_repair_b``).
 
-Run ``rtl_repair_b`` read the trial's figures again at global route, and its
-repair was under way when this record was written.
+Run ``rtl_repair_b`` read the trial's figures again at global route. Its
+repair then met setup before the hold buffers and left far fewer hold misses
+than run a (99 endpoints under -0.3 ns against 647). The table gives the
+stage's figures beside attempt e of the fourth pass, whose scripts are the same
+but for the clock layers.
+
+==============================================  ====================  ====================
+Figure                                          Fourth pass e         ``rtl_repair_b``
+==============================================  ====================  ====================
+setup WNS after setup repair, slow (ns)         \-                    +0.052
+after repair: setup WNS / TNS, slow (ns)        -0.554 / -2.116       -1.013 / -2.322
+after repair: hold WNS, slow / fast (ns)        +0.125 / -0.196       +0.196 / -0.054
+after repair: slew / capacitance pins           32 / 5                59 / 4
+after repair: overflow                          245                   305
+after antennas: setup WNS, slow (ns)            -0.350                -1.522
+after antennas: hold WNS, slow / fast (ns)      +0.125 / -0.194       -0.256 / -0.311
+==============================================  ====================  ====================
+
+The worst setup path after the antennas is a slew miss, which the ECO stage's
+electrical repair on the extraction is there to mend. A return bus gate of
+spine S drives 0.390 pF unbuffered::
+
+     1    0.390    5.286    3.745   10.633 v u_xbar.u_spine_south/_0651_/Y (sg13g2_nand3_1)
+                                    -1.522   slack (VIOLATED)
+
+The detailed route (stage ``route``) started at 15:23 and was running when
+this record was written.
 
 5 Mutants
 ---------

@@ -188,13 +188,15 @@ the other runs pass. The record gives the failing lines (runs/rtl_repair.rst). `
 with one entry for each reset and domain, passes 13 of 13 items, and its gate-level runs pass 24 of 24 items
 on the repaired RTL's synthesised and clock tree netlists.
 
-No layout of the repaired RTL has been finished. The build of every result from a clean checkout
-(`make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f793d5`. Its global
-route (run `rtl_repair_a`) led the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3,
-hold fell to -2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the
-clock nets on Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the
-build was started again from the global route (run `rtl_repair_b`). Its global route and repair are under way at this commit. The figures of the
-sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
+No layout of the repaired RTL has been finished. The build of every result from a clean checkout (`make signoff
+ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f793d5`. Its global route (run
+`rtl_repair_a`) led the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3, hold fell to
+-2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the clock nets on
+Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the build was started
+again from the global route (run `rtl_repair_b`). After repair its global route read hold +0.196 / -0.054 ns (slow
+/ fast), setup -1.013 ns from slew misses, which the ECO stage's electrical repair is there to mend, and an
+overflow of 305, and its detailed route was running at this commit. The figures of the sections above are
+therefore of layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
 
