@@ -184,8 +184,39 @@ spine S drives 0.390 pF unbuffered::
      1    0.390    5.286    3.745   10.633 v u_xbar.u_spine_south/_0651_/Y (sg13g2_nand3_1)
                                     -1.522   slack (VIOLATED)
 
-The detailed route (stage ``route``) started at 15:23 and was running when
-this record was written.
+The detailed route (stage ``route``) ran to 0 violations in about half an hour,
+with 6,166,671 um of wire. ``signoff``'s parasitics, slack, electrical,
+clocks, antenna and routing checks on it (``-D
+odb=build/lsa/route/lsa_routed.odb``, 6 threads) gave the figures below,
+beside the same checks on release 1.0, the fourth pass's route.
+
+==============================================  ======================  ======================
+Check, slow corner unless named                 Release 1.0             ``rtl_repair_b`` route
+==============================================  ======================  ======================
+setup (func)                                    -2.683 ns, 475          -3.725 ns, 427
+                                                endpoints               endpoints (181.3 ns)
+hold (fast)                                     -0.189 ns, 49           -0.331 ns, 65
+                                                endpoints               endpoints
+removal (shift)                                 -0.968 ns               -0.161 ns
+slew / capacitance pins                         452 / 181               401 / 190
+clock fanout                                    not in its record       16 at
+                                                                        ``clkbuf_0_u_sts_cdc.dst_word_clk``
+                                                                        (at most 8)
+port skew (func)                                0.993 ns                1.288 ns (4 of 424)
+clock-pin slew, typical                         529 ps at 9 pins        501 ps at 19 pins
+antennas                                        258 nets                303 nets
+routing                                         2 Metal5 shorts, 4      clean
+                                                TopMetal1 markers
+==============================================  ======================  ======================
+
+The worst setup path is the spine S return gate above, now at 7.9 ns of
+slew. The corridor map of the stage's global route, made by
+flow/route_congestion.py, is runs/lsa_congestion_rtl_repair.png (vertical
+tracks on the left, horizontal on the right). Its own overflow figure could
+not be read (21 cells of Metal4 read 255), so the route was started with
+``ROUTE_WITH_OVERFLOW=1`` as before. The stage ``eco`` (repair on this extraction) started after the route
+and was running when this record was written, with ``eco_route``,
+``eco_post``, ``final`` and the ``signoff`` run still to come.
 
 5 Mutants
 ---------

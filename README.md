@@ -195,8 +195,10 @@ ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f7
 Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the build was started
 again from the global route (run `rtl_repair_b`). After repair its global route read hold +0.196 / -0.054 ns (slow
 / fast), setup -1.013 ns from slew misses, which the ECO stage's electrical repair is there to mend, and an
-overflow of 305, and its detailed route was running at this commit. The figures of the sections above are
-therefore of layouts of RTL `ff3de03`, not of the RTL on main.
+overflow of 305, and its detailed route ended with no violation and a clean routing check. On that route `signoff`
+read setup -3.725 ns (427 endpoints), hold -0.331 ns, 401 slew pins and 303 antenna nets, which the ECO stages are
+to repair, and the first of them was running at this commit. The figures of the sections above are therefore of
+layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
 
@@ -204,7 +206,7 @@ Each miss, with its best figure and cause. The figures are those of run `post_ec
 another run is named.
 
 - No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
-  layout figure in this file is of RTL `ff3de03` (section above).
+  layout figure in this file outside the section above is of RTL `ff3de03`.
 - Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
   `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
   rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
