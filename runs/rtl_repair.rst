@@ -214,9 +214,29 @@ slew. The corridor map of the stage's global route, made by
 flow/route_congestion.py, is runs/lsa_congestion_rtl_repair.png (vertical
 tracks on the left, horizontal on the right). Its own overflow figure could
 not be read (21 cells of Metal4 read 255), so the route was started with
-``ROUTE_WITH_OVERFLOW=1`` as before. The stage ``eco`` (repair on this extraction) started after the route
-and was running when this record was written, with ``eco_route``,
-``eco_post``, ``final`` and the ``signoff`` run still to come.
+``ROUTE_WITH_OVERFLOW=1`` as before. The stage ``eco`` then repaired on this extraction in about half an hour. Its
+own figures, with the extraction read and the changed nets estimated, are
+given in the table below.
+
+==============================================  ======================
+Step of flow/eco.tcl and flow/eco_shift.tcl     Figure
+==============================================  ======================
+routed, read: setup WNS / TNS, slow (ns)        -3.725 / -181.235
+clock power, 209 clock buffers downsized        -3.703 / -175.301
+electrical repair: setup, slew pins             -1.852 ns, 31 pins
+extraction read again: setup, slew pins         -2.914 ns, 262 pins
+setup repair: setup WNS / TNS (ns)              -0.842 / -1.304
+mission hold repair: hold, slow / fast (ns)     +0.140 / +0.061
+shift hold repair: hold, slow / fast (ns)       +0.140 / +0.061
+fresh global route, shift: hold, slow / fast    -0.254 / -0.714 ns
+fresh global route: slew / capacitance pins     47 / 12
+==============================================  ======================
+
+The stage ``eco_route`` (repair on the fresh global route, antennas and a new
+detailed route, which took two hours and 40 minutes on the fifth pass) had
+just started when this record was written, with ``eco_post``, ``final`` and
+the ``signoff`` run still to come. Its build folder keeps every finished stage
+by content stamps.
 
 5 Mutants
 ---------

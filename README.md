@@ -197,8 +197,9 @@ again from the global route (run `rtl_repair_b`). After repair its global route 
 / fast), setup -1.013 ns from slew misses, which the ECO stage's electrical repair is there to mend, and an
 overflow of 305, and its detailed route ended with no violation and a clean routing check. On that route `signoff`
 read setup -3.725 ns (427 endpoints), hold -0.331 ns, 401 slew pins and 303 antenna nets, which the ECO stages are
-to repair, and the first of them was running at this commit. The figures of the sections above are therefore of
-layouts of RTL `ff3de03`, not of the RTL on main.
+to repair. The first of them (`eco`) ended with setup -0.842 ns and hold met in its own session, and the second
+(`eco_route`) was running at this commit. The figures of the sections above are therefore of layouts of RTL
+`ff3de03`, not of the RTL on main.
 
 ## What is open
 
@@ -207,6 +208,8 @@ another run is named.
 
 - No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
   layout figure in this file outside the section above is of RTL `ff3de03`.
+- On the route of run `rtl_repair_b` the clock buffer `clkbuf_0_u_sts_cdc.dst_word_clk` drives 16 sinks, against
+  the kit's fanout limit of 8. No later stage had run on that layout when this was written.
 - Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
   `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
   rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
