@@ -490,6 +490,54 @@ estimate_parasitics -placement
 read_unchanged
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds clock buffers as well. The tree builder gave the status crossing's gated
+# clock a root, clkbuf_0_u_sts_cdc.dst_word_clk, that drives its 16 leaf buffers directly. A clock buffer with
+# more than 8 loads keeps the first 8 along the axis of their wider spread, and twins of it on its own input net,
+# each at the centre of its share, take the rest, so that the branch keeps its depth. Antenna diodes count as
+# capacitance, not as fanout, and stay on the net.
+set clock_twins 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap pin [net_loads $net] {
+    expr {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? "" : $pin}}] {}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set xs [lmap pin $loads {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $loads {lindex [$pin getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis first second} {
+    expr {[lindex [$first getAvgXY] $axis] < [lindex [$second getAvgXY] $axis] ? -1 : 1}}} $axis] $loads]
+  set shares [expr {int(ceil([llength $sorted] / 8.0))}]
+  set size   [expr {int(ceil([llength $sorted] / double($shares)))}]
+  set input  [[$inst findITerm A] getNet]
+  for {set share 1} {$share < $shares} {incr share} {
+    set group [lrange $sorted [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+    set twin  [clock_buffer [[$inst getMaster] getName] $input {*}[centre $group]]
+    dict lappend moved_guides [[[$twin findITerm X] getNet] getName] {*}[net_guides $net]
+    foreach load $group {
+      $load disconnect
+      $load connect [[$twin findITerm X] getNet]
+    }
+    incr clock_twins
+  }
+  puts "lsa eco post: [$inst getName] drove [llength $loads] clock loads, shared with [expr {$shares - 1}] twins"
+}
+puts "lsa figure post_clock_fanout_twins  $clock_twins"
+estimate_parasitics -placement
+read_unchanged
+
+# ----------------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------------
 
