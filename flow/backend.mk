@@ -163,12 +163,15 @@ eco_route: eco
 
 # Rounds on the routed ECO layout, each repaired on its own extraction: port branches, clock pin slew,
 # electrical, setup, hold and antenna diodes, with only the changed nets and the nets that the last detailed
-# route marked routed again. Each round starts from the one before.
+# route marked routed again. Each round starts from the one before. Each round has a stamp of its own, on its
+# scripts and the stamp of the round before, so that a chain stopped between rounds goes on from the last round
+# that ended.
 POST_ROUNDS = 1 2 3 4 5 6 7 8
 POST_BUILD  = $(FLOW_BUILD)/eco_post
+POST_INPUTS = flow/eco_post.tcl flow/eco_post_route.tcl flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl \
+              flow/spef_without.py
 eco_post: eco_route
-	@$(BACKEND_DUMP) | $(STAMP) eco_post $(FLOW_STAMPS)/eco_route flow/eco_post.tcl flow/eco_post_route.tcl \
-	    flow/eco_common.tcl flow/fences.tcl flow/route_layers.tcl flow/spef_without.py \
+	@$(BACKEND_DUMP) | $(STAMP) eco_post $(FLOW_STAMPS)/eco_route $(POST_INPUTS) \
 	    --output $(POST_BUILD)/lsa_eco_post.odb || { \
 	  mkdir -p $(POST_BUILD) && \
 	  cp $(FLOW_BUILD)/eco/lsa_eco.odb $(POST_BUILD)/round_0.odb && \
@@ -183,19 +186,23 @@ eco_post: eco_route
 
 # One round: $(ROUND) from the layout of round $(PREVIOUS)
 post-round:
-	taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
-	  -D odb=$(POST_BUILD)/round_$(PREVIOUS).odb --out $(POST_BUILD)/parasitics_$(ROUND) \
-	  > $(POST_BUILD)/parasitics_$(ROUND).log 2>&1
-	cp $(POST_BUILD)/round_$(PREVIOUS).odb $(BACKEND_RESULTS)/5_8_eco_post_input.odb
-	$(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_8_eco_post_$(ROUND) \
-	  LSA_ECO_SPEF_SLOW=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/slow_1p08V_125C.spef \
-	  LSA_ECO_SPEF_FAST=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/fast_1p32V_m40C.spef \
-	  LSA_POST_MARKERS=$(CURDIR)/$(POST_BUILD)/round_$(PREVIOUS)_markers.rpt \
-	  run > $(POST_BUILD)/eco_post_$(ROUND).log 2>&1
-	$(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route_$(ROUND) \
-	  run > $(POST_BUILD)/eco_post_route_$(ROUND).log 2>&1
-	cp $(BACKEND_RESULTS)/5_route.odb $(POST_BUILD)/round_$(ROUND).odb
-	cp $(BACKEND_REPORTS)/5_eco_post_drc.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt
+	@$(BACKEND_DUMP) | $(STAMP) eco_post_$(ROUND) \
+	    $(if $(filter 1,$(ROUND)),$(FLOW_STAMPS)/eco_route,$(FLOW_STAMPS)/eco_post_$(PREVIOUS)) $(POST_INPUTS) \
+	    --output $(POST_BUILD)/round_$(ROUND).odb || { \
+	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
+	    -D odb=$(POST_BUILD)/round_$(PREVIOUS).odb --out $(POST_BUILD)/parasitics_$(ROUND) \
+	    > $(POST_BUILD)/parasitics_$(ROUND).log 2>&1 && \
+	  cp $(POST_BUILD)/round_$(PREVIOUS).odb $(BACKEND_RESULTS)/5_8_eco_post_input.odb && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_8_eco_post_$(ROUND) \
+	    LSA_ECO_SPEF_SLOW=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/slow_1p08V_125C.spef \
+	    LSA_ECO_SPEF_FAST=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/fast_1p32V_m40C.spef \
+	    LSA_POST_MARKERS=$(CURDIR)/$(POST_BUILD)/round_$(PREVIOUS)_markers.rpt \
+	    run > $(POST_BUILD)/eco_post_$(ROUND).log 2>&1 && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route_$(ROUND) \
+	    run > $(POST_BUILD)/eco_post_route_$(ROUND).log 2>&1 && \
+	  cp $(BACKEND_REPORTS)/5_eco_post_drc.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt && \
+	  cp $(BACKEND_RESULTS)/5_route.odb $(POST_BUILD)/round_$(ROUND).odb && \
+	  $(STAMP) --commit eco_post_$(ROUND); }
 
 final: eco_post
 	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_post flow/final_figures.tcl flow/final_picture.py \

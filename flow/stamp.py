@@ -14,11 +14,16 @@ import re
 import subprocess
 import sys
 
-STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", "eco_post", "final"]
+# The rounds of eco_post (eco_post_1 and on) come before the stage itself, so that the stage's own check, which
+# runs until its last round has ended, keeps the rounds that have ended.
+POST_ROUNDS = [f"eco_post_{number}" for number in range(1, 17)]
+STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", *POST_ROUNDS, "eco_post",
+          "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
-ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"]}
+ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"],
+               **{name: ["eco"] for name in POST_ROUNDS}}
 
 # Settings that change no result
 VOLATILE = {"NUM_CORES"}
