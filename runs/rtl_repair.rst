@@ -251,6 +251,22 @@ earlier, behind the writes of the frame before it, and the bench, which checks
 words and not their cycles, does not see that. It was the survivor of the
 draw before the repair as well.
 
+The malformed run now drives a whole frame, one ``pix_sof`` beat with
+``pix_sol`` low and the next frame at once, and checks ``pix_ready`` in every
+cycle against the lane timing of the assembler specification (section 3.2:
+the last beat taken in cycle T is written in T + 7, so the registered
+``pix_ready`` may rise in T + 9 at the earliest). The RTL rises in T + 9. On a
+copy of the RTL with the mutant made by hand the run failed::
+
+  ERROR 366499.774 ns cycle 42876: pix_ready high 5 cycles after the last beat into the lanes, before they can have retired
+
+The bench's frame tracker also counts a ``pix_sof`` beat with ``pix_sol`` low
+as the start of a broken frame, so the frame behind it is not taken for a
+well-formed one. With that change, ``signoff run --only
+lock,design,bench,mutants`` on the working tree (a scratch run before the
+commit) gave bench 16 of 16 and mutants 30 of 30 over all modules and 20 of 20
+in control logic, with all runs together at 9.28 s of simulation.
+
 6 Not run
 ---------
 

@@ -37,7 +37,8 @@ module lsa_tb;
   //             frame 12 (+spell_frame, +spell_cycles)
   // malformed   cut rows, early pix_sof, stray beats, step errors, a word
   //             rejected between 100 and 101, a cut after group 1 of row 0,
-  //             then a pix_sof beat with pix_sol low
+  //             then a pix_sof beat with pix_sol low, alone and right
+  //             behind a whole frame with the next frame at once
   //
   // Every run checks the words against the model, the pass-through delay,
   // the handshakes, the closed ports in reset and in the clear, and the
@@ -47,6 +48,13 @@ module lsa_tb;
   // must take its first beat when offered and all 256 beats back to back.
   // The partial run checks every frame after an empty slot, and the wrap
   // spell also needs the two frames behind it at 256 cycles each.
+  //
+  // The last beat that enters the lanes, taken in cycle T, is written at the
+  // end of its c6 in cycle T + 7. Behind a cut frame the next frame starts
+  // only once both lanes have retired, so in cycle T + 8 at the earliest, and
+  // the registered pix_ready can rise in T + 9. The malformed run checks
+  // pix_ready against that bound in every cycle, not only at transfers,
+  // after a frame cut at its first beat.
   //
   // The valid flops of the pass-through leave reset after the third or the
   // fourth edge after rst_core_n rises, so beats taken up to the third edge
@@ -120,6 +128,7 @@ module lsa_tb;
   localparam int          TEST_REACH    = 40;
   localparam int          TEST_PULSE    = 6;
   localparam int          FRAME_BEATS   = 256;
+  localparam int          CUT_START     = 8;
   localparam int          QUIET_EDGES   = 16;
   localparam int          CLEAR_SLACK   = 64;
   localparam int          RAW_SHUT_EDGE = 3;
@@ -503,6 +512,7 @@ module lsa_tb;
   longint       sof_cycles [$];
   longint       last_sof_cycle;
   longint       closed_until;
+  longint       pix_shut_until;
   longint       mark_cycle [int];
   real          mark_ns [int];
   bit           bist_gap_pix;
@@ -577,6 +587,9 @@ module lsa_tb;
       fail($sformatf("pix_ready high in the cycle after the early pix_sof of frame %0d", sof_cycles.size() - 1),
            "pix_ready after an early pix_sof");
     early_sof = 1'b0;
+    if (core_high_edges > 0 && cycle <= pix_shut_until && pix_ready)
+      fail($sformatf("pix_ready high %0d cycles after the last beat into the lanes, before they can have retired",
+                     cycle + CUT_START - pix_shut_until), "pix_ready before the lanes retired");
     if (core_high_edges > 0 && frame_ok && frame_beat > 0 && frame_beat < 256 && !pix_ready)
       fail($sformatf("pix_ready low at beat %0d inside well-formed frame %0d", frame_beat, sof_cycles.size() - 1),
            "pix_ready low inside a frame");
@@ -591,7 +604,7 @@ module lsa_tb;
         // taken before the design could refuse it, so its frame may stall.
         early_sof = !frame_broken && frame_beat > 0 && frame_beat < 256;
         frame_ok = pix_sol && !frame_broken && (frame_beat == 0 || frame_beat >= 256);
-        frame_broken = 1'b0;
+        frame_broken = !pix_sol;
         frame_beat = 1;
       end else begin
         if (frame_beat < 256 && pix_sol != (frame_beat % 8 == 0))
@@ -1709,6 +1722,35 @@ module lsa_tb;
                      16'(frames_before[15:0] + 1), 16'(broken_before[15:0] + 1)));
   endtask
 
+  // Frames at step 0 from the new scan at 0x500, so that no position completes
+  task automatic cut_behind_frame();
+    logic [95:0] beat;
+    logic [31:0] data;
+    longint      lane_last;
+    int          index;
+
+    for (int frame = 0; frame < 3; frame++)
+      disp_queue.push_back(32'h0005_0040 + frame);
+
+    // Whole frame, a lone pix_sof beat with pix_sol low, then the next frame
+    for (int count = 0; count < 2 * FRAME_BEATS + 1; count++) begin
+      index = count <= FRAME_BEATS ? count : count - FRAME_BEATS - 1;
+      data = xorshift(32'h5A5A_0000 + count);
+      beat = '0;
+      beat[29] = index % FRAME_BEATS == 0;
+      beat[28] = index % 8 == 0 && count != FRAME_BEATS;
+      beat[27:8] = data[19:0];
+      drive_beat(beat);
+      if (count == FRAME_BEATS - 1)
+        lane_last = pix_last_cycle;
+      if (count == FRAME_BEATS + 1)
+        pix_shut_until = lane_last + CUT_START;
+    end
+    pix_valid = 1'b0;
+    if (disp_queue.size() != 0)
+      fail("frame behind a cut first beat: a displacement word was not consumed");
+  endtask
+
   // ==========================================================================
   // Flush against a BIST run
   // ==========================================================================
@@ -2134,6 +2176,7 @@ module lsa_tb;
     frame_beat = 0;
     last_sof_cycle = 0;
     closed_until = 0;
+    pix_shut_until = 0;
     bist_gap_pix = 1'b0;
     bist_gap_disp = 1'b0;
     bist_gaps_checked = 0;
@@ -2273,7 +2316,10 @@ module lsa_tb;
         directed_resets();
         test_mode_checks();
       end
-      "malformed": sof_without_sol();
+      "malformed": begin
+        sof_without_sol();
+        cut_behind_frame();
+      end
       "bist": begin
         if (bist_gaps_checked != 4)
           fail($sformatf("%0d of 4 port closures after a BIST request seen", bist_gaps_checked));
