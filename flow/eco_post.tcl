@@ -344,13 +344,15 @@ proc antenna_pins {report} {
   return $pins
 }
 
-# Signal nets that the detailed router's last report names
+# Signal nets that the detailed router's last report names. The report gives a net's name as the layout holds
+# it (g_bank\[0\].u_bank.request_bank\[1\]), so the line is split on blanks and not read as a Tcl list, which
+# would drop the backslashes.
 proc marker_nets {report} {
   set names [dict create]
   set channel [open $report r]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
           dict set names $name 1
         }

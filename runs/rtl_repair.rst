@@ -232,11 +232,42 @@ fresh global route, shift: hold, slow / fast    -0.254 / -0.714 ns
 fresh global route: slew / capacitance pins     47 / 12
 ==============================================  ======================
 
-The stage ``eco_route`` (repair on the fresh global route, antennas and a new
-detailed route, which took two hours and 40 minutes on the fifth pass) had
-just started when this record was written, with ``eco_post``, ``final`` and
-the ``signoff`` run still to come. Its build folder keeps every finished stage
-by content stamps.
+The stage ``eco_route`` repaired again on the fresh global route, in about
+two minutes, then ran the antenna repair and a new detailed route. Its
+figures follow.
+
+==============================================  ======================
+Step of flow/eco_route.tcl                      Figure
+==============================================  ======================
+fresh global route: setup WNS / TNS, slow       -1.220 / -4.496 ns
+fresh global route: hold, slow / fast           -0.254 / -0.658 ns
+setup repair: setup WNS, slow                   +0.008 ns
+hold repair, 9 delay cells: setup, slow         -0.128 ns
+hold repair: hold, slow / fast                  +0.205 / -0.169 ns
+slew / capacitance pins after repair            21 / 0
+antenna nets before / after repair              855 / 0 (global route)
+detailed route: violations, wire                15, 6,297,194 um
+antenna nets on the detailed route              261
+==============================================  ======================
+
+The detailed route took 2 hours 48 minutes on 8 threads, most of it in
+single-threaded iterations over one spot (the 15th and the 18th took 27 and
+about 40 minutes). It ended after 64 iterations with 15 Metal5 shorts, every
+one of them at x = 1,290 to 1,360 um and y = 1,256 to 1,290 um, over the
+middle macros of the R2 and R3 rows, where the VDD and VSS straps of the macro
+grid run at y = 1,256.28 and 1,273.28 um. This is the spot of the fifth pass
+and of release 1.0's shorts::
+
+  Short net:VDD net:lane0_read_data\[58\]  (1349.62, 1273.28) Metal5
+  Short net:VSS net:net7920                (1290.14, 1256.28) Metal5
+  [INFO DRT-0199]   Number of violations = 15.
+  [INFO DRT-0198] Complete detail routing.
+
+The stage ``eco_post`` routes the marked nets again in each of its rounds, and
+puts a diode at each pin over the antenna ratio. Each round now has a content
+stamp of its own, so a chain stopped between rounds goes on from the last
+round that ended. A clock buffer with more than 8 loads shares them with
+twins on its own input net in each round, for the clock fanout miss above.
 
 5 Mutants
 ---------
