@@ -750,6 +750,42 @@ foreach pin $core_clocks {
 }
 puts "lsa figure post_late_leaves_moved   $moved"
 puts "lsa figure post_late_leaf_links     $links"
+
+# A clock buffer whose loads have all moved goes, with its net and any diode on it. On the first round of run
+# rtl_repair_b both leaves below clock_far_40 moved, and the router stopped on its output pin, which no guide
+# reached (DRT-0222).
+set emptied 0
+while {1} {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads  [net_loads $net]
+    set diodes [lsearch -all -inline -not [lmap pin $loads {
+      expr {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? [$pin getInst] : ""}}] {}]
+    if {[llength $loads] == [llength $diodes]} {
+      lappend empty [list $inst $net $diodes]
+    }
+  }
+  if {[llength $empty] == 0} {
+    break
+  }
+  foreach entry $empty {
+    lassign $entry inst net diodes
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "lsa figure post_clock_buffers_emptied $emptied"
 estimate_parasitics -placement
 read_unchanged
 report_figures branches
