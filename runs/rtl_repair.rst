@@ -269,6 +269,48 @@ stamp of its own, so a chain stopped between rounds goes on from the last
 round that ended. A clock buffer with more than 8 loads shares them with
 twins on its own input net in each round, for the clock fanout miss above.
 
+The first round stopped twice before its detailed route. Its route session
+first stopped on a marker net with brackets in its name::
+
+  Error: eco_post_route.tcl, 31 eco_post_route.tcl: changed net g_bank[0].u_bank.request_bank[1] is not in the layout
+
+The router's report names the net as the layout holds it, with backslashes
+before the brackets, and the round read the report's line as a Tcl list,
+which dropped them. The round now splits the line on blanks (commit
+``9fd5519``), and all 9 marker nets of the route are then found in its
+database. On the next try the late-leaf moves had taken both leaves below
+``clock_far_40`` to an earlier buffer, and the router stopped on that
+buffer's output::
+
+  [ERROR DRT-0222] Pin clock_far_40/X is not visited by any guide
+
+A clock buffer left without loads now goes with its net (commit
+``31ee505``). On that round's repaired database the chain
+``clkbuf_2_3_1_clk_drain_regs``, ``clock_far_37``, ``clock_far_40`` goes,
+and on the route before the round nothing does. The first two tries of the
+round's session read setup -0.575 ns and hold +0.180 / +0.008 ns (slow /
+fast) after its 344 diodes, with 1,019 and 1,018 changed nets, and the clock
+fanout twin in place.
+
+The third try (341 diodes, 1,016 changed nets, setup -0.788 ns after the
+diodes in its session) routed to 0 violations in about 40 minutes, with
+6,325,629 um of wire and 129 antenna nets on the route. The second round's
+session read that route on ``signoff``'s extraction as follows.
+
+==============================================  ======================
+Round 1 route, read by the round 2 session      Figure
+==============================================  ======================
+setup WNS / TNS, slow                           +0.008 / 0.000 ns
+hold WNS, slow / fast                           +0.181 / -0.008 ns
+slew / capacitance pins                         0 / 0
+routing violations                              0
+antenna nets                                    129
+==============================================  ======================
+
+The second round was running when this record was written. Rounds 3 to 8,
+``final``, the ``signoff`` run and the project's checks on the final layout
+were not run.
+
 5 Mutants
 ---------
 

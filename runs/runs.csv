@@ -53,3 +53,4 @@ grt_rtl_repair_b,5f793d5,global route with clock nets on Metal4 to TopMetal1 and
 route_rtl_repair_b,5f793d5,detailed route of run b extracted by sign-off (make signoff; 8 threads; ROUTE_WITH_OVERFLOW=1),24,,,,,-3.725,-181.3,-0.216,-0.331,,0,rtl_repair.rst
 eco_rtl_repair_b,5f793d5,ECO stage on the route of run b: repair on signoff's extraction then a fresh global route (make signoff; 8 threads); figures of the repair session,24,,,,,-0.842,-1.304,0.140,0.061,,,rtl_repair.rst
 eco_route_rtl_repair_b,5f793d5,eco_route stage of run b: repair on the fresh global route and a new detailed route (make signoff; 8 threads); figures of the repair session and the route,24,,,,,-0.128,-0.327,0.205,-0.169,,15,rtl_repair.rst
+eco_post_1_rtl_repair_b,5f793d5,first eco_post round on the eco_route of run b (31ee505 for eco_post; make signoff; 8 threads); figures of the round 2 session on its extraction,24,,,,,0.008,0.000,0.181,-0.008,,0,rtl_repair.rst

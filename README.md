@@ -186,7 +186,10 @@ Commit `1287b34` adds a test for each to the testbench (the bist and flush runs,
 bench over the resets and resetsweep runs). Each failed on the RTL before the repair and passes after it, and
 the other runs pass. The record gives the failing lines (runs/rtl_repair.rst). `signoff`'s crossings check,
 with one entry for each reset and domain, passes 13 of 13 items, and its gate-level runs pass 24 of 24 items
-on the repaired RTL's synthesised and clock tree netlists.
+on the repaired RTL's synthesised and clock tree netlists. Commit `8b605d7` adds to the malformed run a check of
+`pix_ready` in every cycle behind a frame cut at its first beat, which catches the mutant draw's last survivor
+(`u_pixin.cut` set term `frame_start && !head_sol` stuck at 0). CI on a clean clone of that commit read mutants 30
+of 30 over all modules and 20 of 20 in control logic, and coverage 99.4% of lines and 97.7% of branches.
 
 No layout of the repaired RTL has been finished. The build of every result from a clean checkout (`make signoff
 ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f793d5`. Its global route (run
@@ -194,12 +197,17 @@ ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f7
 -2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the clock nets on
 Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the build was started
 again from the global route (run `rtl_repair_b`). After repair its global route read hold +0.196 / -0.054 ns (slow
-/ fast), setup -1.013 ns from slew misses, which the ECO stage's electrical repair is there to mend, and an
-overflow of 305, and its detailed route ended with no violation and a clean routing check. On that route `signoff`
-read setup -3.725 ns (427 endpoints), hold -0.331 ns, 401 slew pins and 303 antenna nets, which the ECO stages are
-to repair. The first of them (`eco`) ended with setup -0.842 ns and hold met in its own session, and the second
-(`eco_route`) was running at this commit. The figures of the sections above are therefore of layouts of RTL
-`ff3de03`, not of the RTL on main.
+/ fast), setup -1.013 ns from slew misses and an overflow of 305, and its detailed route ended with no violation.
+On that route `signoff` read setup -3.725 ns (427 endpoints), hold -0.331 ns, 401 slew pins and 303 antenna nets.
+The stage `eco` ended with setup -0.842 ns and hold met in its own session. The stage `eco_route` repaired on the
+fresh global route (setup -0.128 ns, hold +0.205 / -0.169 ns in its session) and routed again in 2 hours 48
+minutes, ending with 15 Metal5 shorts over the middle R2/R3 macros, at the macro grid straps where every earlier
+route had its shorts, and 261 antenna nets. The first `eco_post` round (commit `31ee505`, after two
+fixes to the round scripts) routed to 0 violations with 6,325,629 um of wire and 129 antenna nets, and the second
+round's session read that route on `signoff`'s extraction as setup +0.008 ns, hold +0.181 / -0.008 ns (slow /
+fast) and no slew or capacitance pin. The second round was running at this commit, with six more rounds, `final`
+and the `signoff` run to come. The figures of the sections above are therefore of
+layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
 
@@ -209,7 +217,8 @@ another run is named.
 - No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
   layout figure in this file outside the section above is of RTL `ff3de03`.
 - On the route of run `rtl_repair_b` the clock buffer `clkbuf_0_u_sts_cdc.dst_word_clk` drives 16 sinks, against
-  the kit's fanout limit of 8. No later stage had run on that layout when this was written.
+  the kit's fanout limit of 8. Each `eco_post` round now gives such a buffer twins on its input net (in round 1 of
+  run b: 8 and 8 sinks), which `signoff` has not yet read on a finished layout.
 - Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
   `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
   rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
