@@ -163,7 +163,8 @@ eco_route: eco
 
 # Rounds on the routed ECO layout, each repaired on its own extraction: port branches, clock pin slew,
 # electrical, setup, hold and antenna diodes, with only the changed nets and the nets that the last detailed
-# route marked routed again. Each round starts from the one before. Each round has a stamp of its own, on its
+# route marked routed again. Each round starts from the one before. A round that finds nothing to repair
+# (eco_post.tcl) leaves the layout as it was and ends the rounds. Each round has a stamp of its own, on its
 # scripts and the stamp of the round before, so that a chain stopped between rounds goes on from the last round
 # that ended.
 POST_ROUNDS = 1 2 3 4 5 6 7 8
@@ -176,10 +177,18 @@ eco_post: eco_route
 	  mkdir -p $(POST_BUILD) && \
 	  cp $(FLOW_BUILD)/eco/lsa_eco.odb $(POST_BUILD)/round_0.odb && \
 	  cp $(BACKEND_REPORTS)/5_eco_drc.rpt $(POST_BUILD)/round_0_markers.rpt && \
+	  last=0 && \
 	  for round in $(POST_ROUNDS); do \
 	    $(MAKE) --no-print-directory post-round ROUND=$$round PREVIOUS=$$((round - 1)) || exit 1; \
+	    last=$$round; \
+	    if [ -f $(POST_BUILD)/round_$$round.clean ]; then break; fi; \
 	  done && \
-	  cp $(POST_BUILD)/round_$(lastword $(POST_ROUNDS)).odb $(POST_BUILD)/lsa_eco_post.odb && \
+	  for round in $(POST_ROUNDS); do \
+	    if [ $$round -gt $$last ]; then \
+	      rm -f $(POST_BUILD)/eco_post_$$round.log $(POST_BUILD)/eco_post_route_$$round.log; \
+	    fi; \
+	  done && \
+	  cp $(POST_BUILD)/round_$$last.odb $(POST_BUILD)/lsa_eco_post.odb && \
 	  $(STAMP) --commit eco_post; }
 	@grep -h "^lsa figure post\|^lsa figure setup_wns_re\|^lsa figure hold_wns_re" $(POST_BUILD)/eco_post_*.log \
 	    $(POST_BUILD)/eco_post_route_*.log
@@ -189,6 +198,8 @@ post-round:
 	@$(BACKEND_DUMP) | $(STAMP) eco_post_$(ROUND) \
 	    $(if $(filter 1,$(ROUND)),$(FLOW_STAMPS)/eco_route,$(FLOW_STAMPS)/eco_post_$(PREVIOUS)) $(POST_INPUTS) \
 	    --output $(POST_BUILD)/round_$(ROUND).odb || { \
+	  rm -f $(BACKEND_RESULTS)/5_8_eco_post_clean.txt $(POST_BUILD)/round_$(ROUND).clean \
+	    $(POST_BUILD)/eco_post_route_$(ROUND).log && \
 	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
 	    -D odb=$(POST_BUILD)/round_$(PREVIOUS).odb --out $(POST_BUILD)/parasitics_$(ROUND) \
 	    > $(POST_BUILD)/parasitics_$(ROUND).log 2>&1 && \
@@ -198,10 +209,16 @@ post-round:
 	    LSA_ECO_SPEF_FAST=$(CURDIR)/$(POST_BUILD)/parasitics_$(ROUND)/parasitics/fast_1p32V_m40C.spef \
 	    LSA_POST_MARKERS=$(CURDIR)/$(POST_BUILD)/round_$(PREVIOUS)_markers.rpt \
 	    run > $(POST_BUILD)/eco_post_$(ROUND).log 2>&1 && \
-	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route_$(ROUND) \
-	    run > $(POST_BUILD)/eco_post_route_$(ROUND).log 2>&1 && \
-	  cp $(BACKEND_REPORTS)/5_eco_post_drc.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt && \
-	  cp $(BACKEND_RESULTS)/5_route.odb $(POST_BUILD)/round_$(ROUND).odb && \
+	  if [ -f $(BACKEND_RESULTS)/5_8_eco_post_clean.txt ]; then \
+	    cp $(POST_BUILD)/round_$(PREVIOUS)_markers.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt && \
+	    cp $(POST_BUILD)/round_$(PREVIOUS).odb $(POST_BUILD)/round_$(ROUND).odb && \
+	    cp $(BACKEND_RESULTS)/5_8_eco_post_clean.txt $(POST_BUILD)/round_$(ROUND).clean; \
+	  else \
+	    $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_post_route.tcl RUN_LOG_NAME_STEM=5_9_eco_post_route_$(ROUND) \
+	      run > $(POST_BUILD)/eco_post_route_$(ROUND).log 2>&1 && \
+	    cp $(BACKEND_REPORTS)/5_eco_post_drc.rpt $(POST_BUILD)/round_$(ROUND)_markers.rpt && \
+	    cp $(BACKEND_RESULTS)/5_route.odb $(POST_BUILD)/round_$(ROUND).odb; \
+	  fi && \
 	  $(STAMP) --commit eco_post_$(ROUND); }
 
 final: eco_post

@@ -363,6 +363,59 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
+# Nets to route again: a net whose pins changed, a net on a cell that changed master or place, and a net on
+# which the router left a marker
+proc changed_nets {cells_before nets_before marked} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller] || ([dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+      dict set changed $name 1
+    }
+  }
+  foreach name $marked {
+    dict set changed $name 1
+  }
+  return $changed
+}
+
+# Half the perimeter of the box around a net's pins, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach port [$net getBTerms] {
+    lassign [$port getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) /
+                [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # ----------------------------------------------------------------------------
 # Layout before the repair
 # ----------------------------------------------------------------------------
@@ -432,6 +485,32 @@ set_wire_rc -signal -resistance [expr {$resistance * $wire_factor}] -capacitance
 estimate_parasitics -placement
 read_unchanged
 report_figures routed
+
+# ----------------------------------------------------------------------------
+# A layout with nothing to repair
+# ----------------------------------------------------------------------------
+
+# A layout that meets setup and hold at both corners on signoff's extraction, with no slew or capacitance pin over
+# its limit, no net over the antenna ratio and no marker of the last detailed route, has nothing for a round to
+# repair. The round then writes a flag and ends without an edit, and the rounds stop there (backend.mk).
+set input_antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_post_antennas_input.log]
+set input_markers [llength [marker_nets $::env(LSA_POST_MARKERS)]]
+set worst {}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  lappend worst [sta::worst_slack_scene $scene max] [sta::worst_slack_scene $scene min]
+}
+puts "lsa figure post_input_antenna_nets  $input_antennas"
+puts "lsa figure post_input_marker_nets   $input_markers"
+if {[tcl::mathfunc::min {*}$worst] >= 0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0 && $input_antennas == 0 && $input_markers == 0} {
+  puts "lsa figure post_clean              1"
+  set channel [open $::env(RESULTS_DIR)/5_8_eco_post_clean.txt w]
+  puts $channel "nothing to repair: setup and hold met at slow and fast, no slew, capacitance, antenna or marker"
+  close $channel
+  exit
+}
+puts "lsa figure post_clean              0"
 
 # ----------------------------------------------------------------------------
 # Port branches
@@ -945,8 +1024,18 @@ report_figures setup_again
 # Clock nets were left out while the changed nets were routed on fresh guides alone, which took one clock net to
 # 2.6 times its length. With their own guides given back, the clock nets that the fourth and fifth rounds changed
 # kept their timing, and two clock nets of the sixth round broke the ratio, so they get diodes as well.
+#
+# A net that is routed again takes a new topology. After the first round of run rtl_repair_b, 75 of the 140 pins
+# over the ratio stood on nets whose diodes were beside other pins of the net, and 57 on nets without a diode that
+# the timing repairs had changed. So every other gate pin of a signal net over the ratio, and every gate pin of a
+# changed signal net whose pins span 150 um or more, gets a diode as well, unless one of the net's diodes stands
+# within 5 um of it. The nets over the ratio on that round all spanned 138 um or more: a gate of the library's
+# smallest area (0.0975 um2) reaches the ratio of 200 with about 100 um of minimum-width wire. Clock nets get
+# diodes only at their pins over the ratio, so that the tree keeps its loads.
 set diodes 0
-set master [[ord::get_db] findMaster sg13g2_antennanp]
+set guard_diodes 0
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set unit [$block getDbUnitsPerMicron]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_post_antennas_before.log
 set clock_nets [dict create]
 foreach net [$block getNets] {
@@ -960,20 +1049,71 @@ foreach net [$block getNets] {
     dict set clock_nets [$net getName] 1
   }
 }
-set clock_antennas 0
-foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
-  if {[dict exists $clock_nets [[$pin getNet] getName]]} {
-    incr clock_antennas
-  }
+proc add_diode {pin} {
   lassign [$pin getAvgXY] found x y
-  set diode [odb::dbInst_create $block $master [unused_name post_antenna]]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master [unused_name post_antenna]]
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$pin getNet]
+}
+set clock_antennas 0
+set guarded [dict create]
+foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
+  set name [[$pin getNet] getName]
+  if {[dict exists $clock_nets $name]} {
+    incr clock_antennas
+  } else {
+    dict set guarded $name 1
+  }
+  add_diode $pin
   incr diodes
+}
+set marked [marker_nets $::env(LSA_POST_MARKERS)]
+set long_changed 0
+foreach name [dict keys [changed_nets $cells_before $nets_before $marked]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets $name] ||
+      [dict exists $guarded $name]} {
+    continue
+  }
+  if {[net_span $net] >= 150.0} {
+    dict set guarded $name 1
+    incr long_changed
+  }
+}
+foreach name [dict keys $guarded] {
+  set net [$block findNet $name]
+  set places {}
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend places [[$pin getInst] getLocation]
+    }
+  }
+  foreach pin [net_loads $net] {
+    set cell [[$pin getInst] getMaster]
+    if {[$cell getName] eq "sg13g2_antennanp" || ![string match CORE* [$cell getType]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    set near 0
+    foreach place $places {
+      lassign $place dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= 5 * $unit} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      add_diode $pin
+      lappend places [list [expr {round($x)}] [expr {round($y)}]]
+      incr guard_diodes
+    }
+  }
 }
 puts "lsa figure post_antenna_diodes     $diodes"
 puts "lsa figure post_clock_antenna_pins  $clock_antennas"
+puts "lsa figure post_long_changed_nets  $long_changed"
+puts "lsa figure post_guard_diodes       $guard_diodes"
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -1001,32 +1141,9 @@ check_placement -verbose
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# A net is routed again when its pins changed, when one of its cells changed master or place, or when the
-# router left a marker on it.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller] || ([dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
-    dict set changed $name 1
-  }
-}
+# The nets to route again, now with the diodes and the legalised cells
 set marked [marker_nets $::env(LSA_POST_MARKERS)]
-foreach name $marked {
-  dict set changed $name 1
-}
+set changed [changed_nets $cells_before $nets_before $marked]
 puts "lsa figure post_marker_nets        [llength $marked]"
 puts "lsa figure post_changed_nets       [dict size $changed]"
 set channel [open $::env(RESULTS_DIR)/5_8_eco_post_nets.txt w]
