@@ -1017,6 +1017,31 @@ repair_hold func_last
 report_figures setup_again
 
 # ----------------------------------------------------------------------------
+# Placement of the timing cells
+# ----------------------------------------------------------------------------
+
+# Cells that kept their master and place are locked, so only new and resized cells move. They are legalised
+# ahead of the diodes: on the first try of the guard diodes below, legalised together with 1,925 diodes, the
+# upsized _27839_ (sg13g2_a21oi_2) went 53 um from its place and its driver, a sg13g2_a221oi_1, then drove 59 fF
+# with 1.2 ns of slew, which the next round read as setup -0.896 ns.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Antenna diodes
 # ----------------------------------------------------------------------------
 
@@ -1049,12 +1074,15 @@ foreach net [$block getNets] {
     dict set clock_nets [$net getName] 1
   }
 }
+set ::new_diodes [dict create]
 proc add_diode {pin} {
   lassign [$pin getAvgXY] found x y
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master [unused_name post_antenna]]
+  set name [unused_name post_antenna]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$pin getNet]
+  dict set ::new_diodes $name $pin
 }
 set clock_antennas 0
 set guarded [dict create]
@@ -1119,14 +1147,11 @@ puts "lsa figure post_guard_diodes       $guard_diodes"
 # Legalisation
 # ----------------------------------------------------------------------------
 
-# Cells that kept their master and place are locked, so only new and resized cells move
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Every cell but this round's diodes is locked, so that the diodes take the free sites that the timing cells
+# left (see the placement of the timing cells above the antenna step).
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_diodes [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -1136,6 +1161,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set far 0
+foreach {name pin} $::new_diodes {
+  lassign [[[$block findInst $name] findITerm A] getAvgXY] found x y
+  lassign [$pin getAvgXY] found px py
+  if {abs($x - $px) + abs($y - $py) > 5 * $unit} {
+    incr far
+  }
+}
+puts "lsa figure post_diodes_over_5um    $far of [dict size $::new_diodes]"
 
 # ----------------------------------------------------------------------------
 # Nets to route again
