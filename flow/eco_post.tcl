@@ -484,6 +484,14 @@ if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)
 set_wire_rc -signal -resistance [expr {$resistance * $wire_factor}] -capacitance [expr {$capacitance * $wire_factor}]
 estimate_parasitics -placement
 read_unchanged
+
+# The port delays count from the mean clock arrival at the registers. The SDC that an earlier stage wrote names
+# the register that that stage found at the mean, so the project's SDC is read again here and chooses it on this
+# extraction, as signoff does; the extraction is read once more after it, since the SDC sets port loads.
+set ::clock_tree_built 1
+source $::env(LSA_SDC)
+set_propagated_clock [all_clocks]
+read_unchanged
 report_figures routed
 
 # ----------------------------------------------------------------------------
@@ -908,9 +916,8 @@ read_unchanged
 # round hold11739 drove 231 fF with 1.46 ns of slew and 1.80 ns of delay on the worst setup path, from
 # raw_in_data[40]. Each delay cell that drives more than 80 fF of wire gets a sg13g2_buf_4 beside it, and hold is
 # repaired after. So does a gate of the one size there is on a path within 0.15 ns of missing setup, such as
-# _27107_ (sg13g2_a22oi_1, 117 fF and 1.27 ns on the sixth round's worst path). The margin is wide because the
-# session sees the port paths about 0.1 ns more kindly than sign-off: its SDC keeps the reference register of the
-# port delays that an earlier stage chose.
+# _27107_ (sg13g2_a22oi_1, 117 fF and 1.27 ns on the sixth round's worst path). The margin of 0.15 ns was set
+# while the sessions saw the port paths about 0.1 ns more kindly than sign-off, and is kept.
 set delay_buffers 0
 set gate_buffers  0
 foreach inst [$block getInsts] {
