@@ -1103,6 +1103,7 @@ foreach pin [antenna_pins $::env(REPORTS_DIR)/eco_post_antennas_before.log] {
   add_diode $pin
   incr diodes
 }
+set ::required_diodes [dict keys $::new_diodes]
 set marked [marker_nets $::env(LSA_POST_MARKERS)]
 set long_changed 0
 foreach name [dict keys [changed_nets $cells_before $nets_before $marked]] {
@@ -1168,15 +1169,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# A guard diode that legalisation put more than 10 um from its pin protects nothing there and lengthens the net,
+# so it goes. On the round 1 try that kept them, 556 of the 1,924 new diodes stood more than 5 um from their pins,
+# and over all diodes of the layout 199 stood more than 50 um from the nearest gate of their net. A diode at a
+# pin over the ratio stays wherever it lands, as it did before the guard diodes.
 set far 0
+set dropped 0
 foreach {name pin} $::new_diodes {
-  lassign [[[$block findInst $name] findITerm A] getAvgXY] found x y
+  set diode [$block findInst $name]
+  lassign [[$diode findITerm A] getAvgXY] found x y
   lassign [$pin getAvgXY] found px py
-  if {abs($x - $px) + abs($y - $py) > 5 * $unit} {
+  set distance [expr {abs($x - $px) + abs($y - $py)}]
+  if {$distance > 5 * $unit} {
     incr far
+  }
+  if {$distance > 10 * $unit && $name ni $::required_diodes} {
+    odb::dbInst_destroy $diode
+    incr dropped
   }
 }
 puts "lsa figure post_diodes_over_5um    $far of [dict size $::new_diodes]"
+puts "lsa figure post_guard_diodes_dropped $dropped"
 
 # ----------------------------------------------------------------------------
 # Nets to route again
