@@ -956,7 +956,39 @@ read_unchanged
 
 # Each repair re-estimates every net from placement, so the files are read again after it. Buffer removal stays
 # off: in the first ECO it took the input buffers of three scan ports.
+#
+# The timer counts each antenna diode as a fanout load (the library's default fanout_load of 1 against its
+# default_max_fanout of 8), and signoff leaves diodes out of the fanout limit. On round 2 of run rtl_repair_b,
+# after the guard diodes of round 1, repair_design found 224 fanout violations and put 447 buffers on 233 nets,
+# and setup fell from -0.072 to -2.660 ns. A net over the limit only with its diodes is kept from repair_design;
+# the electrical step below still sees its slew and capacitance.
+set diode_fanout_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [llength [$net getBTerms]]
+  set diodes 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$loads <= 8 && $loads + $diodes > 8} {
+    $net setDoNotTouch 1
+    lappend diode_fanout_nets $net
+  }
+}
+puts "lsa figure post_diode_fanout_nets  [llength $diode_fanout_nets]"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach net $diode_fanout_nets {
+  $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 read_unchanged
 report_figures design
