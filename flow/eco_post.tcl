@@ -9,6 +9,14 @@ source $flow_dir/fences.tcl
 source $flow_dir/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+
+# The global router watches cell swaps in these sessions without having read the layout's nets: round 3 of run
+# rtl_repair_b stopped with a segmentation fault in grt::GlobalRouter::addDirtyNet, called from
+# odb::dbInst::swapMaster in repair_timing's first sizing move, at the first such call of the session. With
+# incremental global routing started first (4 s), a copy of that session ran through to its repaired database.
+# The route stage makes a fresh global route of its own, so the incremental route is not ended here.
+source $flow_dir/route_layers.tcl
+global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
