@@ -401,6 +401,22 @@ proc changed_nets {cells_before nets_before marked} {
   return $changed
 }
 
+# Legalisation that moves only the cells not given: those of the list that are placed are locked around it
+proc legalise_around {fixed} {
+  set locked {}
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Half the perimeter of the box around a net's pins, in microns
 proc net_span {net} {
   set xs {}
@@ -1073,20 +1089,15 @@ report_figures setup_again
 # with 1.2 ns of slew, which the next round read as setup -0.896 ns.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set locked {}
+set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+  if {[dict exists $cells_before $name] &&
       [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend fixed $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalise_around $fixed
 
 # ----------------------------------------------------------------------------
 # Antenna diodes
@@ -1197,18 +1208,8 @@ puts "lsa figure post_guard_diodes       $guard_diodes"
 
 # Every cell but this round's diodes is locked, so that the diodes take the free sites that the timing cells
 # left (see the placement of the timing cells above the antenna step).
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_diodes [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalise_around [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[dict exists $::new_diodes [$inst getName]] ? "" : $inst}}] {}]
 
 # A guard diode that legalisation put more than 10 um from its pin protects nothing there and lengthens the net,
 # so it goes. On the round 1 try that kept them, 556 of the 1,924 new diodes stood more than 5 um from their pins,
