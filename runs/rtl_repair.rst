@@ -307,9 +307,122 @@ routing violations                              0
 antenna nets                                    129
 ==============================================  ======================
 
-The second round was running when this record was written. Rounds 3 to 8,
-``final``, the ``signoff`` run and the project's checks on the final layout
-were not run.
+That round 2 was stopped with the session's end, and its session's figures
+above are of the round 1 route of commit ``31ee505``.
+
+The antenna tail
+~~~~~~~~~~~~~~~~
+
+On the post-route rounds of the fifth pass layout the antenna nets fell from
+296 to 1 over eight rounds (runs/post_route_eco.rst), and the round 1 route
+above still had 129. A probe session on that route (OpenROAD, the route's
+``check_antennas`` report against its database) sorted the 140 gate pins over
+the ratio by the diodes of their nets:
+
+==============================================  ======================
+Pins over the ratio on the round 1 route         Pins
+==============================================  ======================
+with a diode of their net within 10 um          8
+on nets whose diodes stand beside other pins    75
+on nets without a diode                         57
+==============================================  ======================
+
+A net that gets a diode loses its whole wire and is routed again, so it takes
+a new topology, and a pin that met the ratio before can break it after. Of the 47
+nets without a diode, 19 did not exist before the round (ten of them nets of
+its hold delay cells, ``post_delay_buffer_*``). All 129 nets spanned
+138 um or more (128 of them 200 um or more); a gate of the library's smallest
+area (0.0975 um2) reaches the ratio of 200 with about 100 um of wire of the
+minimum width.
+
+Commit ``50db97b`` therefore puts a diode at every gate pin of a signal net
+over the ratio and of a changed signal net that spans 150 um or more, unless
+one of the net's diodes stands within 5 um, and stops the rounds at the first
+round whose input meets setup and hold at both corners on ``signoff``'s
+extraction with no slew, capacitance, antenna or router marker. Round 1 with
+it (1,584 guard diodes besides the 341) routed to 0 violations and 38 antenna
+nets, but round 2's session read setup -0.726 ns. An own STA session on that
+route put the worst path (-0.896 ns there) through ``_27837_``
+(``sg13g2_a221oi_1``), which drove 59 fF with 1.2 ns of slew because its load
+``_27839_``, upsized to ``sg13g2_a21oi_2``, had been legalised 53 um away
+among the 1,925 new diodes. Commit ``c2cdfc3`` legalises the timing cells
+first and the diodes after them, commit ``23ad00c`` removes a guard diode that
+lands more than 10 um from its pin (556 of 1,924 stood more than 5 um away, and
+137 more than 10 um), and commit ``79ead0d`` has each session read the
+project's SDC again on the round's extraction, so that the port delays count
+from the register at the mean clock arrival that ``signoff`` chooses rather
+than the one an earlier stage wrote (the round 1 session's setup TNS at its
+start read -28.126 ns with it against -31.604 ns without, the same WNS).
+
+Round 1 with these scripts routed to 0 violations with 43 antenna nets. Of
+the 37 of them that the probe session matched by name, 18 were on the round's
+list of nets to route again and 19 were not: the detailed router moved their
+wires while it repaired the nets around them. 15 of the 38 pins over the ratio
+had a diode of their net within 10 um, which the route joined to the net above
+the layer that broke the ratio.
+
+Round 2's session on that route then found 224 fanout violations in
+``repair_design`` and put 447 buffers on 233 nets, and setup fell from
+-0.072 ns to -2.660 ns in the session (-0.163 ns after its setup repair). The
+timer counts each diode as a fanout load (the library's default fanout_load
+of 1 against its default_max_fanout of 8), while ``signoff`` leaves diodes
+out of the fanout limit, so the guard diodes had put 241 nets over the limit
+in the timer's eyes alone. Commit ``5d0d5ba`` keeps such a net from
+``repair_design``; the electrical step after it still judges its slew and
+capacitance. The rounds were started again from round 1 with it.
+
+Rounds with the scripts of commit ``5d0d5ba``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each round's session reads the route of the round before on ``signoff``'s
+extraction (``signoff run --only parasitics``); its first figures are those
+of that route. The route figures are from the round's route session
+(``check_antennas`` and the detailed router). All on 8 threads, in the build
+of run ``rtl_repair_b``.
+
+===========================================  ==================  ==================
+Figure                                       Round 1             Round 2
+===========================================  ==================  ==================
+diodes at pins over the ratio                344                 54
+guard diodes placed / dropped (over 10 um)   1,381 / 133         108 / 12
+nets kept from repair_design (diode fanout)  36                  236
+changed nets routed again                    903                 88
+detailed route: violations                   0                   0
+detailed route: wire                         6,299,991 um        6,295,982 um
+detailed route: elapsed                      12 min 32 s         6 min 43 s
+antenna nets on the route                    40                  8
+next session: setup WNS, slow                -0.044 ns           +0.048 ns
+next session: hold WNS, slow / fast          +0.174 / -0.049 ns  +0.176 / -0.002 ns
+next session: slew / capacitance pins        0 / 0               0 / 0
+===========================================  ==================  ==================
+
+Round 3's session read round 2's route as above, with 8 antenna nets and 1
+setup endpoint inside the repair margin of 0.05 ns, and then stopped in
+``repair_timing``'s first move, twice at the same place::
+
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+   4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+   5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+   6# rsz::SizeUpMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+A third run of the session under gdb stopped at the first call of
+``addDirtyNet`` in it, for the net ``net8928``, and no breakpoint on the
+global router's set-up functions (``loadGuidesFromDB``, ``initGridAndNets``,
+``initNetlist``) was reached before it. The same database read in a session of
+its own, with ``check_antennas`` or ``estimate_parasitics -placement`` and a
+``swapMaster`` of that net's driver, calls no ``addDirtyNet`` and does not
+stop. Why the rounds 1 and 2 sessions, which resized cells too, did not stop
+was not found. Commit ``84a36dd`` starts incremental global routing right
+after the layout is loaded (4 s); a copy of round 3's session with that line
+(cores apart from the chain, on the same inputs) ran through to its repaired
+database, with 8 diodes at pins over the ratio, 18 guard diodes (3 dropped)
+and 14 changed nets. In that copy, fast-corner hold read +0.062 ns after the
+hold repair and -0.002 ns again after the diode step, which was not looked
+into. The chain was not started again with it in this session, since the
+change reruns the rounds from round 1.
+
 
 5 Mutants
 ---------
@@ -343,7 +456,9 @@ in control logic, with all runs together at 9.28 s of simulation.
 6 Not run
 ---------
 
-The gate-level runs and the equivalence check were not run on a routed
-netlist of the repaired RTL, since none exists. Nothing of the layout checks
+The rounds with the scripts of commit ``84a36dd``, ``final`` and the
+``signoff`` run were not run (section 4). The gate-level runs and
+the equivalence check were not run on a routed netlist of the repaired RTL,
+since none exists. Nothing of the layout checks
 (slack, electrical, clocks, antennas, routing, DRC, LVS, power, IR, views,
 BIST on the final netlist) has been run on it.

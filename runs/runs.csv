@@ -54,3 +54,5 @@ route_rtl_repair_b,5f793d5,detailed route of run b extracted by sign-off (make s
 eco_rtl_repair_b,5f793d5,ECO stage on the route of run b: repair on signoff's extraction then a fresh global route (make signoff; 8 threads); figures of the repair session,24,,,,,-0.842,-1.304,0.140,0.061,,,rtl_repair.rst
 eco_route_rtl_repair_b,5f793d5,eco_route stage of run b: repair on the fresh global route and a new detailed route (make signoff; 8 threads); figures of the repair session and the route,24,,,,,-0.128,-0.327,0.205,-0.169,,15,rtl_repair.rst
 eco_post_1_rtl_repair_b,5f793d5,first eco_post round on the eco_route of run b (31ee505 for eco_post; make signoff; 8 threads); figures of the round 2 session on its extraction,24,,,,,0.008,0.000,0.181,-0.008,,0,rtl_repair.rst
+eco_post_1_rtl_repair_b_guard,5f793d5,first eco_post round on the eco_route of run b with guard diodes and diode fanout kept from repair_design (5d0d5ba for eco_post; make signoff; 8 threads); figures of the round 2 session on its extraction,24,,,,,-0.044,-0.044,0.174,-0.049,,0,rtl_repair.rst
+eco_post_2_rtl_repair_b_guard,5f793d5,second eco_post round of the same chain (5d0d5ba); figures of the round 3 session on its extraction before that session stopped,24,,,,,0.048,0.000,0.176,-0.002,,0,rtl_repair.rst

@@ -22,7 +22,8 @@ at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
 (`eco`, `eco_route` and `eco_post`, below) are not those that built release 1.0, so `make signoff` on main
-builds the layout of eight post-route ECO rounds (run `post_eco_k` below was made round by round), not release 1.0.
+builds the layout of the repaired RTL with up to eight post-route ECO rounds (run `rtl_repair_b` below), not
+release 1.0.
 
 The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
 `runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
@@ -205,9 +206,21 @@ minutes, ending with 15 Metal5 shorts over the middle R2/R3 macros, at the macro
 route had its shorts, and 261 antenna nets. The first `eco_post` round (commit `31ee505`, after two
 fixes to the round scripts) routed to 0 violations with 6,325,629 um of wire and 129 antenna nets, and the second
 round's session read that route on `signoff`'s extraction as setup +0.008 ns, hold +0.181 / -0.008 ns (slow /
-fast) and no slew or capacitance pin. The second round was running at this commit, with six more rounds, `final`
-and the `signoff` run to come. The figures of the sections above are therefore of
-layouts of RTL `ff3de03`, not of the RTL on main.
+fast) and no slew or capacitance pin.
+
+The rounds were then changed for the antenna tail (commits `50db97b` to `5d0d5ba`, runs/rtl_repair.rst): every
+gate pin of a net over the ratio, and of a changed net spanning 150 um or more, gets a diode; the timing cells are
+legalised before the diodes, and a guard diode that lands more than 10 um from its pin goes; a net over the fanout
+limit only by its diodes is kept from `repair_design` (`signoff` leaves diodes out of that limit); each session
+reads the project's SDC again, so that the port delays count from the register that `signoff` chooses; and the
+rounds stop at the first round whose input has nothing to repair. With these scripts round 1 routed to 0
+violations and 40 antenna nets, and round 2 to 0 violations and 8 antenna nets, which round 3's session read as
+setup +0.048 ns, hold +0.176 / -0.002 ns (slow / fast) and no slew or capacitance pin. Round 3's session then
+stopped twice at the same place, with a segmentation fault of OpenROAD inside `repair_timing` (in the global
+router's callback on a cell swap), so the chain ended there, and `final` and the `signoff` run were not reached.
+Commit `84a36dd` starts incremental global routing at the start of each session, and a copy of round 3's
+session with it ran through; the rounds have not been run again with it, which starts them from round 1.
+The figures of the sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
 
@@ -215,16 +228,20 @@ Each miss, with its best figure and cause. The figures are those of run `post_ec
 another run is named.
 
 - No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
-  layout figure in this file outside the section above is of RTL `ff3de03`.
+  layout figure in this file outside the section above is of RTL `ff3de03`. The rounds of run `rtl_repair_b`
+  stopped in round 3's session on a segmentation fault of OpenROAD inside `repair_timing` (global router
+  callback on a cell swap, net `net8928`). Commit `84a36dd` works round it by starting incremental global
+  routing in each session, which one copy of that session ran through; why rounds 1 and 2 did not stop was not
+  found, and the rounds have not been run again with the change.
 - On the route of run `rtl_repair_b` the clock buffer `clkbuf_0_u_sts_cdc.dst_word_clk` drives 16 sinks, against
   the kit's fanout limit of 8. Each `eco_post` round now gives such a buffer twins on its input net (in round 1 of
   run b: 8 and 8 sinks), which `signoff` has not yet read on a finished layout.
 - Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
   `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
-  rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. The rounds' own timing sees
-  port paths about 0.1 ns more kindly than `signoff`, because the SDC that the sessions read keeps the
-  reference register of the port delays that an earlier stage chose, while `signoff` chooses it again on its
-  own extraction.
+  rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. Run k's rounds saw port paths
+  about 0.1 ns more kindly than `signoff`, because the SDC that the sessions read kept the reference register
+  of the port delays that an earlier stage chose; since commit `79ead0d` each round reads the project's SDC
+  again on its own extraction.
 - Antennas, 1 net (`net17057` at a bank 1 select gate).
 - Idle power (16.7%, limit 15%): the always-on clock distribution. Fences at the clock root and at the die
   edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro clock offset, because
@@ -236,8 +253,8 @@ another run is named.
   (tolerance 50 ps). Its driver stands 1,948 um from the pin, and 189 of the 239 outputs are driven from more
   than 150 um; an output buffer at each such pin cost 0.6 ns of setup in a session and was not kept.
 - Record: `runs/signoff.csv` holds release 1.0, and no layout of the post-route rounds was released.
-- `make signoff` on main runs the eight rounds from the fifth pass's layout with the scripts of its commit, which
-  was not run end to end: run k's route was made round by round with the scripts of each round's own commit.
+- Run k's route was made round by round with the scripts of each round's own commit, so no single commit's
+  `make signoff` rebuilds it.
 - The supply shorts of every earlier route stood on the macro grid strap nearest the pin edge of the middle
   R2/R3 macros. The grid should keep its pin edges free of straps (runs/post_route_eco.rst, section 3), which
   takes a new floorplan. `u_mbist` and `u_drain` stand in spine N and the north corridor, not in spine C as the
@@ -270,7 +287,7 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make grt` | scan stitching, clock tree and global route with repair and antenna repair |
 | `make eco` | the first ECO stage: repair on `signoff`'s extraction of the routed layout (clock power, far clock pins, electrical, setup, hold in every mode) and a fresh global route |
 | `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
-| `make eco_post` | the third ECO stage, in eight rounds: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
+| `make eco_post` | the third ECO stage, in up to eight rounds, which stop at the first round with nothing to repair: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
