@@ -1045,6 +1045,12 @@ set reset_delays 0
 repair_hold func
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold shift
+
+# repair_timing judges every net on placement estimates, so a miss that only the extraction shows stays: in a
+# copy of round 3's session of run rtl_repair_b, g_bank[13].u_bank.clear_local's SCD pin missed hold by 0.002 ns
+# at the fast corner, the hold repair changed nothing and read +0.062 ns, and the extraction read -0.002 ns again
+# after it. The delay cells below are therefore chosen on the extraction.
+read_unchanged
 set hold_delays 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   set pin [$path_end pin]
