@@ -418,10 +418,23 @@ was not found. Commit ``84a36dd`` starts incremental global routing right
 after the layout is loaded (4 s); a copy of round 3's session with that line
 (cores apart from the chain, on the same inputs) ran through to its repaired
 database, with 8 diodes at pins over the ratio, 18 guard diodes (3 dropped)
-and 14 changed nets. In that copy, fast-corner hold read +0.062 ns after the
-hold repair and -0.002 ns again after the diode step, which was not looked
-into. The chain was not started again with it in this session, since the
-change reruns the rounds from round 1.
+and 14 changed nets. A second copy with the script of commit ``366aca3`` gave the same figures.
+
+In those copies fast-corner hold read -0.002 ns at
+``g_bank[13].u_bank.clear_local``'s SCD pin on the extraction, +0.062 ns after
+the hold repair, which changed nothing there, and -0.002 ns again once the
+extraction was read after it: ``repair_timing`` judges every net on placement
+estimates, so a miss that only the extraction shows stays, and the rounds
+could never find their input clean. Commit ``d1d5f90`` reads the extraction
+again before the scan and reset delay cells are chosen; a copy of round 3's
+session with it (own checkout and copy of the build, cores apart from the
+chain) put 1 delay cell there and ended at fast-corner hold +0.011 ns on its
+closing estimate (extraction for the unchanged nets), with 8 and 24 diodes
+(3 dropped) and 16 changed nets.
+
+The chain was started again from round 1 with the scripts of commit
+``d1d5f90`` at the end of this record's session; rounds that end are kept by
+their stamps.
 
 
 5 Mutants
@@ -456,8 +469,8 @@ in control logic, with all runs together at 9.28 s of simulation.
 6 Not run
 ---------
 
-The rounds with the scripts of commit ``84a36dd``, ``final`` and the
-``signoff`` run were not run (section 4). The gate-level runs and
+The rounds with the scripts of commit ``d1d5f90`` past the first, ``final``
+and the ``signoff`` run were not run (section 4). The gate-level runs and
 the equivalence check were not run on a routed netlist of the repaired RTL,
 since none exists. Nothing of the layout checks
 (slack, electrical, clocks, antennas, routing, DRC, LVS, power, IR, views,

@@ -219,7 +219,10 @@ setup +0.048 ns, hold +0.176 / -0.002 ns (slow / fast) and no slew or capacitanc
 stopped twice at the same place, with a segmentation fault of OpenROAD inside `repair_timing` (in the global
 router's callback on a cell swap), so the chain ended there, and `final` and the `signoff` run were not reached.
 Commit `84a36dd` starts incremental global routing at the start of each session, and a copy of round 3's
-session with it ran through; the rounds have not been run again with it, which starts them from round 1.
+session with it ran through. That copy showed a hold miss of 0.002 ns that only the extraction sees and the
+session's hold repair does not, and commit `d1d5f90` chooses the scan and reset delay cells on the extraction
+(the copy then put one there). The rounds were started again from round 1 with these scripts at the end of this
+session.
 The figures of the sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
 
 ## What is open
@@ -231,8 +234,8 @@ another run is named.
   layout figure in this file outside the section above is of RTL `ff3de03`. The rounds of run `rtl_repair_b`
   stopped in round 3's session on a segmentation fault of OpenROAD inside `repair_timing` (global router
   callback on a cell swap, net `net8928`). Commit `84a36dd` works round it by starting incremental global
-  routing in each session, which one copy of that session ran through; why rounds 1 and 2 did not stop was not
-  found, and the rounds have not been run again with the change.
+  routing in each session, which copies of that session ran through; why rounds 1 and 2 did not stop was not
+  found, and the rounds with the change were not finished.
 - On the route of run `rtl_repair_b` the clock buffer `clkbuf_0_u_sts_cdc.dst_word_clk` drives 16 sinks, against
   the kit's fanout limit of 8. Each `eco_post` round now gives such a buffer twins on its input net (in round 1 of
   run b: 8 and 8 sinks), which `signoff` has not yet read on a finished layout.
