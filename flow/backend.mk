@@ -13,8 +13,8 @@ BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts grt route eco eco_route eco_post post-round final redo-stitch redo-cts redo-grt redo-route redo-eco \
-        redo-eco_route redo-eco_post redo-final
+.PHONY: stitch cts grt route eco eco_route eco_post post-round eco_antenna final redo-stitch redo-cts redo-grt \
+        redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -221,11 +221,25 @@ post-round:
 	  fi && \
 	  $(STAMP) --commit eco_post_$(ROUND); }
 
-final: eco_post
-	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_post flow/final_figures.tcl flow/final_picture.py \
+# The gate pins that the rounds leave over the antenna ratio, each by the next size of its gate (eco_antenna.tcl),
+# with only those cells moved and their nets routed again. A layout without such a pin passes through unchanged.
+ANTENNA_BUILD = $(FLOW_BUILD)/eco_antenna
+eco_antenna: eco_post
+	@$(BACKEND_DUMP) | $(STAMP) eco_antenna $(FLOW_STAMPS)/eco_post flow/eco_antenna.tcl flow/route_layers.tcl \
+	    --output $(ANTENNA_BUILD)/lsa_eco_antenna.odb || { \
+	  mkdir -p $(ANTENNA_BUILD) && \
+	  cp $(POST_BUILD)/lsa_eco_post.odb $(BACKEND_RESULTS)/5_10_eco_antenna_input.odb && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_10_eco_antenna run \
+	    > $(ANTENNA_BUILD)/eco_antenna.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_route.odb $(ANTENNA_BUILD)/lsa_eco_antenna.odb && \
+	  $(STAMP) --commit eco_antenna; }
+	@grep -h "^lsa figure antenna\|^lsa antenna\|DRT-0199" $(ANTENNA_BUILD)/eco_antenna.log | tail -n 12
+
+final: eco_antenna
+	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_antenna flow/final_figures.tcl flow/final_picture.py \
 	    --output $(FLOW_BUILD)/final/lsa.gds || { \
 	  mkdir -p $(FLOW_BUILD)/final && \
-	  cp $(POST_BUILD)/lsa_eco_post.odb $(BACKEND_RESULTS)/5_route.odb && \
+	  cp $(ANTENNA_BUILD)/lsa_eco_antenna.odb $(BACKEND_RESULTS)/5_route.odb && \
 	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
 	  $(BACKEND_ORFS) do-gds > $(FLOW_BUILD)/final/gds.log 2>&1 && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/final_figures.tcl RUN_LOG_NAME_STEM=6_figures run \
@@ -257,6 +271,6 @@ endef
 # Restart
 # ----------------------------------------------------------------------------
 
-redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route redo-eco_post redo-final: redo-%:
+redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-final: redo-%:
 	rm -f $(FLOW_STAMPS)/$*
 	$(MAKE) --no-print-directory $*

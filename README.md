@@ -291,6 +291,7 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make eco` | the first ECO stage: repair on `signoff`'s extraction of the routed layout (clock power, far clock pins, electrical, setup, hold in every mode) and a fresh global route |
 | `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
 | `make eco_post` | the third ECO stage, in up to eight rounds, which stop at the first round with nothing to repair: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
+| `make eco_antenna` | the gate pins that the rounds leave over the antenna ratio, each by the next size of its gate, with only those cells moved and their nets routed again |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
