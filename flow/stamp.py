@@ -18,11 +18,11 @@ import sys
 # runs until its last round has ended, keeps the rounds that have ended.
 POST_ROUNDS = [f"eco_post_{number}" for number in range(1, 17)]
 STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", *POST_ROUNDS, "eco_post",
-          "final"]
+          "eco_antenna", "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
-ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"],
+ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"], "eco_antenna": ["eco"],
                **{name: ["eco"] for name in POST_ROUNDS}}
 
 # Settings that change no result
@@ -94,10 +94,13 @@ def main():
         print(f"{options.stage}: {count} settings and {files} files unchanged, stage kept")
         return 0
 
+    # Later stamps go, since their stages read this one's result. Their pending hashes stay: a stage that holds
+    # others (eco_post and its rounds) is pending while they run, and a stale pending hash is written over when
+    # its stage runs again, before any commit.
     for later in STAGES[STAGES.index(options.stage):]:
-        for path in (os.path.join(STAMPS, later), os.path.join(STAMPS, later) + ".pending"):
-            if os.path.exists(path):
-                os.remove(path)
+        path = os.path.join(STAMPS, later)
+        if os.path.exists(path):
+            os.remove(path)
     with open(pending, "w") as handle:
         handle.write(digest + "\n")
     print(f"{options.stage}: inputs changed, stage runs")
