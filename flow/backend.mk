@@ -13,8 +13,8 @@ BACKEND_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 BACKEND_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/lsa/$(BACKEND_VARIANT)
 SRAM_MACRO      := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: stitch cts grt route eco eco_route eco_post post-round eco_antenna final redo-stitch redo-cts redo-grt \
-        redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-final
+.PHONY: stitch cts grt route eco eco_route eco_post post-round eco_antenna eco_skew final redo-stitch redo-cts redo-grt \
+        redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-eco_skew redo-final
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -235,11 +235,28 @@ eco_antenna: eco_post
 	  $(STAMP) --commit eco_antenna; }
 	@grep -h "^lsa figure antenna\|^lsa antenna\|DRT-0199" $(ANTENNA_BUILD)/eco_antenna.log | tail -n 12
 
-final: eco_antenna
-	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_antenna flow/final_figures.tcl flow/final_picture.py \
+# Port registers that come more than 0.42 ns before the mean clock arrival on signoff's extraction, each given
+# sg13g2_buf_8 links on its own clock pin (eco_skew.tcl). A layout without one passes through unchanged.
+SKEW_BUILD = $(FLOW_BUILD)/eco_skew
+eco_skew: eco_antenna
+	@$(BACKEND_DUMP) | $(STAMP) eco_skew $(FLOW_STAMPS)/eco_antenna flow/eco_skew.tcl flow/route_layers.tcl \
+	    --output $(SKEW_BUILD)/lsa_eco_skew.odb || { \
+	  mkdir -p $(SKEW_BUILD) && \
+	  taskset -c $(BACKEND_CPUS) $(SIGNOFF) run signoff/lsa.toml --only parasitics -j $(NUM_CORES) \
+	    -D odb=$(ANTENNA_BUILD)/lsa_eco_antenna.odb --out $(SKEW_BUILD)/parasitics > $(SKEW_BUILD)/parasitics.log 2>&1 && \
+	  cp $(ANTENNA_BUILD)/lsa_eco_antenna.odb $(BACKEND_RESULTS)/5_11_eco_skew_input.odb && \
+	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_11_eco_skew \
+	    LSA_SKEW_SPEF_SLOW=$(CURDIR)/$(SKEW_BUILD)/parasitics/parasitics/slow_1p08V_125C.spef \
+	    run > $(SKEW_BUILD)/eco_skew.log 2>&1 && \
+	  cp $(BACKEND_RESULTS)/5_route.odb $(SKEW_BUILD)/lsa_eco_skew.odb && \
+	  $(STAMP) --commit eco_skew; }
+	@grep -h "^lsa figure skew\|^lsa skew\|DRT-0199" $(SKEW_BUILD)/eco_skew.log | tail -n 12
+
+final: eco_skew
+	@$(BACKEND_DUMP) | $(STAMP) final $(FLOW_STAMPS)/eco_skew flow/final_figures.tcl flow/final_picture.py \
 	    --output $(FLOW_BUILD)/final/lsa.gds || { \
 	  mkdir -p $(FLOW_BUILD)/final && \
-	  cp $(ANTENNA_BUILD)/lsa_eco_antenna.odb $(BACKEND_RESULTS)/5_route.odb && \
+	  cp $(SKEW_BUILD)/lsa_eco_skew.odb $(BACKEND_RESULTS)/5_route.odb && \
 	  $(BACKEND_ORFS) do-finish > $(FLOW_BUILD)/final/finish.log 2>&1 && \
 	  $(BACKEND_ORFS) do-gds > $(FLOW_BUILD)/final/gds.log 2>&1 && \
 	  $(BACKEND_ORFS) RUN_SCRIPT=$(CURDIR)/flow/final_figures.tcl RUN_LOG_NAME_STEM=6_figures run \
@@ -271,6 +288,6 @@ endef
 # Restart
 # ----------------------------------------------------------------------------
 
-redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-final: redo-%:
+redo-stitch redo-cts redo-grt redo-route redo-eco redo-eco_route redo-eco_post redo-eco_antenna redo-eco_skew redo-final: redo-%:
 	rm -f $(FLOW_STAMPS)/$*
 	$(MAKE) --no-print-directory $*

@@ -18,11 +18,12 @@ import sys
 # runs until its last round has ended, keeps the rounds that have ended.
 POST_ROUNDS = [f"eco_post_{number}" for number in range(1, 17)]
 STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "eco", "eco_route", *POST_ROUNDS, "eco_post",
-          "eco_antenna", "final"]
+          "eco_antenna", "eco_skew", "final"]
 STAMPS = "build/lsa/stamps"
 
 # Stages of this flow that ORFS does not know, and the ORFS stages whose settings they see
 ORFS_STAGES = {"stitch": ["place"], "eco_route": ["eco"], "eco_post": ["eco"], "eco_antenna": ["eco"],
+               "eco_skew": ["eco"],
                **{name: ["eco"] for name in POST_ROUNDS}}
 
 # Settings that change no result
