@@ -432,9 +432,136 @@ chain) put 1 delay cell there and ended at fast-corner hold +0.011 ns on its
 closing estimate (extraction for the unchanged nets), with 8 and 24 diodes
 (3 dropped) and 16 changed nets.
 
+Rounds with the scripts of commit ``d1d5f90``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The chain was started again from round 1 with the scripts of commit
-``d1d5f90`` at the end of this record's session; rounds that end are kept by
-their stamps.
+``d1d5f90`` (``make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8
+BACKEND_CPUS=7-14`` in the build of run ``rtl_repair_b``). Round 1 was kept
+by its stamp from the session before; rounds 2 to 8 ran in this one. No
+session stopped, and no round found its input clean, so all eight ran. The
+table gives their figures as before; the "next session" rows of round 8 are
+those of the final layout's own checks below.
+
+=======================================  ========  =======  =======  =======  =======  =======  =======
+Figure                                   Round 2   3        4        5        6        7        8
+=======================================  ========  =======  =======  =======  =======  =======  =======
+diodes at pins over the ratio            54        8        3        4        3        2        2
+guard diodes placed / dropped            108 / 12  24 / 3   31 / 2   5 / 2    2 / 2    0 / 0    0 / 0
+hold delay cells on the extraction       0         1        0        0        0        0        0
+changed nets routed again                88        16       19       4        3        2        2
+detailed route: violations               0         0        0        0        0        0        0
+detailed route: elapsed (min:s)          6:49      9:04     2:56     2:06     3:00     2:01     1:53
+antenna nets on the route                8         3        4        3        2        2        2
+next session: setup WNS, slow (ns)       +0.048    +0.092   +0.091   +0.091   +0.091   +0.091
+next session: hold WNS, slow / fast      +0.176 /  +0.176 / +0.176 / +0.176 / +0.176 / +0.176 /
+(ns)                                     -0.002    +0.011   +0.062   +0.062   +0.062   +0.062
+=======================================  ========  =======  =======  =======  =======  =======  =======
+
+Every session from round 3 on read no slew or capacitance pin on the
+extraction. From round 4 the timing was met in every session, and only the
+antenna nets kept the rounds going. The two nets left from round 6 on were the
+same, with the same pins and ratios in rounds 4 to 8 (a probe session on round
+6's route against its antenna report)::
+
+  broadcast_south_179_net  g_bank[14].u_bank.u_select/_260_/B  Metal2  211.69  10 diodes, nearest 9.25 um
+  broadcast_north_136_net  g_bank[1].u_bank.u_select/_525_/B   Metal2  222.30  10 diodes, nearest 1.69 um
+
+The wires of the second net, read from round 6's database, join the pin
+through Metal2 and Metal3 up to Metal4 and come down to a Metal3 bar over five
+diodes in the row above: the router connects the diodes above the layer whose
+area breaks the ratio, so each round's new diode at the pin changed nothing.
+The ratio is the area of the wire over the gate area of the pin, and the next
+size of the gate doubles that area (``sg13g2_nand2_1`` 0.2418 um2 on B,
+``sg13g2_nand2_2`` 0.4784 um2). Commit ``06bad7a`` adds the stage
+``eco_antenna`` (flow/eco_antenna.tcl) after the rounds: each gate over the
+ratio takes the next size of its family, is legalised with every other cell
+locked, and its nets are routed again incrementally. A copy of round 6's route
+(own checkout and build copy, 4 threads on cores 0 to 5) went through it to 0
+violations and 0 antenna nets, with both gates moved by at most 3.8 um.
+
+When the eighth round ended, the stage ``eco_post`` itself stopped on its
+stamp: each round's stamp check had deleted the pending hash of ``eco_post``,
+which is pending while its rounds run::
+
+  FileNotFoundError: [Errno 2] No such file or directory: 'build/lsa/stamps/eco_post.pending' -> 'build/lsa/stamps/eco_post'
+
+Commit ``47cc103`` keeps pending hashes when a stage runs (later stamps still
+go) and gives ``eco_antenna`` a stamp. ``make signoff`` was started again; it
+kept the eight rounds by their stamps, committed ``eco_post``, and ran
+``eco_antenna`` on round 8's route::
+
+  lsa figure antenna_nets_before     2
+  lsa antenna pin g_bank\[14\].u_bank.u_select/_260_/B on broadcast_south_179_net: sg13g2_nand2_1 to sg13g2_nand2_2
+  lsa antenna pin g_bank\[1\].u_bank.u_select/_525_/B on broadcast_north_136_net: sg13g2_nand2_1 to sg13g2_nand2_2
+  lsa figure antenna_nets_rerouted   6
+  [INFO DRT-0199]   Number of violations = 0.
+  lsa figure antenna_nets_after      0
+
+The stage ``final`` then wrote the GDS (its own figures: setup +0.321 ns at
+slow, hold +0.209 / +0.001 ns at slow / fast on the flow's own extraction;
+44,098 cells, 725,789 um2 of cells, 55.99%), and its macro clock offset check
+passed (slow mean 1.134 ns, least 0.886 ns; fast least 0.486 ns against the
+macros' hold of 0.415 ns).
+
+Sign-off of run ``rtl_repair_b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` run inside ``make signoff`` (checkout at commit ``47cc103``,
+8 threads on cores 6 to 14) ended::
+
+  SIGNOFF FAIL lsa (not signed off): 25 passed; failed: antenna, slack, clocks; open: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Antenna and slack failed only on their pending rows, which nothing under them
+fails any more (``nothing fails under the pending row lsa:antenna: remove the
+row``, and the same for ``lsa:slack``); both rows are removed. Clocks failed
+on the port skew of one register, and record stayed open on the pending row
+that keeps release 1.0 in runs/signoff.csv. The lock check found nothing to
+compare in that checkout. The table gives the figures of the run.
+
+==============================================  =========================================
+Check                                           Run ``rtl_repair_b``, ``signoff``
+==============================================  =========================================
+setup WNS, func and mbist, slow                 +0.091 ns (typical +1.734, fast +2.604)
+hold WNS, least of every mode and corner        +0.050 ns (shift, fast); func fast +0.061
+slew, capacitance, fanout                       28 of 28 items passed
+antennas                                        passed (0 nets)
+routing, DRC main rules, LVS                    0 router violations; DRC 3 of 3; LVS 10 of 10
+clock-pin slew                                  148.8 ps (limit 150)
+port skew, func and mbist, slow / typical       0.731 / 0.503 ns (at most 0.5), 1 of 424
+IR drop, static                                 0.61% (7.26 mV)
+power, sustained run                            47.67 mW (21.18 mW in the clock)
+wire, vias                                      6,296,419 um, 364,672
+placed cells, utilisation (signoff's counts)    47,418; 56.31%
+==============================================  =========================================
+
+The register over the port limit is ``u_drain.read_address[2]``, whose clock
+pin reads 3.282 ns against the mean of 4.013 ns at slow. It hangs with seven
+other drain read registers on ``clknet_1_0__leaf_u_drain.read_clk``, the
+first leaf below the drain read clock gate; no other register of that leaf
+was named over the limit, and their arrivals were not read. The
+``eco_post`` rounds move port registers that are late to an earlier clock
+buffer near them, and do nothing for one that is early, so this miss was not
+repaired. Run ``post_eco_k``'s clocks check passed. Commit ``af5719f``
+adds the stage ``eco_skew`` after ``eco_antenna``: on signoff's extraction
+of its input it puts ``sg13g2_buf_8`` links on the clock pin of each port
+register that comes more than 0.56 ns before the port registers' mean in its
+own measure (no derate; 0.790 ns there for the register above, against
+signoff's 0.731 ns), until it is about 0.3 ns early. On a copy of the
+``eco_antenna`` result it chose that register alone and put 5 links on it.
+
+The project's checks inside the same ``make signoff``: scan shift, four-state
+reset, enables, gating (98.20% of 4,159 flops), utilisation (50.15% at the
+floorplan) and TopMetal2 passed; the BIST netlist run passed (16 of 16, macro
+5 alone fails with a planted stuck cell); idle power failed, 16.4% of the
+sustained run against 15% (partial 59.0%, met); the hand-off views failed on
+``scan_out[6]``'s clock to output in the shift views (+54 ps typical, +50 ps
+fast, tolerance 50 ps), the miss of the earlier layouts; the views' own clock
+offset check on the clock tree database (placement estimates) read a slow mean
+of 0.801 ns, which the final layout's check above does not share.
+
+The picture of the layout, drawn from its GDS by flow/final_picture.py, is
+runs/rtl_repair_b_layout.png.
 
 
 5 Mutants
@@ -469,9 +596,5 @@ in control logic, with all runs together at 9.28 s of simulation.
 6 Not run
 ---------
 
-The rounds with the scripts of commit ``d1d5f90`` past the first, ``final``
-and the ``signoff`` run were not run (section 4). The gate-level runs and
-the equivalence check were not run on a routed netlist of the repaired RTL,
-since none exists. Nothing of the layout checks
-(slack, electrical, clocks, antennas, routing, DRC, LVS, power, IR, views,
-BIST on the final netlist) has been run on it.
+The kit's extra DRC rules were not run (``signoff`` leaves them out at this
+size). The layout of section 4 is not signed off.

@@ -22,11 +22,11 @@ at the ECO stage to commit `bb66627`, which leaves the ECO repair out. The route
 global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see the record). The commits since
 `bb66627` change records and documents, the Murphi models and the ECO stages. The ECO stages of main
 (`eco`, `eco_route` and `eco_post`, below) are not those that built release 1.0, so `make signoff` on main
-builds the layout of the repaired RTL with up to eight post-route ECO rounds (run `rtl_repair_b` below), not
-release 1.0.
+builds the layout of the repaired RTL with up to eight post-route ECO rounds and the stages `eco_antenna` and
+`eco_skew` (run `rtl_repair_b` below), not release 1.0.
 
-The design is **not signed off**. The whole `signoff` run on this layout, with `--record` so that
-`runs/signoff.csv` holds its figures, ends **SIGNOFF OPEN**: slack, clocks,
+The design is **not signed off**. The whole `signoff` run on this layout, with `--record` (runs/signoff.csv held
+its figures until run `rtl_repair_b` was recorded), ends **SIGNOFF OPEN**: slack, clocks,
 electrical, antenna, routing, LVS and DRC were open and stood in `signoff/pending` with their figures and
 causes, as did the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
 --release`) ends SIGNOFF FAIL on those items (22 checks passed). Release 1.0 goes out from this best routed database with its misses
@@ -168,11 +168,11 @@ from `signoff`'s slack, electrical, clocks, antenna and routing checks alone on 
 ![Layout of run post_eco_k](runs/post_eco_k_layout.png)
 
 The picture is run k's layout, drawn from its GDS by `flow/final_picture.py` in the same way as release 1.0's.
-`signoff/pending` gives run k's figures. The other project checks of both `make signoff` runs pass: enables,
+`signoff/pending` gave run k's figures until run `rtl_repair_b`. The other project checks of both `make signoff` runs pass: enables,
 gating, scan shift, four-state reset, utilisation and TopMetal2. Run h's static IR drop at 1.25 times the
 workload's power was 0.58% on VDD and 0.69% on VSS (`make power-ir`).
 
-## RTL repair after the post-route rounds (not yet laid out)
+## RTL repair and its layout (run `rtl_repair_b`, not signed off)
 
 Commit `5f793d5` mends three faults of the RTL that every layout above carries (RTL `ff3de03`), each against
 the specifications (doc/design_review.rst, rows E1 to E3). A FLUSH that reached the core during a BIST run
@@ -192,84 +192,99 @@ on the repaired RTL's synthesised and clock tree netlists. Commit `8b605d7` adds
 (`u_pixin.cut` set term `frame_start && !head_sol` stuck at 0). CI on a clean clone of that commit read mutants 30
 of 30 over all modules and 20 of 20 in control logic, and coverage 99.4% of lines and 97.7% of branches.
 
-No layout of the repaired RTL has been finished. The build of every result from a clean checkout (`make signoff
-ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14`) was started on commit `5f793d5`. Its global route (run
-`rtl_repair_a`) led the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3, hold fell to
--2.198 ns there, and the hold repair cycled, so the run was stopped. Commit `e1b242c` routes the clock nets on
-Metal4 to TopMetal1, which gave -0.801 ns on the same clock tree (runs/rtl_repair.rst), and the build was started
-again from the global route (run `rtl_repair_b`). After repair its global route read hold +0.196 / -0.054 ns (slow
-/ fast), setup -1.013 ns from slew misses and an overflow of 305, and its detailed route ended with no violation.
-On that route `signoff` read setup -3.725 ns (427 endpoints), hold -0.331 ns, 401 slew pins and 303 antenna nets.
-The stage `eco` ended with setup -0.842 ns and hold met in its own session. The stage `eco_route` repaired on the
-fresh global route (setup -0.128 ns, hold +0.205 / -0.169 ns in its session) and routed again in 2 hours 48
-minutes, ending with 15 Metal5 shorts over the middle R2/R3 macros, at the macro grid straps where every earlier
-route had its shorts, and 261 antenna nets. The first `eco_post` round (commit `31ee505`, after two
-fixes to the round scripts) routed to 0 violations with 6,325,629 um of wire and 129 antenna nets, and the second
-round's session read that route on `signoff`'s extraction as setup +0.008 ns, hold +0.181 / -0.008 ns (slow /
-fast) and no slew or capacitance pin.
+The layout of the repaired RTL is run `rtl_repair_b` (runs/rtl_repair.rst, section 4), the build of every result
+from a clean checkout: `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14` on commit `5f793d5`,
+fast-forwarded stage by stage to commit `47cc103`, at 8 threads. Its first global route (run `rtl_repair_a`) led
+the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3 and was stopped; commit `e1b242c`
+routes the clock nets on Metal4 to TopMetal1. The stage `eco_route` ended with 15 Metal5 shorts at the macro grid
+straps over the middle R2/R3 macros and 261 antenna nets. Eight `eco_post` rounds with the scripts of commit
+`d1d5f90` then routed to 0 violations each; setup and hold were met on `signoff`'s extraction from round 4 on, and
+the antenna nets fell 40, 8, 3, 4, 3, 2, 2, 2. The last two were the same two bank select pins in rounds 4 to 8:
+the router joined their diodes above the layer that broke the ratio. The stage `eco_antenna` (commit `06bad7a`)
+gives each gate still over the ratio the next size of its family, with twice the gate area, and routes its nets
+again: both pins, 6 nets, 0 violations and 0 antenna nets. Commit `47cc103` mends the stage stamps, which had
+deleted the pending hash of `eco_post` in each round.
 
-The rounds were then changed for the antenna tail (commits `50db97b` to `5d0d5ba`, runs/rtl_repair.rst): every
-gate pin of a net over the ratio, and of a changed net spanning 150 um or more, gets a diode; the timing cells are
-legalised before the diodes, and a guard diode that lands more than 10 um from its pin goes; a net over the fanout
-limit only by its diodes is kept from `repair_design` (`signoff` leaves diodes out of that limit); each session
-reads the project's SDC again, so that the port delays count from the register that `signoff` chooses; and the
-rounds stop at the first round whose input has nothing to repair. With these scripts round 1 routed to 0
-violations and 40 antenna nets, and round 2 to 0 violations and 8 antenna nets, which round 3's session read as
-setup +0.048 ns, hold +0.176 / -0.002 ns (slow / fast) and no slew or capacitance pin. Round 3's session then
-stopped twice at the same place, with a segmentation fault of OpenROAD inside `repair_timing` (in the global
-router's callback on a cell swap), so the chain ended there, and `final` and the `signoff` run were not reached.
-Commit `84a36dd` starts incremental global routing at the start of each session, and a copy of round 3's
-session with it ran through. That copy showed a hold miss of 0.002 ns that only the extraction sees and the
-session's hold repair does not, and commit `d1d5f90` chooses the scan and reset delay cells on the extraction
-(the copy then put one there). The rounds were started again from round 1 with these scripts at the end of this
-session.
-The figures of the sections above are therefore of layouts of RTL `ff3de03`, not of the RTL on main.
+The whole `signoff` run on that layout, inside `make signoff` at commit `47cc103`, ended as follows:
+
+    SIGNOFF FAIL lsa (not signed off): 25 passed; failed: antenna, slack, clocks; open: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Antenna and slack failed only on their pending rows, which nothing failed under any more, and those rows are
+gone. Clocks failed on the port skew of one register (below). A second `signoff` run with `--record` on the same
+layout (6 threads) wrote runs/signoff.csv, which held release 1.0 until then. The lock check had nothing to
+compare in that checkout. The table gives the figures of the first run.
+
+| Target | Specification | Run `rtl_repair_b` | Source |
+|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV | met (117 MHz) | +0.091 ns (func and mbist; typical +1.734, fast +2.604) | signoff slack |
+| Hold, every mode and corner | met | +0.050 ns (shift, fast); func fast +0.061 ns | signoff slack |
+| Slew, capacitance, fanout | within the limits | 28 of 28 items | signoff electrical |
+| Antennas | none | none | signoff antenna |
+| Detailed route, DRC main rules, LVS | clean | 0 router violations; DRC 3 of 3; LVS 10 of 10 | signoff routing, drc, lvs |
+| Port skew, func and mbist | 0.5 ns | 0.731 ns slow, 0.503 ns typical, 1 of 424 port registers (open) | signoff clocks |
+| Clock-pin slew | 150 ps | 148.8 ps | signoff clocks |
+| Static IR drop | 1.6% | 0.61% (7.26 mV) | signoff ir |
+| Power, sustained run | figure only | 47.67 mW (21.18 mW in the clock) | signoff power |
+| Wire, vias | | 6,296,419 um, 364,672 | signoff |
+| Cells, cell area, utilisation (final stage) | | 44,098, 725,789 um2, 55.99% | final stage |
+| Bench, gate-level runs, equivalence, crossings | all pass | 16 of 16, 24 of 24, 6 of 6, 13 of 13 | signoff |
+| Mutants, all / control; coverage, lines / branches | 85% / 70%; 90% / 90% | 100% / 100%; 99.4% / 97.7% | signoff mutants, coverage |
+| Idle / partial standard-cell power | 15% / 60% | 16.4% (open) / 59.0% | `make check-power` |
+| Macro clock offset, slow mean / fast least | about 1.0 ns / 0.415 ns | 1.134 / 0.486 ns | `make check-clock-offset` |
+| Scan shift, four-state reset, enables, gating, utilisation, TopMetal2 | pass | pass (gating 98.20%) | `make checks` |
+| Memory BIST on the final netlist | every macro passes; a planted fault fails its macro alone | 16 of 16; macro 5 alone fails | `make bist-netlist` |
+| Hand-off views | within 50 ps of flat timing | `scan_out[6]` clock to output +54 ps (shift typical), +50 ps (shift fast) (open) | `make views` |
+
+![Layout of run rtl_repair_b](runs/rtl_repair_b_layout.png)
+
+The picture is run `rtl_repair_b`'s layout, drawn from its GDS by `flow/final_picture.py`.
+
+The register over the port limit is `u_drain.read_address[2]`, on the first leaf below the drain read clock gate,
+0.731 ns before the port registers' mean at slow. The `eco_post` rounds move late port registers to an earlier
+buffer and leave early ones. Commit `af5719f` adds the stage `eco_skew`, which puts clock links on such a
+register; on a copy of the `eco_antenna` result it chose that register alone (5 links).
 
 ## What is open
 
-Each miss, with its best figure and cause. The figures are those of run `post_eco_k` (commit `937bdd8`) unless
-another run is named.
+Each miss, with its best figure and cause. The figures are those of run `rtl_repair_b` (RTL `5f793d5`, layout
+scripts of commit `47cc103`) unless another run is named.
 
-- No layout of the RTL on main (commit `5f793d5` and later) is finished, so none is signed off, and every
-  layout figure in this file outside the section above is of RTL `ff3de03`. The rounds of run `rtl_repair_b`
-  stopped in round 3's session on a segmentation fault of OpenROAD inside `repair_timing` (global router
-  callback on a cell swap, net `net8928`). Commit `84a36dd` works round it by starting incremental global
-  routing in each session, which copies of that session ran through; why rounds 1 and 2 did not stop was not
-  found, and the rounds with the change were not finished.
-- On the route of run `rtl_repair_b` the clock buffer `clkbuf_0_u_sts_cdc.dst_word_clk` drives 16 sinks, against
-  the kit's fanout limit of 8. Each `eco_post` round now gives such a buffer twins on its input net (in round 1 of
-  run b: 8 and 8 sinks), which `signoff` has not yet read on a finished layout.
-- Setup, -0.047 ns over 13 endpoints (-0.041 ns on run h): from `u_pixin.beat_valid` to
-  `u_drain.position[19]` through two hold delay cells and a `sg13g2_nand4_1` with 0.94 ns of slew, which the
-  rounds' setup repair no longer shortens, and the port paths from `cgm_ready`. Run k's rounds saw port paths
-  about 0.1 ns more kindly than `signoff`, because the SDC that the sessions read kept the reference register
-  of the port delays that an earlier stage chose; since commit `79ead0d` each round reads the project's SDC
-  again on its own extraction.
-- Antennas, 1 net (`net17057` at a bank 1 select gate).
-- Idle power (16.7%, limit 15%): the always-on clock distribution. Fences at the clock root and at the die
+- Sign-off: the layout of the repaired RTL is not signed off. Its `signoff` run fails on clocks alone (port skew
+  of `u_drain.read_address[2]`, 0.731 ns against 0.5 ns in func and mbist at slow, 0.503 ns at typical); antenna,
+  slack, routing, DRC, LVS and the rest pass. The stage `eco_skew` for it (commit `af5719f`) was tried on a copy
+  of its input, and no layout with it has been signed off.
+- Idle power (16.4%, limit 15%): the always-on clock distribution. Fences at the clock root and at the die
   edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro clock offset, because
   the main tree kept two far sinks outside the root fence. A second attempt stopped in legalisation with the
   raw_out fence full, and estimated that the region release registers, which the specification's reset
   section keeps in their regions, cost about 4 points of idle on their own (runs/idle_fences_grt.rst). The
   reset rule and the idle budget may not both be met with this tree.
-- Hand-off views: the model's clock to output of `scan_out[6]` is 55 ps beyond flat timing in `shift_slow`
-  (tolerance 50 ps). Its driver stands 1,948 um from the pin, and 189 of the 239 outputs are driven from more
-  than 150 um; an output buffer at each such pin cost 0.6 ns of setup in a session and was not kept.
-- Record: `runs/signoff.csv` holds release 1.0, and no layout of the post-route rounds was released.
-- Run k's route was made round by round with the scripts of each round's own commit, so no single commit's
-  `make signoff` rebuilds it.
+- Hand-off views: the model's clock to output of `scan_out[6]` is 54 ps beyond flat timing in `shift_typ` and 50 ps
+  in `shift_fast` (tolerance 50 ps; run k: 55 ps in `shift_slow`). Its driver stands far from the pin (1,948 um on
+  run k), and an output buffer at each far output pin cost 0.6 ns of setup in a session and was not kept. The views'
+  own clock offset check runs on the clock tree database with placement estimates, and read a slow mean of
+  0.801 ns there (the final layout's check passes with 1.134 ns).
+- Weaknesses of the ECO stages: why `eco_post` sessions stopped on an OpenROAD segmentation fault in `repair_timing`
+  before commit `84a36dd` (which starts incremental global routing first) was not found; the sessions judge the nets
+  that their repairs change on placement estimates, and only the scan and reset delay cells are chosen on the
+  extraction; about half of a round's antenna nets were nets that the round did not change; `eco_skew`'s threshold
+  (0.56 ns in its own measure, which has no derate) was set from one layout's reading against `signoff`'s.
+  `eco_antenna.tcl` repeats the locked legalisation and the count of nets without wire of the `eco_post` scripts,
+  since moving them into one file changes the rounds' inputs and reruns all eight.
 - The supply shorts of every earlier route stood on the macro grid strap nearest the pin edge of the middle
-  R2/R3 macros. The grid should keep its pin edges free of straps (runs/post_route_eco.rst, section 3), which
+  R2/R3 macros, and `eco_route` of run `rtl_repair_b` ended with 15 Metal5 shorts there, which the rounds then
+  routed away. The grid should keep its pin edges free of straps (runs/post_route_eco.rst, section 3), which
   takes a new floorplan. `u_mbist` and `u_drain` stand in spine N and the north corridor, not in spine C as the
   specification places them, and add to the crossing wires there.
-- Global route overflow: never brought to zero after repair (245 on attempt e, 164 on the fifth pass's fresh
-  route), so detailed routing starts with `ROUTE_WITH_OVERFLOW=1`.
+- Global route overflow: never brought to zero after repair (305 after repair on run `rtl_repair_b`), so detailed
+  routing starts with `ROUTE_WITH_OVERFLOW=1`.
 - The pass-through flops stand along the whole of spine S, where the specification places the two stages at
   the west and east edges.
 - `u_ahb.u_read_gate` (hclk) still takes its enable from the AHB ports.
-- The kit's extra DRC rules (latch-up among them) were not run on these layouts.
+- The kit's extra DRC rules (latch-up among them) were not run (`signoff` leaves them out at this size).
 - The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
   sign-off's files; the Liberty models carry no input-slew axis on their checks.
+- Release: release 1.0 (RTL `ff3de03`) is the last release; run `rtl_repair_b` is not released.
 
 ## Tools
 
@@ -292,6 +307,7 @@ Murphi models. No package beyond Python's standard library is used elsewhere.
 | `make eco_route` | the second ECO stage: repair on that global route, antennas and the detailed route |
 | `make eco_post` | the third ECO stage, in up to eight rounds, which stop at the first round with nothing to repair: repair on `signoff`'s extraction of the routed layout (port branches, electrical, setup, hold, antenna diodes), then a new route of the changed nets and of the nets the router marked |
 | `make eco_antenna` | the gate pins that the rounds leave over the antenna ratio, each by the next size of its gate, with only those cells moved and their nets routed again |
+| `make eco_skew` | the port registers that come early on `signoff`'s extraction, each given clock links on its own clock pin, with only the links placed and its leaf routed again |
 | `make signoff` | every stage to GDS, then `signoff`, the project's checks, the BIST netlist run, the views and the power and IR reports side by side (outside CI) |
 | `make views` | hand-off views of the final database, each read back, models compared with flat timing |
 | `make bist-netlist` | March C- through the AHB registers on the final netlist, clean and with a planted stuck cell |
