@@ -593,8 +593,48 @@ lock,design,bench,mutants`` on the working tree (a scratch run before the
 commit) gave bench 16 of 16 and mutants 30 of 30 over all modules and 20 of 20
 in control logic, with all runs together at 9.28 s of simulation.
 
+The stage ``eco_skew`` and the signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started again in the same build on commit ``af5719f``.
+The stamps kept every stage up to ``eco_antenna``; ``eco_skew`` extracted its
+input with ``signoff``'s parasitics and gave the one early port register its
+links::
+
+  lsa figure skew_mean_arrival_ns    4.236 over 295 port register clock pins
+  lsa skew: u_drain.read_address[2]$_DFF_P_ 0.790 ns before the mean, 5 links on clknet_1_0__leaf_u_drain.read_clk
+  [INFO DRT-0199]   Number of violations = 0.
+  lsa figure skew_nets_without_wire  0
+  lsa figure skew_antenna_nets       0
+
+``final`` then read setup +0.321 ns, hold +0.209 / +0.001 ns (slow / fast,
+the flow's own extraction), 44,103 cells, 725,907 um2 and 55.99%; the macro
+clock offset passed (slow mean 1.135 ns, least 0.886 ns; fast least
+0.486 ns). The ``signoff`` run inside ``make signoff`` (checkout at commit
+``7ffcbe4``, whose pending list holds the power row alone) ended::
+
+  SIGNOFF PASS lsa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Clocks passed 21 of 21 items, slack 63 of 63 (setup +0.091 ns at slow in func
+and mbist, hold +0.050 ns in shift at fast), antenna, routing, DRC 3 of 3 and
+LVS 10 of 10 passed, and record 22 of 22 against runs/signoff.csv, which holds
+the ``--record`` run of the layout before ``eco_skew`` (cell area 743,978
+against 743,860 um2, wire 6,296,487 against 6,296,419 um, power 47.70 against
+47.67 mW; slacks equal). The lock check had nothing to compare in the run's
+checkout, which lies outside the project's folder; it is compared in CI.
+
+The project's checks of the same ``make signoff`` gave: scan shift, four-state
+reset, enables, gating (98.20%), utilisation (50.15%), macro clock offset,
+TopMetal2 and the BIST netlist run (16 of 16, macro 5 alone fails with a
+planted stuck cell) passed; idle power failed, 16.4% against 15% (partial
+59.0%, met); the views failed on ``scan_out[6]`` in ``shift_slow``, its clock to
+output +57 ps (max) and -53 ps (min) beyond flat timing (tolerance 50 ps), and
+the views run stopped there.
+
 6 Not run
 ---------
 
 The kit's extra DRC rules were not run (``signoff`` leaves them out at this
-size). The layout of section 4 is not signed off.
+size). No ``--record`` run was made on the layout with ``eco_skew``; its
+figures lie within the record's tolerance of the layout before it. The views
+after ``shift_slow`` were not compared in the last run.

@@ -58,3 +58,4 @@ eco_post_1_rtl_repair_b_guard,5f793d5,first eco_post round on the eco_route of r
 eco_post_2_rtl_repair_b_guard,5f793d5,second eco_post round of the same chain (5d0d5ba); figures of the round 3 session on its extraction before that session stopped,24,,,,,0.048,0.000,0.176,-0.002,,0,rtl_repair.rst
 eco_post_rtl_repair_b,5f793d5,eight eco_post rounds on the eco_route of run b (d1d5f90 for eco_post; make signoff; 8 threads); figures of the round 8 session on the extraction of round 7's route,24,,,,,0.091,0.000,0.176,0.062,,0,rtl_repair.rst
 rtl_repair_b,5f793d5,eco_antenna (06bad7a) on round 8's route and final; whole sign-off on the final layout (make signoff at 47cc103; 8 threads): SIGNOFF FAIL on clocks (port skew 0.731 ns; 1 register) with the antenna and slack pending rows unused,24,44098,,725789,55.99,0.091,0.000,0.177,0.050,,0,rtl_repair.rst
+rtl_repair_b_skew,5f793d5,eco_skew (af5719f) on the eco_antenna result (5 clock links on u_drain.read_address[2]) and final; whole sign-off (make signoff at 7ffcbe4; 8 threads): SIGNOFF PASS,24,44103,,725907,55.99,0.091,0.000,0.177,0.050,,0,rtl_repair.rst

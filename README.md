@@ -8,11 +8,12 @@ positions held in 16 single-port 512x64 SRAM macros. Complete positions are read
 envelope and phase estimator. An AHB-Lite slave on `hclk` holds control, status, counters and memory BIST, and
 a 128-bit raw-frame pass-through of the chip crosses the outline in two register stages.
 
-![Layout of release 1.0](runs/lsa_layout.png)
+![Layout of run rtl_repair_b](runs/rtl_repair_b_layout.png)
 
-The picture is the layout of release 1.0 (run `release_1_0` of `runs/runs.csv`), drawn from its GDS by
-`flow/final_picture.py`: macros as filled outlines, standard cells by region (spine N blue, spine C green,
-spine S orange, corridors magenta) and signal wiring on Metal2 to Metal5.
+The picture is the layout of run `rtl_repair_b` (`runs/runs.csv`, row `rtl_repair_b_skew`), the repaired RTL's
+layout that `signoff` passes (section "RTL repair and its layout" below), drawn from its GDS by
+`flow/final_picture.py`: macros as filled outlines, standard cells by region (spine N blue, spine C green, spine S
+orange, corridors magenta) and signal wiring on Metal2 to Metal5. Release 1.0's picture is runs/lsa_layout.png.
 
 ## Release 1.0
 
@@ -25,7 +26,7 @@ global route's overflow figure could not be read (`ROUTE_WITH_OVERFLOW=1`, see t
 builds the layout of the repaired RTL with up to eight post-route ECO rounds and the stages `eco_antenna` and
 `eco_skew` (run `rtl_repair_b` below), not release 1.0.
 
-The design is **not signed off**. The whole `signoff` run on this layout, with `--record` (runs/signoff.csv held
+Release 1.0 is **not signed off**. The whole `signoff` run on this layout, with `--record` (runs/signoff.csv held
 its figures until run `rtl_repair_b` was recorded), ends **SIGNOFF OPEN**: slack, clocks,
 electrical, antenna, routing, LVS and DRC were open and stood in `signoff/pending` with their figures and
 causes, as did the project's power and clock offset checks. The release run (`signoff run signoff/lsa.toml
@@ -172,7 +173,7 @@ The picture is run k's layout, drawn from its GDS by `flow/final_picture.py` in 
 gating, scan shift, four-state reset, utilisation and TopMetal2. Run h's static IR drop at 1.25 times the
 workload's power was 0.58% on VDD and 0.69% on VSS (`make power-ir`).
 
-## RTL repair and its layout (run `rtl_repair_b`, not signed off)
+## RTL repair and its layout (run `rtl_repair_b`, signed off)
 
 Commit `5f793d5` mends three faults of the RTL that every layout above carries (RTL `ff3de03`), each against
 the specifications (doc/design_review.rst, rows E1 to E3). A FLUSH that reached the core during a BIST run
@@ -194,7 +195,7 @@ of 30 over all modules and 20 of 20 in control logic, and coverage 99.4% of line
 
 The layout of the repaired RTL is run `rtl_repair_b` (runs/rtl_repair.rst, section 4), the build of every result
 from a clean checkout: `make signoff ROUTE_WITH_OVERFLOW=1 NUM_CORES=8 BACKEND_CPUS=7-14` on commit `5f793d5`,
-fast-forwarded stage by stage to commit `47cc103`, at 8 threads. Its first global route (run `rtl_repair_a`) led
+fast-forwarded stage by stage to commit `7ffcbe4`, at 8 threads. Its first global route (run `rtl_repair_a`) led
 the clock trunks round the middle macros of R2 and R3 on Metal2 and Metal3 and was stopped; commit `e1b242c`
 routes the clock nets on Metal4 to TopMetal1. The stage `eco_route` ended with 15 Metal5 shorts at the macro grid
 straps over the middle R2/R3 macros and 261 antenna nets. Eight `eco_post` rounds with the scripts of commit
@@ -205,14 +206,18 @@ gives each gate still over the ratio the next size of its family, with twice the
 again: both pins, 6 nets, 0 violations and 0 antenna nets. Commit `47cc103` mends the stage stamps, which had
 deleted the pending hash of `eco_post` in each round.
 
-The whole `signoff` run on that layout, inside `make signoff` at commit `47cc103`, ended as follows:
+The whole `signoff` run on that layout, inside `make signoff` at commit `47cc103`, failed on the port skew of one
+register alone (`u_drain.read_address[2]`, 0.731 ns before the port registers' mean at slow, limit 0.5 ns): the
+`eco_post` rounds move late port registers to an earlier buffer and leave early ones. A second `signoff` run with
+`--record` on that layout wrote runs/signoff.csv, which held release 1.0 until then. The stage `eco_skew` (commit
+`af5719f`) put 5 clock links on that register, and the `signoff` run inside `make signoff` at commit `7ffcbe4`
+then ended:
 
-    SIGNOFF FAIL lsa (not signed off): 25 passed; failed: antenna, slack, clocks; open: record; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lsa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Antenna and slack failed only on their pending rows, which nothing failed under any more, and those rows are
-gone. Clocks failed on the port skew of one register (below). A second `signoff` run with `--record` on the same
-layout (6 threads) wrote runs/signoff.csv, which held release 1.0 until then. The lock check had nothing to
-compare in that checkout. The table gives the figures of the first run.
+**The layout of the repaired RTL is signed off** by that run. The lock check had nothing to compare in the run's
+checkout, which lies outside the project's folder; CI compares it. The record check passed 22 of 22 against the
+record of the layout before `eco_skew`. The table gives the figures of the signed-off run.
 
 | Target | Specification | Run `rtl_repair_b` | Source |
 |---|---|---|---|
@@ -221,46 +226,35 @@ compare in that checkout. The table gives the figures of the first run.
 | Slew, capacitance, fanout | within the limits | 28 of 28 items | signoff electrical |
 | Antennas | none | none | signoff antenna |
 | Detailed route, DRC main rules, LVS | clean | 0 router violations; DRC 3 of 3; LVS 10 of 10 | signoff routing, drc, lvs |
-| Port skew, func and mbist | 0.5 ns | 0.731 ns slow, 0.503 ns typical, 1 of 424 port registers (open) | signoff clocks |
+| Port skew, func and mbist | 0.5 ns | met, 21 of 21 clock items (0.731 ns before `eco_skew`) | signoff clocks |
 | Clock-pin slew | 150 ps | 148.8 ps | signoff clocks |
 | Static IR drop | 1.6% | 0.61% (7.26 mV) | signoff ir |
-| Power, sustained run | figure only | 47.67 mW (21.18 mW in the clock) | signoff power |
-| Wire, vias | | 6,296,419 um, 364,672 | signoff |
-| Cells, cell area, utilisation (final stage) | | 44,098, 725,789 um2, 55.99% | final stage |
+| Power, sustained run | figure only | 47.70 mW (21.21 mW in the clock) | signoff power |
+| Wire, vias | | 6,296,487 um, 364,694 | signoff |
+| Cells, cell area, utilisation (final stage) | | 44,103, 725,907 um2, 55.99% | final stage |
 | Bench, gate-level runs, equivalence, crossings | all pass | 16 of 16, 24 of 24, 6 of 6, 13 of 13 | signoff |
 | Mutants, all / control; coverage, lines / branches | 85% / 70%; 90% / 90% | 100% / 100%; 99.4% / 97.7% | signoff mutants, coverage |
 | Idle / partial standard-cell power | 15% / 60% | 16.4% (open) / 59.0% | `make check-power` |
-| Macro clock offset, slow mean / fast least | about 1.0 ns / 0.415 ns | 1.134 / 0.486 ns | `make check-clock-offset` |
+| Macro clock offset, slow mean / fast least | about 1.0 ns / 0.415 ns | 1.135 / 0.486 ns | `make check-clock-offset` |
 | Scan shift, four-state reset, enables, gating, utilisation, TopMetal2 | pass | pass (gating 98.20%) | `make checks` |
 | Memory BIST on the final netlist | every macro passes; a planted fault fails its macro alone | 16 of 16; macro 5 alone fails | `make bist-netlist` |
-| Hand-off views | within 50 ps of flat timing | `scan_out[6]` clock to output +54 ps (shift typical), +50 ps (shift fast) (open) | `make views` |
-
-![Layout of run rtl_repair_b](runs/rtl_repair_b_layout.png)
-
-The picture is run `rtl_repair_b`'s layout, drawn from its GDS by `flow/final_picture.py`.
-
-The register over the port limit is `u_drain.read_address[2]`, on the first leaf below the drain read clock gate,
-0.731 ns before the port registers' mean at slow. The `eco_post` rounds move late port registers to an earlier
-buffer and leave early ones. Commit `af5719f` adds the stage `eco_skew`, which puts clock links on such a
-register; on a copy of the `eco_antenna` result it chose that register alone (5 links).
+| Hand-off views | within 50 ps of flat timing | `scan_out[6]` clock to output +57 / -53 ps in `shift_slow` (open) | `make views` |
 
 ## What is open
 
 Each miss, with its best figure and cause. The figures are those of run `rtl_repair_b` (RTL `5f793d5`, layout
-scripts of commit `47cc103`) unless another run is named.
+scripts of commit `7ffcbe4`) unless another run is named. `signoff` passes on that layout; the items below are the
+project's own checks and the weaknesses found.
 
-- Sign-off: the layout of the repaired RTL is not signed off. Its `signoff` run fails on clocks alone (port skew
-  of `u_drain.read_address[2]`, 0.731 ns against 0.5 ns in func and mbist at slow, 0.503 ns at typical); antenna,
-  slack, routing, DRC, LVS and the rest pass. The stage `eco_skew` for it (commit `af5719f`) was tried on a copy
-  of its input, and no layout with it has been signed off.
 - Idle power (16.4%, limit 15%): the always-on clock distribution. Fences at the clock root and at the die
   edges projected 13.0% at global route but broke setup (-2.582 ns there) and the macro clock offset, because
   the main tree kept two far sinks outside the root fence. A second attempt stopped in legalisation with the
   raw_out fence full, and estimated that the region release registers, which the specification's reset
   section keeps in their regions, cost about 4 points of idle on their own (runs/idle_fences_grt.rst). The
   reset rule and the idle budget may not both be met with this tree.
-- Hand-off views: the model's clock to output of `scan_out[6]` is 54 ps beyond flat timing in `shift_typ` and 50 ps
-  in `shift_fast` (tolerance 50 ps; run k: 55 ps in `shift_slow`). Its driver stands far from the pin (1,948 um on
+- Hand-off views: the model's clock to output of `scan_out[6]` is 57 ps (max) and -53 ps (min) beyond flat timing in
+  `shift_slow` (tolerance 50 ps; before `eco_skew` 54 ps in `shift_typ`, run k 55 ps in `shift_slow`); the views run
+  stops at the first failing comparison. Its driver stands far from the pin (1,948 um on
   run k), and an output buffer at each far output pin cost 0.6 ns of setup in a session and was not kept. The views'
   own clock offset check runs on the clock tree database with placement estimates, and read a slow mean of
   0.801 ns there (the final layout's check passes with 1.134 ns).
@@ -269,8 +263,8 @@ scripts of commit `47cc103`) unless another run is named.
   that their repairs change on placement estimates, and only the scan and reset delay cells are chosen on the
   extraction; about half of a round's antenna nets were nets that the round did not change; `eco_skew`'s threshold
   (0.56 ns in its own measure, which has no derate) was set from one layout's reading against `signoff`'s.
-  `eco_antenna.tcl` repeats the locked legalisation and the count of nets without wire of the `eco_post` scripts,
-  since moving them into one file changes the rounds' inputs and reruns all eight.
+  `eco_antenna.tcl` and `eco_skew.tcl` repeat the locked legalisation and the count of nets without wire of the
+  `eco_post` scripts, since moving them into one file changes the rounds' inputs and reruns all eight.
 - The supply shorts of every earlier route stood on the macro grid strap nearest the pin edge of the middle
   R2/R3 macros, and `eco_route` of run `rtl_repair_b` ended with 15 Metal5 shorts there, which the rounds then
   routed away. The grid should keep its pin edges free of straps (runs/post_route_eco.rst, section 3), which
@@ -284,7 +278,8 @@ scripts of commit `47cc103`) unless another run is named.
 - The kit's extra DRC rules (latch-up among them) were not run (`signoff` leaves them out at this size).
 - The views' slow and fast parasitics are the project's own construction from the kit's extraction rules, not
   sign-off's files; the Liberty models carry no input-slew axis on their checks.
-- Release: release 1.0 (RTL `ff3de03`) is the last release; run `rtl_repair_b` is not released.
+- Release: release 1.0 (RTL `ff3de03`) is the last release; run `rtl_repair_b` is signed off and not released, and
+  no `--record` run was made on it after `eco_skew` (its figures lie within the record's tolerance).
 
 ## Tools
 
